@@ -19,3 +19,12 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module BUFx4_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
+
+endmodule
