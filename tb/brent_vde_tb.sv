@@ -1,0 +1,1186 @@
+//------------------------------------------------------------------------------
+// brent_vde_tb.sv  Self-checking testbench of the Brent-VDE block
+//------------------------------------------------------------------------------
+module brent_vde_tb;
+
+  import tb_scoreboard_pkg::*;
+
+  localparam int MAX_TRIANGLES = 1024;
+  localparam int MAX_LINES     = 16384;
+  localparam int MAX_RECORDS   = 65536;
+
+  //----------------------------------------------------------------------------
+  // Register map
+  //----------------------------------------------------------------------------
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_STATUS      = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h00C;
+  localparam logic [11:0] REG_HOLD_OFF    = 12'h010;
+  localparam logic [11:0] REG_DROP_COUNT  = 12'h014;
+  localparam logic [11:0] REG_ALARM_COUNT = 12'h018;
+  localparam logic [11:0] REG_UVERT_COUNT = 12'h01C;
+  localparam logic [11:0] REG_TRI_COUNT   = 12'h020;
+  localparam logic [11:0] REG_SENSOR      = 12'h100;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4256_4445;
+  localparam logic [1:0]  OKAY            = 2'b00;
+  localparam logic [1:0]  SLVERR          = 2'b10;
+
+  // Sensor registers
+  localparam int SENSOR_TEMP        = 0;
+  localparam int SENSOR_DROOP       = 1;
+  localparam int SENSOR_TEMP_LIMIT  = 2;
+  localparam int SENSOR_DROOP_LIMIT = 3;
+  localparam int SENSOR_CONFIG      = 4;
+  localparam int SENSOR_STATUS      = 5;
+
+  //----------------------------------------------------------------------------
+  // Design ports
+  //----------------------------------------------------------------------------
+  logic         clk;
+  logic         clk_ref;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         ref_rst_n;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic         desc_last;
+  logic [255:0] desc_data;
+
+  logic         l1_req_valid;
+  logic         l1_req_ready;
+  logic [33:0]  l1_req_addr;
+  logic [7:0]   l1_req_tag;
+  logic         l1_rsp_valid;
+  logic         l1_rsp_ready;
+  logic [7:0]   l1_rsp_tag;
+  logic [511:0] l1_rsp_data;
+
+  logic         out0_valid;
+  logic         out0_ready;
+  logic [3:0]   out0_keep;
+  logic [511:0] out0_data;
+  logic         out1_valid;
+  logic         out1_ready;
+  logic [3:0]   out1_keep;
+  logic [511:0] out1_data;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_irq;
+  logic         clk_axi_phase;
+
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  //----------------------------------------------------------------------------
+  // Design
+  //----------------------------------------------------------------------------
+  brent_vde dut (
+    .clk           (clk),
+    .clk_ref       (clk_ref),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .ref_rst_n     (ref_rst_n),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_last     (desc_last),
+    .desc_data     (desc_data),
+    .l1_req_valid  (l1_req_valid),
+    .l1_req_ready  (l1_req_ready),
+    .l1_req_addr   (l1_req_addr),
+    .l1_req_tag    (l1_req_tag),
+    .l1_rsp_valid  (l1_rsp_valid),
+    .l1_rsp_ready  (l1_rsp_ready),
+    .l1_rsp_tag    (l1_rsp_tag),
+    .l1_rsp_data   (l1_rsp_data),
+    .out0_valid    (out0_valid),
+    .out0_ready    (out0_ready),
+    .out0_keep     (out0_keep),
+    .out0_data     (out0_data),
+    .out1_valid    (out1_valid),
+    .out1_ready    (out1_ready),
+    .out1_keep     (out1_keep),
+    .out1_data     (out1_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_irq       (axi_irq),
+    .clk_axi_phase (clk_axi_phase),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  //----------------------------------------------------------------------------
+  // Bench components
+  //----------------------------------------------------------------------------
+  tb_descriptor_driver #(
+    .MAX_TRIANGLES (MAX_TRIANGLES)
+  ) u_descriptors (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_last  (desc_last),
+    .desc_data  (desc_data)
+  );
+
+  tb_l1_memory u_l1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_addr  (l1_req_addr),
+    .l1_req_tag   (l1_req_tag),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_ready (l1_rsp_ready),
+    .l1_rsp_tag   (l1_rsp_tag),
+    .l1_rsp_data  (l1_rsp_data)
+  );
+
+  tb_stream_receiver #(
+    .STREAM (0)
+  ) u_out0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .out_valid (out0_valid),
+    .out_ready (out0_ready),
+    .out_keep  (out0_keep),
+    .out_data  (out0_data)
+  );
+
+  tb_stream_receiver #(
+    .STREAM (1)
+  ) u_out1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .out_valid (out1_valid),
+    .out_ready (out1_ready),
+    .out_keep  (out1_keep),
+    .out_data  (out1_data)
+  );
+
+  tb_axi_master u_axi (
+    .clk           (clk),
+    .clk_axi_phase (clk_axi_phase),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_irq       (axi_irq)
+  );
+
+  //----------------------------------------------------------------------------
+  // Run settings
+  //----------------------------------------------------------------------------
+  string           test_name   = "workload";
+  string           case_name;
+  real             period_ns   = 0.714;
+  int unsigned     lane_cycles = 1;
+  int unsigned     seed        = 1;
+  longint unsigned max_cycles  = 60000;
+  int unsigned     hold_off    = 256;
+  int unsigned     expected_drops  = 0;
+  int unsigned     expected_alarms = 0;
+  bit              checks_enabled  = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("lane_cycles=%d", lane_cycles));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+  end
+
+  //----------------------------------------------------------------------------
+  // Clocks
+  //----------------------------------------------------------------------------
+  // cycle counts clk rising edges and steps just before each one, so every
+  // process woken by an edge sees that edge's number.
+  initial begin
+    clk = 0;
+    #1;
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // Reference clock at 100 MHz, started at an odd offset to clk
+  initial begin
+    clk_ref = 0;
+    #3.217;
+    forever begin
+      #5.0 clk_ref = ~clk_ref;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Static inputs and sensor stimulus
+  //----------------------------------------------------------------------------
+  initial begin
+    rst_n     = 0;
+    axi_rst_n = 0;
+    ref_rst_n = 0;
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = 0;
+    sensor_stimulus_pkg::alarm       = 0;
+    sensor_stimulus_pkg::temperature = 16'h2A5C;
+    sensor_stimulus_pkg::droop       = 16'h0137;
+  end
+
+  //----------------------------------------------------------------------------
+  // Port rules around core reset
+  //----------------------------------------------------------------------------
+  // The synchronized reset reaches the port registers a few edges after rst_n
+  // falls, so ports are held to be quiet only from the ninth edge on.
+  int unsigned core_reset_age = 0;
+  int unsigned core_run_age   = 0;
+
+  always @(posedge clk) begin
+    core_reset_age = rst_n ? 0 : core_reset_age + 1;
+    core_run_age   = rst_n ? core_run_age + 1 : 0;
+    if (checks_enabled && core_reset_age > 8
+        && (desc_ready || l1_req_valid || l1_rsp_ready || out0_valid || out1_valid)) begin
+      fail("a core port is active while rst_n is asserted");
+    end
+    if (checks_enabled && core_run_age > 32 && l1_rsp_ready !== 1'b1) begin
+      fail("l1_rsp_ready low while setup is out of reset");
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Case files
+  //----------------------------------------------------------------------------
+  logic [31:0]  case_count  [3];
+  logic [255:0] case_beats  [3 * MAX_TRIANGLES];
+  logic [33:0]  case_addr   [MAX_LINES];
+  logic [511:0] case_lines  [MAX_LINES];
+  logic [127:0] case_expect [MAX_RECORDS];
+  int unsigned  triangle_count = 0;
+
+  task automatic load_case(string name);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    $readmemh({prefix, "_count.hex"}, case_count);
+    triangle_count = case_count[0];
+    if (case_count[0] == 0 || case_count[0] > MAX_TRIANGLES || case_count[1] > MAX_LINES
+        || case_count[2] > MAX_RECORDS) begin
+      fail($sformatf("case %s has sizes %0d %0d %0d outside the bench's arrays",
+                     name, case_count[0], case_count[1], case_count[2]));
+      return;
+    end
+    $readmemh({prefix, "_desc.hex"}, case_beats, 0, 3 * case_count[0] - 1);
+    $readmemh({prefix, "_mem_addr.hex"}, case_addr, 0, case_count[1] - 1);
+    $readmemh({prefix, "_mem_data.hex"}, case_lines, 0, case_count[1] - 1);
+    $readmemh({prefix, "_expect.hex"}, case_expect, 0, case_count[2] - 1);
+
+    for (int n = 0; n < 3 * triangle_count; n++) begin
+      u_descriptors.beats[n] = case_beats[n];
+    end
+    for (int n = 0; n < triangle_count; n++) begin
+      add_triangle({case_beats[3 * n + 2], case_beats[3 * n + 1], case_beats[3 * n]});
+    end
+    for (int n = 0; n < case_count[1]; n++) begin
+      u_l1.load_line(case_addr[n], case_lines[n]);
+    end
+    for (int n = 0; n < case_count[2]; n++) begin
+      add_expected(case_expect[n]);
+    end
+    $display("case %s: %0d triangles, %0d lines, %0d records", name, triangle_count,
+             case_count[1], case_count[2]);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Resets
+  //----------------------------------------------------------------------------
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Release at odd points in the clk cycle, reference side first
+  task automatic power_on_reset();
+    rst_n     = 0;
+    axi_rst_n = 0;
+    ref_rst_n = 0;
+    wait_cycles(80);
+    #(period_ns * 0.31);
+    ref_rst_n = 1;
+    wait_cycles(3);
+    #(period_ns * 0.47);
+    axi_rst_n = 1;
+    wait_cycles(2);
+    #(period_ns * 0.23);
+    rst_n = 1;
+    core_reset_released();
+    wait_cycles(16);
+
+    // The reference side's reset state reaches STATUS only after about seven
+    // clk_ref cycles, so register checks start after 100 clk cycles.
+    checks_enabled       = 1;
+    u_axi.checks_enabled = 1;
+    u_out0.enabled       = 1;
+    u_out1.enabled       = 1;
+    wait_cycles(84);
+  endtask
+
+  task automatic core_reset(int unsigned length);
+    #(period_ns * 0.41);
+    rst_n = 0;
+    core_reset_asserted();
+    wait_cycles(length);
+    #(period_ns * 0.13);
+    rst_n = 1;
+    core_reset_released();
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Traffic helpers
+  //----------------------------------------------------------------------------
+  // Wait until every expected record is in, failing when deliveries stop
+  task automatic wait_traffic_done(int unsigned stall_limit);
+    int unsigned     last_count;
+    longint unsigned last_change;
+    last_count  = records_received;
+    last_change = cycle;
+    while (records_outstanding() > 0 || !u_descriptors.idle()) begin
+      @(posedge clk);
+      if (records_received != last_count) begin
+        last_count  = records_received;
+        last_change = cycle;
+      end else if (cycle - last_change > stall_limit) begin
+        fail($sformatf("no record for %0d cycles with %0d records outstanding (L1 reads open %0d)",
+                       stall_limit, records_outstanding(), u_l1.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_records(int unsigned count, int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (records_received < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d records after %0d cycles", records_received, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Counters since the last core reset, read once traffic has settled
+  task automatic check_counters();
+    u_axi.read_check(REG_UVERT_COUNT, records_since_release, '1, OKAY);
+    u_axi.read_check(REG_TRI_COUNT, triangles_since_release, '1, OKAY);
+    u_axi.read_check(REG_DROP_COUNT, expected_drops, '1, OKAY);
+    u_axi.read_check(REG_ALARM_COUNT, expected_alarms, '1, OKAY);
+  endtask
+
+  task automatic sensor_read_check(int index, logic [15:0] expected);
+    u_axi.read_check(REG_SENSOR + 12'(4 * index), {16'h0, expected}, '1, OKAY);
+  endtask
+
+  task automatic sensor_write_check(int index, logic [15:0] value);
+    u_axi.write_check(REG_SENSOR + 12'(4 * index), {16'hFFFF, value}, 4'b1111, OKAY);
+  endtask
+
+  // axi_irq as seen at the next clk_axi edge
+  task automatic check_irq(logic expected, string when);
+    u_axi.wait_cycles(4);
+    if (axi_irq !== expected) begin
+      fail($sformatf("axi_irq is %b %s, expected %b", axi_irq, when, expected));
+    end
+  endtask
+
+  // Send one return for a tag that awaits no line, once the fetch side is idle
+  task automatic stray_return(logic [7:0] tag);
+    int unsigned returns_before;
+    returns_before     = u_l1.stray_returns;
+    u_l1.stray_tag     = tag;
+    u_l1.stray_request = 1;
+    while (u_l1.stray_returns == returns_before) begin
+      @(posedge clk);
+    end
+    expected_drops++;
+    wait_cycles(16);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Throughput
+  //----------------------------------------------------------------------------
+  // The steady window runs from the delivery of the tenth to that of the ninetieth
+  // percentile record, which leaves out the pipe filling and the uneven drain.
+  task automatic report_rate(bit assert_bound);
+    int unsigned rate;
+    int unsigned bound;
+    rate  = window_rate(0.10, 0.90);
+    bound = (4000 * 97) / (100 * lane_cycles);
+    $display("FIGURE uverts_per_kcycle %0d", rate);
+    if (assert_bound && rate < bound) begin
+      fail($sformatf("steady rate %0d micro-vertices per 1000 cycles is below %0d", rate, bound));
+    end
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Runs
+  //----------------------------------------------------------------------------
+  task automatic run_stream(bit assert_rate);
+    u_descriptors.send(0, triangle_count);
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+    report_rate(assert_rate);
+  endtask
+
+  task automatic test_workload();
+    u_l1.latency_min  = 24;
+    u_l1.latency_span = 24;
+    run_stream(1);
+  endtask
+
+  task automatic test_level6();
+    u_l1.latency_min  = 24;
+    u_l1.latency_span = 24;
+    run_stream(1);
+  endtask
+
+  task automatic test_small();
+    u_l1.latency_min       = 8;
+    u_l1.latency_span      = 40;
+    u_out0.ready_pct       = 80;
+    u_out1.ready_pct       = 90;
+    u_descriptors.valid_pct = 70;
+    run_stream(0);
+  endtask
+
+  task automatic test_special();
+    u_l1.latency_min  = 8;
+    u_l1.latency_span = 24;
+    run_stream(0);
+  endtask
+
+  task automatic test_latency();
+    u_l1.latency_min        = 40;
+    u_l1.latency_span       = 360;
+    u_l1.request_ready_pct  = 60;
+    u_l1.return_valid_pct   = 70;
+    u_out0.ready_pct        = 50;
+    u_out1.ready_pct        = 85;
+    u_out1.stall_interval   = 300;
+    u_out1.stall_length     = 120;
+    u_descriptors.valid_pct = 80;
+    run_stream(0);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Core reset alone
+  //----------------------------------------------------------------------------
+  // The reset lasts 40 cycles against an L1 latency of at least 150, so reads
+  // issued before it are still open at release and must never come back.
+  task automatic test_reset_core();
+    int unsigned     half;
+    int unsigned     cancelled_before;
+    logic [31:0]     status;
+    longint unsigned start;
+
+    half = triangle_count / 2;
+    u_l1.latency_min  = 150;
+    u_l1.latency_span = 100;
+    u_out0.ready_pct  = 90;
+    u_descriptors.send(0, half);
+
+    // Registers of the other domains, which rst_n must leave alone
+    u_axi.write_check(REG_HOLD_OFF, 32'd300, 4'b1111, OKAY);
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h1, 4'b1111, OKAY);
+    sensor_write_check(SENSOR_DROOP_LIMIT, 16'h6B6B);
+
+    // Mid-traffic with reads open
+    start = cycle;
+    while (!(records_received >= 100 && u_l1.outstanding() >= 4)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("no point with records flowing and L1 reads open before the core reset");
+        break;
+      end
+    end
+    cancelled_before = u_l1.reads_cancelled;
+    $display("core reset at cycle %0d with %0d L1 reads open, %0d records in", cycle,
+             u_l1.outstanding(), records_received);
+
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(20);
+        u_axi.read_value(REG_STATUS, status);
+        if (status[1] !== 1'b1) begin
+          fail($sformatf("STATUS %08h does not show CORE_RESET during rst_n", status));
+        end
+      end
+    join
+    if (u_l1.reads_cancelled == cancelled_before) begin
+      fail("the core reset cancelled no L1 read, so the stale-return case was not reached");
+    end
+
+    // Traffic again from the first cycle after release
+    u_descriptors.send(half, triangle_count - half);
+    u_axi.read_check(REG_HOLD_OFF, 32'd300, 32'hFFFF, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h1, 32'h3, OKAY);
+    sensor_read_check(SENSOR_DROOP_LIMIT, 16'h6B6B);
+    u_axi.write_check(REG_HOLD_OFF, 32'd256, 4'b1111, OKAY);
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    u_axi.read_check(REG_STATUS, 32'h0, 32'h7, OKAY);
+    check_counters();
+
+    // Stray return on an idle slot is dropped and counted
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h2, 4'b1111, OKAY);
+    stray_return(8'h47);
+    u_axi.read_check(REG_DROP_COUNT, expected_drops, '1, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h2, 32'h3, OKAY);
+    check_irq(1, "after a dropped L1 return");
+    u_axi.write_check(REG_IRQ_STATUS, 32'h2, 4'b1111, OKAY);
+    check_irq(0, "after clearing DROP");
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
+    check_counters();
+    report_rate(0);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // AXI reset alone
+  //----------------------------------------------------------------------------
+  int unsigned phase_changes = 0;
+  logic        phase_seen    = 0;
+
+  always @(posedge clk) begin
+    if (clk_axi_phase !== phase_seen) begin
+      phase_changes++;
+    end
+    phase_seen <= clk_axi_phase;
+  end
+
+  // One sensor read cut by a short AXI reset, then a read of another sensor
+  // register in the first clk_axi cycle after release. SLVERR is allowed while
+  // the AXI side recovers, and the old answer never.
+  task automatic sensor_read_across_reset(int delay, int old_index, int new_index,
+                                          logic [15:0] old_value, logic [15:0] new_value);
+    logic [31:0]     data;
+    logic [1:0]      response;
+    bit              completed;
+    longint unsigned accept_cycle;
+    int              tries;
+
+    fork
+      u_axi.read(REG_SENSOR + 12'(4 * old_index), data, response, completed, accept_cycle);
+      begin
+        u_axi.wait_cycles(delay);
+        #(period_ns * 0.29);
+        axi_rst_n = 0;
+        u_axi.wait_cycles(3);
+        #(period_ns * 0.61);
+        axi_rst_n = 1;
+      end
+    join
+    if (completed) begin
+      fail($sformatf("sensor read of register %0d ended before the AXI reset %0d cycles in, so the reset missed it",
+                     old_index, delay));
+    end
+
+    u_axi.wait_drive_point();
+    tries = 0;
+    do begin
+      u_axi.read(REG_SENSOR + 12'(4 * new_index), data, response, completed, accept_cycle);
+      tries++;
+      if (!completed) begin
+        fail("sensor read after the AXI reset did not complete");
+        return;
+      end
+      if (response == OKAY && data !== {16'h0, new_value}) begin
+        fail($sformatf("sensor register %0d read %08h after a short AXI reset, expected %04h%s",
+                       new_index, data, new_value,
+                       data[15:0] == old_value ? " (the answer of the cut access)" : ""));
+      end
+    end while (response == SLVERR && tries < 40);
+    if (response != OKAY) begin
+      fail($sformatf("sensor register %0d still answers %0d after %0d tries", new_index, response, tries));
+    end
+    $display("AXI reset %0d cycles into a sensor read: the next read took %0d tries", delay, tries);
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0]     data;
+    logic [1:0]      response;
+    bit              completed;
+    longint unsigned accept_cycle;
+    int unsigned     changes_before;
+
+    u_l1.latency_min  = 8;
+    u_l1.latency_span = 40;
+    u_descriptors.send(0, triangle_count);
+    wait_records(50, 20000);
+
+    // Registers of the AXI side return to their reset values
+    u_axi.write_check(REG_HOLD_OFF, 32'h0000_0123, 4'b1111, OKAY);
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h3, 4'b1111, OKAY);
+
+    // Reset in the middle of a register read
+    fork
+      u_axi.read(REG_UVERT_COUNT, data, response, completed, accept_cycle);
+      begin
+        u_axi.wait_cycles(1);
+        #(period_ns * 0.37);
+        axi_rst_n      = 0;
+        changes_before = phase_changes;
+        u_axi.wait_cycles(12);
+        if (phase_changes - changes_before < 20) begin
+          fail($sformatf("clk_axi_phase changed %0d times in 12 clk_axi cycles of axi_rst_n",
+                         phase_changes - changes_before));
+        end
+        #(period_ns * 0.83);
+        axi_rst_n = 1;
+      end
+    join
+    if (completed) begin
+      fail("a read spanning axi_rst_n completed");
+    end
+
+    // Access in the first clk_axi cycle after release
+    u_axi.wait_drive_point();
+    u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'd256, 32'hFFFF, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h0, 32'h3, OKAY);
+
+    // Short resets inside sensor accesses
+    sensor_stimulus_pkg::temperature = 16'h1357;
+    sensor_stimulus_pkg::droop       = 16'h2468;
+    u_axi.wait_cycles(20);
+    sensor_read_across_reset(1, SENSOR_TEMP, SENSOR_DROOP, 16'h1357, 16'h2468);
+    sensor_read_across_reset(4, SENSOR_DROOP, SENSOR_TEMP, 16'h2468, 16'h1357);
+    sensor_read_across_reset(9, SENSOR_TEMP, SENSOR_DROOP, 16'h1357, 16'h2468);
+    sensor_read_across_reset(15, SENSOR_DROOP, SENSOR_TEMP, 16'h2468, 16'h1357);
+    sensor_read_across_reset(22, SENSOR_TEMP, SENSOR_DROOP, 16'h1357, 16'h2468);
+
+    // A write cut by a reset leaves the old or the new value
+    sensor_write_check(SENSOR_TEMP_LIMIT, 16'h0F0F);
+    fork
+      u_axi.write(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), 32'h0000_7070, 4'b1111, 0,
+                  response, completed, accept_cycle);
+      begin
+        u_axi.wait_cycles(3);
+        #(period_ns * 0.52);
+        axi_rst_n = 0;
+        u_axi.wait_cycles(2);
+        #(period_ns * 0.19);
+        axi_rst_n = 1;
+      end
+    join
+    u_axi.wait_drive_point();
+    begin
+      int tries;
+      tries = 0;
+      do begin
+        u_axi.read(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), data, response, completed, accept_cycle);
+        tries++;
+      end while (completed && response == SLVERR && tries < 40);
+      if (!completed || response != OKAY || (data !== 32'h0F0F && data !== 32'h7070)) begin
+        fail($sformatf("TEMP_LIMIT after a write cut by axi_rst_n: completed %0d response %0d data %08h",
+                       completed, response, data));
+      end
+    end
+    sensor_write_check(SENSOR_TEMP_LIMIT, 16'h3C3C);
+    sensor_read_check(SENSOR_TEMP_LIMIT, 16'h3C3C);
+
+    // Core traffic never noticed
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+    report_rate(0);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Reference reset alone
+  //----------------------------------------------------------------------------
+  task automatic test_reset_ref();
+    logic [31:0]     data;
+    logic [1:0]      response;
+    bit              completed;
+    longint unsigned accept_cycle;
+    int              tries;
+
+    u_l1.latency_min  = 8;
+    u_l1.latency_span = 40;
+    u_descriptors.send(0, triangle_count);
+    sensor_stimulus_pkg::temperature = 16'h0BCD;
+    sensor_stimulus_pkg::droop       = 16'h0456;
+
+    sensor_read_check(SENSOR_TEMP, 16'h0BCD);
+    sensor_write_check(SENSOR_TEMP_LIMIT, 16'h0A0B);
+    sensor_read_check(SENSOR_TEMP_LIMIT, 16'h0A0B);
+    u_axi.write_check(REG_HOLD_OFF, 32'd320, 4'b1111, OKAY);
+
+    // Reset during an access: it must end, with the right data or SLVERR
+    fork
+      u_axi.read(REG_SENSOR + 12'(4 * SENSOR_DROOP), data, response, completed, accept_cycle);
+      begin
+        u_axi.wait_cycles(2);
+        #(period_ns * 0.71);
+        ref_rst_n = 0;
+      end
+    join
+    if (!completed) begin
+      fail("sensor read under ref_rst_n did not complete");
+    end else if (response == OKAY && data !== 32'h0456) begin
+      fail($sformatf("sensor read under ref_rst_n returned %08h", data));
+    end else begin
+      $display("sensor read cut by ref_rst_n answered %s", response == OKAY ? "OKAY" : "SLVERR");
+    end
+
+    // While the reference side is in reset
+    u_axi.wait_cycles(30);
+    u_axi.read_check(REG_SENSOR + 12'(4 * SENSOR_TEMP), 32'h0, 32'h0, SLVERR);
+    u_axi.write_check(REG_SENSOR + 12'(4 * SENSOR_CONFIG), 32'h0000_0011, 4'b1111, SLVERR);
+    u_axi.read_check(REG_STATUS, 32'h4, 32'h6, OKAY);
+    u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
+    u_axi.wait_cycles(150);
+    u_axi.read_check(REG_SENSOR + 12'(4 * SENSOR_DROOP), 32'h0, 32'h0, SLVERR);
+
+    // Release, then access at once
+    #(period_ns * 0.44);
+    ref_rst_n = 1;
+    u_axi.wait_drive_point();
+    tries = 0;
+    do begin
+      u_axi.read(REG_SENSOR + 12'(4 * SENSOR_DROOP), data, response, completed, accept_cycle);
+      tries++;
+      if (completed && response == OKAY && data !== 32'h0456) begin
+        fail($sformatf("DROOP read %08h right after ref_rst_n release, expected 0456", data));
+      end
+    end while (completed && response == SLVERR && tries < 40);
+    if (!completed || response != OKAY) begin
+      fail($sformatf("sensor window still fails %0d accesses after ref_rst_n release", tries));
+    end
+    $display("reference reset released: the first sensor read took %0d tries", tries);
+    sensor_write_check(SENSOR_CONFIG, 16'h0033);
+    sensor_read_check(SENSOR_CONFIG, 16'h0033);
+    sensor_read_check(SENSOR_TEMP, 16'h0BCD);
+    sensor_read_check(SENSOR_TEMP_LIMIT, 16'h0A0B);
+    u_axi.read_check(REG_STATUS, 32'h0, 32'h6, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'd320, 32'hFFFF, OKAY);
+
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+    report_rate(0);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Droop alarm
+  //----------------------------------------------------------------------------
+  // Issue is not a port, so it is judged at the outputs, where the pipe adds a
+  // fixed latency. Let E be the first clk edge after an alarm rises and F the
+  // first after it falls. A micro-vertex issued at edge E+3 or later breaks the
+  // four-cycle rule. Two checks follow.
+  //
+  // Bound: issue follows the L1 return of the record's offset line, so the pipe
+  // latency is below the smallest return-to-output latency seen (latency_min).
+  // No record may be delivered from edge E+3+latency_min until E+HOLD_OFF,
+  // before which the hold-off cannot end.
+  //
+  // Gap: by the specification's edge chain, issue stops at E+2 and restarts at
+  // max(F, E+2)+HOLD_OFF+3, so the output gap holds exactly that many missing
+  // issue slots. A gap one short means issue stopped an edge late.
+  longint unsigned pulse_edge      [$];
+  longint unsigned pulse_fall_edge [$];
+
+  task automatic alarm_pulse(real offset_ns, real width_ns);
+    @(posedge clk);
+    pulse_edge.push_back(cycle + 1);
+    #(offset_ns);
+    sensor_stimulus_pkg::alarm = 1;
+    #(width_ns);
+    sensor_stimulus_pkg::alarm = 0;
+    pulse_fall_edge.push_back(cycle + 1);
+    expected_alarms++;
+  endtask
+
+  task automatic test_alarm();
+    real         offsets [7] = '{0.001, 0.100, 0.250, 0.357, 0.500, 0.650, 0.712};
+    logic [31:0] status;
+
+    u_l1.latency_min  = 16;
+    u_l1.latency_span = 16;
+    u_descriptors.send(0, triangle_count);
+    wait_records(1500, 20000);
+
+    // Short pulses at several phases, each after the last hold-off ended
+    foreach (offsets[n]) begin
+      alarm_pulse(offsets[n] * period_ns / 0.714, 0.1);
+      if (n == 0) begin
+        u_axi.read_value(REG_STATUS, status);
+        if (status[0] !== 1'b1) begin
+          fail($sformatf("STATUS %08h does not show HOLD during the hold-off", status));
+        end
+      end
+      wait_cycles(hold_off + 160);
+    end
+
+    // Long alarm
+    @(posedge clk);
+    pulse_edge.push_back(cycle + 1);
+    #(period_ns * 0.3);
+    sensor_stimulus_pkg::alarm = 1;
+    expected_alarms++;
+    u_axi.read_check(REG_SENSOR + 12'(4 * SENSOR_STATUS), 32'h1, 32'h1, OKAY);
+    wait_cycles(300);
+    #(period_ns * 0.55);
+    sensor_stimulus_pkg::alarm = 0;
+    pulse_fall_edge.push_back(cycle + 1);
+    wait_cycles(hold_off + 160);
+
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+    u_axi.read_check(REG_IRQ_STATUS, 32'h1, 32'h1, OKAY);
+    check_alarm_pulses();
+    report_rate(0);
+  endtask
+
+  task automatic check_alarm_pulses();
+    longint unsigned first_forbidden;
+    longint unsigned hold_end;
+    longint unsigned last_before;
+    longint unsigned resumed;
+    longint unsigned gap_edges;
+    longint unsigned expected_edges;
+    $display("FIGURE alarm_latency_bound %0d", latency_min);
+    if (latency_min > 1000) begin
+      fail("no input-to-output latency was measured");
+      return;
+    end
+    foreach (pulse_edge[n]) begin
+      first_forbidden = pulse_edge[n] + 3 + latency_min;
+      hold_end        = pulse_fall_edge[n] + hold_off;
+      if (delivered_between(pulse_edge[n] > 16 ? pulse_edge[n] - 16 : 0, pulse_edge[n]) == 0) begin
+        fail($sformatf("alarm %0d at edge %0d met an idle output, so it proves nothing", n, pulse_edge[n]));
+      end
+      if (delivered_between(first_forbidden, hold_end) != 0) begin
+        fail($sformatf("alarm %0d at edge %0d: %0d records delivered in edges %0d to %0d, issued after the fourth cycle",
+                       n, pulse_edge[n], delivered_between(first_forbidden, hold_end), first_forbidden, hold_end));
+      end
+      last_before = last_delivery_before(first_forbidden);
+      resumed     = first_delivery_from(first_forbidden);
+      if (resumed == 0 || resumed > hold_end + latency_min + 32) begin
+        fail($sformatf("alarm %0d at edge %0d: output resumed at edge %0d, hold-off ends near %0d",
+                       n, pulse_edge[n], resumed, hold_end));
+        continue;
+      end
+
+      // With LANE_CYCLES = 2 issue slots come every other edge, so the gap may be
+      // one edge short. A lane without an offset word at either end of the hold
+      // widens the gap, so only a wide excess counts as a late release.
+      gap_edges      = resumed - last_before - 1;
+      expected_edges = (pulse_fall_edge[n] > pulse_edge[n] + 2 ? pulse_fall_edge[n] : pulse_edge[n] + 2)
+                       + hold_off + 3 - pulse_edge[n] - 2;
+      $display("alarm %0d: edge %0d, last record before the hold at edge %0d, resumed at edge %0d, gap %0d edges, %0d expected",
+               n, pulse_edge[n], last_before, resumed, gap_edges, expected_edges);
+      if (gap_edges + lane_cycles - 1 < expected_edges) begin
+        fail($sformatf("alarm %0d at edge %0d: output gap of %0d edges, %0d expected, so issue stopped late",
+                       n, pulse_edge[n], gap_edges, expected_edges));
+      end else if (gap_edges > expected_edges + 2 + 2 * lane_cycles) begin
+        fail($sformatf("alarm %0d at edge %0d: output gap of %0d edges, %0d expected, so the hold-off ended late",
+                       n, pulse_edge[n], gap_edges, expected_edges));
+      end
+    end
+  endtask
+
+  function automatic longint unsigned last_delivery_before(longint unsigned limit);
+    longint unsigned last;
+    last = 0;
+    foreach (delivery_cycle[n]) begin
+      if (delivery_cycle[n] < limit) begin
+        last = delivery_cycle[n];
+      end
+    end
+    return last;
+  endfunction
+
+  //----------------------------------------------------------------------------
+  // Register map
+  //----------------------------------------------------------------------------
+  task automatic same_cycle_access(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value,
+                                   logic [31:0] mask);
+    logic [31:0]     data;
+    logic [1:0]      read_response;
+    logic [1:0]      write_response;
+    bit              read_done;
+    bit              write_done;
+    longint unsigned read_cycle;
+    longint unsigned write_cycle;
+
+    u_axi.wait_drive_point();
+    fork
+      u_axi.write(address, new_value, 4'b1111, 0, write_response, write_done, write_cycle);
+      u_axi.read(address, data, read_response, read_done, read_cycle);
+    join
+    if (!read_done || !write_done || read_response != OKAY || write_response != OKAY) begin
+      fail($sformatf("read and write of %03h together failed", address));
+    end else if (read_cycle == write_cycle && (data & mask) !== (old_value & mask)) begin
+      fail($sformatf("read of %03h taken with a write returned %08h, expected the old %08h",
+                     address, data, old_value));
+    end else if (read_cycle < write_cycle && (data & mask) !== (old_value & mask)) begin
+      fail($sformatf("read of %03h taken before a write returned %08h, expected %08h", address, data, old_value));
+    end else if (read_cycle > write_cycle && (data & mask) !== (new_value & mask)) begin
+      fail($sformatf("read of %03h taken after a write returned %08h, expected %08h", address, data, new_value));
+    end
+    if (read_cycle != write_cycle) begin
+      $display("note: read of %03h taken in clk_axi cycle %0d, write in %0d", address, read_cycle, write_cycle);
+    end
+    u_axi.read_check(address, new_value, mask, OKAY);
+  endtask
+
+  task automatic test_registers();
+    logic [1:0]      response;
+    bit              completed;
+    longint unsigned accept_cycle;
+    logic [11:0]     unmapped [6] = '{12'h024, 12'h02C, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+
+    // Reset values
+    u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
+    u_axi.read_check(REG_STATUS, 32'h0, 32'h7, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h0, 32'h3, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'd256, 32'hFFFF, OKAY);
+    u_axi.read_check(REG_DROP_COUNT, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_ALARM_COUNT, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_UVERT_COUNT, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_TRI_COUNT, 32'h0, '1, OKAY);
+    check_irq(0, "after reset");
+
+    // Byte strobes on HOLD_OFF
+    u_axi.write_check(REG_HOLD_OFF, 32'hFFFF_ABCD, 4'b1111, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_ABCD, 32'hFFFF, OKAY);
+    u_axi.write_check(REG_HOLD_OFF, 32'h0000_0012, 4'b0001, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_AB12, 32'hFFFF, OKAY);
+    u_axi.write_check(REG_HOLD_OFF, 32'h0000_3400, 4'b0010, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_3412, 32'hFFFF, OKAY);
+    u_axi.write_check(REG_HOLD_OFF, 32'h5656_5656, 4'b0000, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_3412, 32'hFFFF, OKAY);
+    u_axi.write_check(REG_HOLD_OFF, 32'h7777_0000, 4'b1100, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_3412, 32'hFFFF, OKAY);
+
+    // Address and data on separate cycles
+    u_axi.write(REG_HOLD_OFF, 32'h0000_0100, 4'b1111, 3, response, completed, accept_cycle);
+    if (!completed || response != OKAY) begin
+      fail("write with data three cycles after the address failed");
+    end
+    u_axi.read_check(REG_HOLD_OFF, 32'd256, 32'hFFFF, OKAY);
+
+    // IRQ_ENABLE
+    u_axi.write_check(REG_IRQ_ENABLE, 32'hFFFF_FFFE, 4'b1111, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h2, 32'h3, OKAY);
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h0000_0001, 4'b0000, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h2, 32'h3, OKAY);
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h0, 4'b1111, OKAY);
+
+    // Read-only registers ignore writes
+    u_axi.write(REG_ID, 32'h0, 4'b1111, 0, response, completed, accept_cycle);
+    u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
+    u_axi.write(REG_UVERT_COUNT, 32'h1234_5678, 4'b1111, 0, response, completed, accept_cycle);
+    u_axi.read_check(REG_UVERT_COUNT, 32'h0, '1, OKAY);
+    u_axi.write(REG_IRQ_STATUS, 32'h3, 4'b1111, 0, response, completed, accept_cycle);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
+
+    // Unmapped addresses
+    foreach (unmapped[n]) begin
+      u_axi.read_check(unmapped[n], 32'h0, '1, SLVERR);
+    end
+    u_axi.write_check(12'h024, 32'h1, 4'b1111, SLVERR);
+    u_axi.write_check(12'h140, 32'h1, 4'b1111, SLVERR);
+
+    // Read and write of one register in one cycle
+    same_cycle_access(REG_HOLD_OFF, 32'd256, 32'h0000_0200, 32'hFFFF);
+    same_cycle_access(REG_IRQ_ENABLE, 32'h0, 32'h1, 32'h3);
+    u_axi.write_check(REG_HOLD_OFF, 32'd256, 4'b1111, OKAY);
+
+    // Sensor window
+    sensor_read_check(SENSOR_TEMP, sensor_stimulus_pkg::temperature);
+    sensor_read_check(SENSOR_DROOP, sensor_stimulus_pkg::droop);
+    sensor_write_check(SENSOR_TEMP_LIMIT, 16'h5A5A);
+    sensor_write_check(SENSOR_DROOP_LIMIT, 16'hA5A5);
+    sensor_write_check(SENSOR_CONFIG, 16'h00F1);
+    sensor_read_check(SENSOR_TEMP_LIMIT, 16'h5A5A);
+    sensor_read_check(SENSOR_DROOP_LIMIT, 16'hA5A5);
+    sensor_read_check(SENSOR_CONFIG, 16'h00F1);
+    sensor_read_check(SENSOR_STATUS, 16'h0000);
+    u_axi.write(REG_SENSOR + 12'(4 * SENSOR_TEMP), 32'h0000_FFFF, 4'b1111, 0, response, completed, accept_cycle);
+    sensor_read_check(SENSOR_TEMP, sensor_stimulus_pkg::temperature);
+    sensor_write_check(6, 16'hBEEF);
+    sensor_read_check(6, 16'h0000);
+    sensor_read_check(15, 16'h0000);
+    same_cycle_access(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), 32'h5A5A, 32'h0000_1E1E, 32'hFFFF_FFFF);
+
+    // Counters after traffic
+    u_l1.latency_min  = 8;
+    u_l1.latency_span = 40;
+    u_descriptors.send(0, triangle_count);
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+
+    // DROP interrupt, enabled
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h2, 4'b1111, OKAY);
+    stray_return(8'h05);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h2, 32'h3, OKAY);
+    check_irq(1, "with DROP pending and enabled");
+    u_axi.write_check(REG_IRQ_STATUS, 32'h1, 4'b1111, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h2, 32'h3, OKAY);
+    u_axi.write_check(REG_IRQ_STATUS, 32'h2, 4'b1111, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
+    check_irq(0, "after clearing DROP");
+
+    // ALARM interrupt, masked then enabled
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h2, 4'b1111, OKAY);
+    alarm_pulse(0.2 * period_ns, 0.1);
+    u_axi.read_check(REG_STATUS, 32'h1, 32'h1, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h1, 32'h3, OKAY);
+    check_irq(0, "with ALARM pending but masked");
+    u_axi.write_check(REG_IRQ_ENABLE, 32'h1, 4'b1111, OKAY);
+    check_irq(1, "with ALARM pending and enabled");
+    wait_cycles(hold_off + 16);
+    u_axi.read_check(REG_STATUS, 32'h0, 32'h1, OKAY);
+    u_axi.write_check(REG_IRQ_STATUS, 32'h1, 4'b1111, OKAY);
+    check_irq(0, "after clearing ALARM");
+    check_counters();
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Watchdog
+  //----------------------------------------------------------------------------
+  initial begin
+    #1;
+    wait (cycle >= max_cycles);
+    fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("records %0d of %0d expected, L1 reads %0d, returns %0d, cancelled %0d",
+             records_received, records_expected, u_l1.requests_accepted, u_l1.returns_done,
+             u_l1.reads_cancelled);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Sequence
+  //----------------------------------------------------------------------------
+  initial begin
+    #0.5;
+    case (test_name)
+      "workload":   case_name = "workload";
+      "level6":     case_name = "level6";
+      "small":      case_name = "small";
+      "special":    case_name = "special";
+      "latency":    case_name = "latency";
+      "reset_core": case_name = "reset";
+      "reset_axi":  case_name = "small";
+      "reset_ref":  case_name = "small";
+      "alarm":      case_name = "level6";
+      "registers":  case_name = "small";
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, clk period %0.3f ns, LANE_CYCLES %0d, seed %0d", test_name, case_name,
+             period_ns, lane_cycles, seed);
+    load_case(case_name);
+
+    power_on_reset();
+    if (error_count == 0) begin
+      case (test_name)
+        "workload":   test_workload();
+        "level6":     test_level6();
+        "small":      test_small();
+        "special":    test_special();
+        "latency":    test_latency();
+        "reset_core": test_reset_core();
+        "reset_axi":  test_reset_axi();
+        "reset_ref":  test_reset_ref();
+        "alarm":      test_alarm();
+        "registers":  test_registers();
+        default: ;
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule
