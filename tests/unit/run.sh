@@ -36,7 +36,7 @@ failures=0
 for entry in "${runs[@]}"; do
   read -r name testbench unit vectors parameters <<<"$entry"
   sources=("$root/rtl/fp_pkg.sv" "$root/rtl/clock_gate.sv" "$root/tb/models/asap7_cells.sv"
-           "$root/rtl/$unit.sv" "$root/tests/unit/$testbench.sv")
+           "$root/rtl/$unit.sv" "$root/tests/unit/unit_checker.sv" "$root/tests/unit/$testbench.sv")
 
   # Verilator
   log=$build/$name.verilator.log
