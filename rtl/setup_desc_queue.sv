@@ -68,7 +68,7 @@ module setup_desc_queue (
   end
 
   // Descriptor framing
-  desc_last_on_third_beat : assert property (@(posedge clk) disable iff (!rst_n)
+  desc_last_on_third_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> (desc_last == (beat == 2'd2)));
 
   //----------------------------------------------------------------------------

@@ -157,7 +157,7 @@ module setup_feed_issue
       end
     end
 
-    feed_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    feed_credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credits[lane] <= 5'(FEED_CREDITS));
   end
 

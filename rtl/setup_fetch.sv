@@ -200,7 +200,7 @@ module setup_fetch
       end
     end
 
-    triangle_queue_never_overflows : assert property (@(posedge clk) disable iff (!rst_n)
+    triangle_queue_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push |-> (queue_count != 3'(QUEUE_DEPTH)));
 
     // Line walk of the active triangle
