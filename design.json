@@ -116,8 +116,7 @@
   "flow": {
     "config": "flow/brent_vde/config.mk",
     "sdc": [
-      "constraints/brent_vde_func.sdc",
-      "constraints/brent_vde_shift.sdc"
+      "constraints/brent_vde_func.sdc"
     ]
   },
   "goal": {

@@ -98,8 +98,7 @@
   "flow": {
     "config": "flow/vde_lane/config.mk",
     "sdc": [
-      "constraints/vde_lane_func.sdc",
-      "constraints/vde_lane_shift.sdc"
+      "constraints/vde_lane_func.sdc"
     ]
   },
   "goal": {

@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/vde_setup/config.mk",
     "sdc": [
-      "constraints/vde_setup_func.sdc",
-      "constraints/vde_setup_shift.sdc"
+      "constraints/vde_setup_func.sdc"
     ]
   },
   "goal": {

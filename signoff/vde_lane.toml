@@ -18,6 +18,32 @@ sdc  = ["constraints/vde_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/vde_lane_shift.sdc"]
 
+
+#---- Port budgets (the partition's own: 25% of the period inside, 75% outside)
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5355]
+output_ns = [0.0, 0.5355]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 #---- Macros
 [[macro]]
 name  = "fakeram7_64x256"
@@ -29,3 +55,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
+
+# Macros of the rest of the design, for the top-level bench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "thermal_droop_sensor"
+model = ["tb/sensor_stimulus_pkg.sv", "macros/sensor/thermal_droop_sensor.sv"]
