@@ -1,0 +1,261 @@
+#------------------------------------------------------------------------------
+# Makefile  Brent-VDE build, layout and hand-off per level
+#------------------------------------------------------------------------------
+
+LEVEL     ?= vde_lane
+LEVELS    := vde_lane vde_setup brent_vde
+BUILD     := build/$(LEVEL)
+STAMPS    := $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/$(LEVEL).mk
+
+.PHONY: all synth floorplan place cts route flow-check views picture equiv early ci ci-flow clean-level \
+        FORCE
+all: place
+
+#==============================================================================
+# Libraries
+#==============================================================================
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS   := RVT LVT SLVT
+
+# Cells of one corner (SS, TT or FF) in every flavor
+std_libs = $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+STD_LEFS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   := $(LEVEL_MACRO_LEFS) $(foreach macro,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS   := $(LEVEL_MACRO_LIBS) $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates come from the RTL
+# or the scan swap only. A level may bar more cells (LEVEL_DONT_USE).
+DONT_USE_CELLS := $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(LEVEL_DONT_USE))
+
+# SLVT cells are priced up so that their share stays under the cap.
+SLVT_PRICE ?= 0.2
+
+#==============================================================================
+# Synthesis
+#==============================================================================
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL_TOP).v
+
+# Settings that shape a stage's result go on its command line, which the
+# stage's hash covers, so that changing one reruns the stage.
+SYNTH_KEY  = SYNTH_CMD='$(SYNTH_CMD)' SLVT_PRICE=$(SLVT_PRICE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+LAYOUT_KEY = PNR_FLOW_VARS="$(PNR_FLOW_VARS)" DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+synth: $(STAMPS)/synth.stamp
+$(STAMPS)/synth.stamp: FORCE
+	flow/common/stage.sh $@ $(LEVEL_RTL) $(LEVEL_SDC_FUNC) $(SYNTHESIS_SCRIPT) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(SYNTH_KEY) run-synth
+
+.PHONY: run-synth
+run-synth:
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) top=$(LEVEL_TOP) 'rtl=$(LEVEL_RTL)' 'blackbox=$(LEVEL_BLACKBOX)' \
+	  'libs=$(call std_libs,SS)' 'macro_libs=$(MACRO_LIBS)' sdc=$(LEVEL_SDC_FUNC) \
+	  'dont_use=$(DONT_USE_CELLS)' leak_price=$(SLVT_PRICE) \
+	  netlist=$(SYNTH_NETLIST) stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR)/reports \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@grep -h '^cells\|^registers\|^area' $(SYNTH_DIR)/reports/synth_results.txt
+	@cat $(SYNTH_DIR)/reports/synth_vt.txt
+
+#==============================================================================
+# Layout stages
+#==============================================================================
+ORFS_HOME    := $(CURDIR)/$(BUILD)/orfs
+RESULTS      := $(BUILD)/orfs/results/asap7/$(LEVEL_TOP)/base
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LEVEL_CONFIG) WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base \
+  PROJECT_ROOT=$(CURDIR) LEVEL_BUILD=$(CURDIR)/$(BUILD) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(PNR_FLOW_VARS)
+
+# Saves a stage's database, its DEF and its netlist at the level's top folder.
+define keep_stage
+	cp $(RESULTS)/$(2).odb $(BUILD)/$(1).odb
+	ODB_FILE=$(BUILD)/$(1).odb DEF_FILE=$(BUILD)/$(1).def VERILOG_FILE=$(BUILD)/$(1).v \
+	  $(PNR_CMD) flow/common/write_def.tcl > $(BUILD)/logs/$(1)_def.log
+endef
+
+SDC_func  := $(LEVEL_SDC_FUNC)
+SDC_shift := $(LEVEL_SDC_SHIFT)
+
+COMMON_FLOOR := flow/common/outline.py flow/common/pin_rows.tcl flow/common/scan_swap.tcl \
+                flow/common/taps.tcl flow/common/partition_pdn.tcl \
+                flow/common/blockages_lift.tcl flow/common/blockages_restore.tcl
+
+floorplan: $(STAMPS)/floorplan.stamp
+$(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp FORCE
+	flow/common/stage.sh $@ $(SYNTH_NETLIST) $(LEVEL_SDC_FUNC) $(COMMON_FLOOR) \
+	  $(LEVEL_FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
+	  $(LAYOUT_KEY) LEVEL_OUTLINE='$(LEVEL_OUTLINE)' run-floorplan
+
+.PHONY: run-floorplan
+run-floorplan:
+	@mkdir -p $(RESULTS) $(BUILD)/logs
+	$(if $(filter none,$(LEVEL_OUTLINE)),,python3 flow/common/outline.py --netlist $(SYNTH_NETLIST) \
+	  $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS)) $(LEVEL_OUTLINE) --output $(BUILD)/outline.mk)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call keep_stage,floorplan,2_floorplan)
+
+place: $(STAMPS)/place.stamp
+$(STAMPS)/place.stamp: $(STAMPS)/floorplan.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/floorplan.odb flow/common/scan_stitch.tcl \
+	  flow/common/place_report.tcl $(LEVEL_SDC_SHIFT) $(LEVEL_PLACE_INPUTS) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-place
+
+.PHONY: run-place
+run-place:
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call keep_stage,placed,3_6_place_repair_timing)
+	$(foreach mode,func shift, \
+	  MODE=$(mode) LEVEL_SDC=$(SDC_$(mode)) ODB_FILE=$(BUILD)/placed.odb \
+	  REPORT_DIR=$(BUILD)/reports LIB_FILES='$(call std_libs,SS) $(MACRO_LIBS)' \
+	  $(PNR_CMD) flow/common/place_report.tcl > $(BUILD)/logs/place_report_$(mode).log &&) true
+	@cat $(BUILD)/reports/place_summary_func.txt
+	@grep WNS $(BUILD)/reports/place_summary_shift.txt
+
+cts: $(STAMPS)/cts.stamp
+$(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/placed.odb $(LEVEL_SDC_FUNC) flow/common/pre_cts.tcl \
+	  flow/common/post_cts.tcl $(LEVEL_CTS_INPUTS) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-cts
+
+.PHONY: run-cts
+run-cts:
+	$(ORFS) do-cts
+	$(call keep_stage,cts,4_cts)
+
+route: $(STAMPS)/route.stamp
+$(STAMPS)/route.stamp: $(STAMPS)/cts.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/cts.odb flow/common/route_report.tcl $(LEVEL_ROUTE_INPUTS) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-route
+
+.PHONY: run-route
+run-route:
+	$(ORFS) do-route
+	$(call keep_stage,routed,5_route)
+	LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/routed.odb REPORT_DIR=$(BUILD)/reports \
+	  LIB_FILES='$(call std_libs,SS) $(MACRO_LIBS)' \
+	  $(PNR_CMD) flow/common/route_report.tcl > $(BUILD)/logs/route_report.log
+	@cat $(BUILD)/reports/route_summary.txt
+
+# Router violations, slack, unrouted nets, supplies and constraints after
+# routing, each failing unless signoff/pending lists it (flow.LEVEL.CHECK).
+flow-check: route
+	python3 flow/common/flow_check.py --level $(LEVEL) --reports $(BUILD)/reports \
+	  --drc $(BUILD)/orfs/reports/asap7/$(LEVEL_TOP)/base/5_route_drc.rpt
+
+#==============================================================================
+# Views for the top
+#==============================================================================
+# One session per corner, from the SDC without driving cells, so that each
+# view carries its own corner's clock-to-output.
+VIEW_CORNERS := SS TT FF
+
+views: $(STAMPS)/views.stamp
+$(STAMPS)/views.stamp: $(STAMPS)/place.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/placed.odb $(LEVEL_SDC_FUNC) flow/common/views.tcl -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-views
+
+.PHONY: run-views
+run-views:
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	$(foreach corner,$(VIEW_CORNERS), \
+	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/placed.odb \
+	  VIEW_DIR=$(BUILD)/views VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
+	  LIB_FILES='$(call std_libs,$(corner)) $(MACRO_LIBS)' \
+	  $(PNR_CMD) flow/common/views.tcl > $(BUILD)/logs/views_$(corner).log &&) true
+
+#==============================================================================
+# Picture
+#==============================================================================
+picture: place
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/placed.def IMAGE_FILE=$(BUILD)/placed_full.png \
+	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(MACRO_LEFS)' \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/placed_full.png -resize 960x960 -colors 32 doc/images/$(LEVEL)_placed.png
+	@ls -l doc/images/$(LEVEL)_placed.png
+
+#==============================================================================
+# Equivalence
+#==============================================================================
+# EQUIV_NETLIST=placed (or cts, routed) checks that stage's scan-stitched
+# netlist instead of the synthesized one.
+EQUIV_NETLIST ?= synth
+EQUIV_FILE    := $(if $(filter synth,$(EQUIV_NETLIST)),$(SYNTH_NETLIST),$(BUILD)/$(EQUIV_NETLIST).v)
+
+equiv: synth
+	$(EQUIV_RUN) level=$(LEVEL) top=$(LEVEL_TOP) 'rtl=$(LEVEL_RTL)' netlist=$(EQUIV_FILE) \
+	  stages=$(SYNTH_DIR)/stages folder=$(BUILD)/equivalence \
+	  'libs=$(call std_libs,SS) $(MACRO_LIBS)' 'blackbox=$(LEVEL_BLACKBOX)'
+
+#==============================================================================
+# Floorplan check
+#==============================================================================
+# Holds the placed design and the flow settings to the plan's floorplan and
+# scan targets; the case shows that the check fails on a broken floorplan.
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: place
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/placed.def \
+	  --config $(LEVEL_CONFIG) $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))
+
+check-floorplan-case:
+	tests/cases/floorplan/run.sh
+
+#==============================================================================
+# Early sign-off on the placed design
+#==============================================================================
+early: place
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
+
+#==============================================================================
+# Continuous integration
+#==============================================================================
+# Sign-off's quick groups and every level's flow, floorplan check, equivalence
+# and early sign-off; a level that fails stops only itself.
+CI_SIGNOFF ?= lock,design,bench
+
+ci:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level early || status=1; \
+	done; \
+	exit $$status
+
+# Every level as far as its flow goes, then its floorplan check and the
+# equivalence of its scan-stitched netlist.
+CI_STAGE ?= route
+
+ci-flow:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level $(if $(filter route,$(CI_STAGE)),flow-check,$(CI_STAGE)) \
+	    || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level equiv \
+	    EQUIV_NETLIST=$(if $(filter route,$(CI_STAGE)),routed,placed) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan-case || status=1; \
+	exit $$status
+
+clean-level:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,24 @@
+#------------------------------------------------------------------------------
+# vde_lane.mk  Lane partition sources and flow inputs
+#------------------------------------------------------------------------------
+
+LEVEL_TOP       := vde_lane
+LEVEL_RTL       := rtl/fp_pkg.sv \
+                   $(filter-out rtl/fp_pkg.sv,$(wildcard rtl/fp*.sv)) \
+                   $(filter %_pkg.sv,$(wildcard rtl/lane_*.sv)) \
+                   $(filter-out %_pkg.sv,$(wildcard rtl/lane_*.sv)) rtl/vde_lane.sv \
+                   rtl/clock_gate.sv rtl/sram_64x256.sv
+LEVEL_SDC_FUNC  := constraints/vde_lane_func.sdc
+LEVEL_SDC_SHIFT := constraints/vde_lane_shift.sdc
+LEVEL_CONFIG    := flow/vde_lane/config.mk
+LEVEL_MACROS    := fakeram7_64x256
+LEVEL_BLACKBOX  :=
+
+# Width from the cell area at 64%, height 1.6 times the width, but at least
+# 150 um so that the 145 um SRAM stack fits with rows above and below it.
+LEVEL_OUTLINE   := --utilization 0.64 --aspect 1.6 --min-height 150
+
+LEVEL_FLOORPLAN_INPUTS := $(LEVEL_CONFIG) flow/vde_lane/floorplan.mk flow/vde_lane/pins.tcl \
+                          flow/vde_lane/macros.tcl
+LEVEL_PLACE_INPUTS     := flow/vde_lane/place.mk
+LEVEL_CTS_INPUTS       := flow/vde_lane/cts.mk

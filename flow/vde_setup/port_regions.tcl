@@ -1,0 +1,17 @@
+#------------------------------------------------------------------------------
+# port_regions.tcl  Region for the east port registers of setup and fetch
+#------------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/common/port_registers.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set channel_c [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set east      [expr {double([$core xMax]) / $dbu}]
+
+# The feed, credit and scheduler registers have a quarter of the period to
+# their pins at channel C, and their other loads would draw them far along
+# this tall block. They are held within 20 um of the pins.
+port_register_region east_ports \
+  {feed* credit*_valid sched_* stale_drop} \
+  [list [list [expr {$east - 20.0}] [expr {$channel_c - 30.0}] $east [expr {$channel_c + 30.0}]]]
