@@ -224,20 +224,10 @@ early: place
 #==============================================================================
 # Continuous integration
 #==============================================================================
-# Sign-off's quick groups and every level's flow, floorplan check, equivalence
-# and early sign-off; a level that fails stops only itself.
-CI_SIGNOFF ?= lock,design,bench
-
+# Model and unit checks, every level's flow through routing with its floorplan
+# check, equivalence and early sign-off, and sign-off's function checks.
 ci:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory ci-flow || status=1; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level early || status=1; \
-	done; \
-	exit $$status
+	scripts/ci.sh
 
 # Every level as far as its flow goes, then its floorplan check and the
 # equivalence of its scan-stitched netlist.

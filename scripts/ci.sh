@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+#------------------------------------------------------------------------------
+# ci.sh  Continuous-integration steps and their summary
+#------------------------------------------------------------------------------
+set -u
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+levels=(vde_lane vde_setup brent_vde)
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# Function checks of every level run beside the flow, four cores each
+signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants}
+for level in "${levels[@]}"; do
+  ( signoff run "signoff/$level.toml" --only "$signoff_checks" -j 4 \
+      --out "build/signoff/$level.function" > "build/ci/function_$level.log" 2>&1
+    echo $? > "build/ci/function_$level.status" ) &
+done
+
+# Reference model and floating-point units
+step model_selftest python3 -m model.selftest tests/cases/unit/*.hex
+step unit_benches tests/unit/run.sh
+
+# Layout of every level, its floorplan check and equivalence
+for level in "${levels[@]}"; do
+  step "flow_$level" make --no-print-directory LEVEL="$level" flow-check
+  step "floorplan_$level" make --no-print-directory LEVEL="$level" check-floorplan
+  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=routed
+done
+step floorplan_check_fails_on_bad_input make --no-print-directory check-floorplan-case
+
+# Constraints and taps on each placed level
+for level in "${levels[@]}"; do
+  step "early_$level" make --no-print-directory LEVEL="$level" early
+done
+
+# Four-state check of the control outputs after reset
+step four_state tb/check_x.sh
+
+# Function checks
+wait
+for level in "${levels[@]}"; do
+  step "function_$level" test "$(cat "build/ci/function_$level.status" 2>/dev/null)" = 0
+  grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "build/ci/function_$level.log" | sed 's/^/      /'
+done
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
