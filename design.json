@@ -110,7 +110,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "thermal_droop_sensor"
+    "thermal_droop_sensor",
+    "vde_lane",
+    "vde_setup"
   ],
   "platform": "asap7",
   "flow": {

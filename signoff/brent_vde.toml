@@ -39,3 +39,75 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
+
+#---- Hardened partitions
+[[macro]]
+name = "vde_setup"
+lef  = "build/vde_setup/views/vde_setup.lef"
+gds  = "build/vde_setup/final/vde_setup.gds"
+lib  = { slow = "build/vde_setup/views/vde_setup_ss.lib", typical = "build/vde_setup/views/vde_setup_tt.lib", fast = "build/vde_setup/views/vde_setup_ff.lib" }
+
+[[macro]]
+name = "vde_lane"
+lef  = "build/vde_lane/views/vde_lane.lef"
+gds  = "build/vde_lane/final/vde_lane.gds"
+lib  = { slow = "build/vde_lane/views/vde_lane_ss.lib", typical = "build/vde_lane/views/vde_lane_tt.lib", fast = "build/vde_lane/views/vde_lane_ff.lib" }
+
+#---- Port budgets that the locked limits leave open
+# The divided clock's phase output is timed like the output streams; scan
+# ports get the output streams' budget in func; the functional ports keep their budgets in
+# shift, where the tester drives them on the same clocks.
+[[timing.port]]
+name      = "clk_axi_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.321]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.321]
+output_ns = [0.0, 0.321]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.286]
+output_ns = [0.0, 0.286]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "l1_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "out*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.321]
+output_ns = [0.0, 0.321]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.786]
+output_ns = [0.0, 0.786]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "clk_axi_phase"
+modes     = ["shift"]
+input_ns  = [0.0, 0.321]
+output_ns = [0.0, 0.321]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
