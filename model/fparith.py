@@ -262,7 +262,7 @@ def mul_wide(a, b):
 
 
 # ----------------------------------------------------------------------------
-# Conversion helpers for tests and debugging
+# Conversions for tests and debugging
 # ----------------------------------------------------------------------------
 
 def to_float(bits, fmt):

@@ -68,8 +68,8 @@ def ordinary_descriptor(rng, level, triangle):
 
     # Normals near a common direction, lengths near one but not normalized
     normal = unit_vector(rng)
-    helper = unit_vector(rng)
-    tangent = cross(normal, helper)
+    side = unit_vector(rng)
+    tangent = cross(normal, side)
     normals = [perturbed(rng, [x * rng.uniform(0.8, 1.2) for x in normal], 0.2) for _ in range(3)]
     tangents = [perturbed(rng, tangent, 0.3) for _ in range(3)]
 
@@ -167,6 +167,19 @@ def special_descriptors(rng, next_id):
     add("huge positions, finite deltas", level=4,
         p0=vector32((3.0e38, -3.0e38, 1.0e38)), p1=vector32((3.1e38, -3.1e38, 1.0e38)),
         p2=vector32((3.0e38, -3.0e38, 1.01e38)))
+
+    # Later additions draw from their own generator, so the triangles above keep their data
+    rng = random.Random(1041)
+    add("per-step deltas near 2^96", level=5,
+        p0=vector32((0.0, 0.0, 1.0)), p1=vector32((1.25 * 2.0 ** 101, 0.0, 1.0)),
+        p2=vector32((0.0, -1.5 * 2.0 ** 101, 2.0 ** 100)))
+    add("offset sums overflow FP16", scale=f16(64.0), bias=f16(60000.0),
+        offsets=[vde.pack_offset(900 + 8 * k, -1024 + k, 511 - k) for k in range(15)])
+    tiny = 2.0 ** -120
+    add("edge differences flushed after rounding", level=1, scale=0, bias=0, offsets=[0] * 6,
+        p0=vector32((tiny * (1 + 2.0 ** -23), -tiny * (1 + 2.0 ** -22), 2 * tiny)),
+        p1=vector32((tiny, -tiny * (1 + 2.0 ** -23), 2 * tiny * (1 + 2.0 ** -23))),
+        p2=vector32((tiny * (1 + 2.0 ** -22), -tiny, 2 * tiny)))
     return cases
 
 
@@ -189,8 +202,8 @@ class Case:
     def next_id(self):
         return self.ids.pop()
 
-    def add(self, descriptor, offsets=None, garbage=False, note=""):
-        rng = self.rng
+    def add(self, descriptor, offsets=None, garbage=False, note="", rng=None):
+        rng = rng or self.rng
         level = descriptor.effective_level
         count = vde.uvert_count(level)
         if offsets is None:
@@ -271,9 +284,28 @@ def small():
     return case
 
 
+def zero_sum_descriptor(triangle):
+    """Level 0 with every term of micro-vertex 0 a -0, so its position is (-0, -0, -0)."""
+    minus_one = vector32((-1.0, -1.0, -1.0))
+    normal = vector16((0.0, 0.0, 1.0))
+    tangent = vector16((1.0, 0.0, 0.0))
+    return vde.Descriptor(
+        p0=(0x80000000,) * 3, p1=minus_one, p2=minus_one,
+        n0=normal, n1=normal, n2=normal, t0=tangent, t1=tangent, t2=tangent,
+        scale=f16(-1.0), bias=0x8000, level=0, base=0, triangle=triangle)
+
+
 def special():
     # Top of the address space, so that the highest address bits are used
     case = Case("special", 104, (1 << vde.ADDRESS_BITS) - 64 * 512)
+
+    # One -0 frame sum for each lane, first so that the scheduler spreads them.
+    # They use identifiers from the other end of the list and their own
+    # generator, so the triangles after them keep their data.
+    extra = random.Random(1042)
+    for copy in range(4):
+        case.add(zero_sum_descriptor(case.ids[copy]), [0, 0, 0], note="-0 frame sums", rng=extra)
+
     for note, descriptor, offsets in special_descriptors(case.rng, case.next_id):
         case.add(descriptor, offsets, garbage=True, note=note)
     return case

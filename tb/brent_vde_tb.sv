@@ -226,7 +226,7 @@ module brent_vde_tb;
   string           test_name   = "workload";
   string           case_name;
   real             period_ns   = 0.714;
-  int unsigned     lane_cycles = 1;
+  int unsigned     lane_cycles = 2;
   int unsigned     seed        = 1;
   longint unsigned max_cycles  = 60000;
   int unsigned     hold_off    = 256;
@@ -287,15 +287,15 @@ module brent_vde_tb;
   //----------------------------------------------------------------------------
   // Port rules around core reset
   //----------------------------------------------------------------------------
-  // The synchronized reset reaches the port registers a few edges after rst_n
-  // falls, so ports are held to be quiet only from the ninth edge on.
+  // The synchronized reset reaches the port registers by the third edge after
+  // rst_n falls, so ports are held to be quiet from the fourth edge on.
   int unsigned core_reset_age = 0;
   int unsigned core_run_age   = 0;
 
   always @(posedge clk) begin
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
     core_run_age   = rst_n ? core_run_age + 1 : 0;
-    if (checks_enabled && core_reset_age > 8
+    if (checks_enabled && core_reset_age > 3
         && (desc_ready || l1_req_valid || l1_rsp_ready || out0_valid || out1_valid)) begin
       fail("a core port is active while rst_n is asserted");
     end
@@ -373,7 +373,7 @@ module brent_vde_tb;
     wait_cycles(16);
 
     // The reference side's reset state reaches STATUS only after about seven
-    // clk_ref cycles, so register checks start after 100 clk cycles.
+    // clk_ref cycles, so the test starts 100 clk cycles after release.
     checks_enabled       = 1;
     u_axi.checks_enabled = 1;
     u_out0.enabled       = 1;
@@ -441,7 +441,7 @@ module brent_vde_tb;
     u_axi.write_check(REG_SENSOR + 12'(4 * index), {16'hFFFF, value}, 4'b1111, OKAY);
   endtask
 
-  // axi_irq as seen at the next clk_axi edge
+  // axi_irq four clk_axi cycles after the event
   task automatic check_irq(logic expected, string when);
     u_axi.wait_cycles(4);
     if (axi_irq !== expected) begin
@@ -503,10 +503,10 @@ module brent_vde_tb;
   endtask
 
   task automatic test_small();
-    u_l1.latency_min       = 8;
-    u_l1.latency_span      = 40;
-    u_out0.ready_pct       = 80;
-    u_out1.ready_pct       = 90;
+    u_l1.latency_min        = 8;
+    u_l1.latency_span       = 40;
+    u_out0.ready_pct        = 80;
+    u_out1.ready_pct        = 90;
     u_descriptors.valid_pct = 70;
     run_stream(0);
   endtask
@@ -523,9 +523,11 @@ module brent_vde_tb;
     u_l1.request_ready_pct  = 60;
     u_l1.return_valid_pct   = 70;
     u_out0.ready_pct        = 50;
+    u_out0.stall_interval   = 900;
+    u_out0.stall_length     = 400;
     u_out1.ready_pct        = 85;
     u_out1.stall_interval   = 300;
-    u_out1.stall_length     = 120;
+    u_out1.stall_length     = 300;
     u_descriptors.valid_pct = 80;
     run_stream(0);
   endtask
@@ -533,31 +535,36 @@ module brent_vde_tb;
   //----------------------------------------------------------------------------
   // Core reset alone
   //----------------------------------------------------------------------------
-  // The reset lasts 40 cycles against an L1 latency of at least 150, so reads
+  // The reset lasts 40 cycles against an L1 latency of at least 300, so reads
   // issued before it are still open at release and must never come back.
   task automatic test_reset_core();
-    int unsigned     half;
+    int unsigned     third;
     int unsigned     cancelled_before;
     logic [31:0]     status;
     longint unsigned start;
 
-    half = triangle_count / 2;
-    u_l1.latency_min  = 150;
-    u_l1.latency_span = 100;
+    third = triangle_count / 3;
+    u_l1.latency_min  = 300;
+    u_l1.latency_span = 200;
     u_out0.ready_pct  = 90;
-    u_descriptors.send(0, half);
+    u_descriptors.send(0, third);
 
     // Registers of the other domains, which rst_n must leave alone
     u_axi.write_check(REG_HOLD_OFF, 32'd300, 4'b1111, OKAY);
     u_axi.write_check(REG_IRQ_ENABLE, 32'h1, 4'b1111, OKAY);
     sensor_write_check(SENSOR_DROOP_LIMIT, 16'h6B6B);
 
-    // Mid-traffic with reads open
+    // Mid-traffic, with the outputs then held off so that the lanes' output
+    // queues are full, and with L1 reads open
+    wait_records(100, 20000);
+    u_out0.ready_pct = 0;
+    u_out1.ready_pct = 0;
+    wait_cycles(150);
     start = cycle;
-    while (!(records_received >= 100 && u_l1.outstanding() >= 4)) begin
+    while (u_l1.outstanding() == 0) begin
       @(posedge clk);
-      if (cycle - start > 20000) begin
-        fail("no point with records flowing and L1 reads open before the core reset");
+      if (cycle - start > 5000) begin
+        fail("no L1 read open before the core reset");
         break;
       end
     end
@@ -580,11 +587,28 @@ module brent_vde_tb;
     end
 
     // Traffic again from the first cycle after release
-    u_descriptors.send(half, triangle_count - half);
+    u_out0.ready_pct = 100;
+    u_out1.ready_pct = 100;
+    u_descriptors.send(third, third);
     u_axi.read_check(REG_HOLD_OFF, 32'd300, 32'hFFFF, OKAY);
     u_axi.read_check(REG_IRQ_ENABLE, 32'h1, 32'h3, OKAY);
     sensor_read_check(SENSOR_DROOP_LIMIT, 16'h6B6B);
     u_axi.write_check(REG_HOLD_OFF, 32'd256, 4'b1111, OKAY);
+
+    // Second reset while records stream out, so that records are moving
+    // through the output queues at the reset edge
+    start = cycle;
+    while (records_since_release < 150 || delivered_between(cycle - 7, cycle) < 10) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("the outputs never streamed before the second core reset");
+        break;
+      end
+    end
+    $display("second core reset at cycle %0d, %0d records since the first", cycle, records_since_release);
+    core_reset(40);
+    u_out0.ready_pct = 90;
+    u_descriptors.send(2 * third, triangle_count - 2 * third);
     wait_traffic_done(4000);
     wait_cycles(200);
     check_complete();
@@ -617,6 +641,20 @@ module brent_vde_tb;
     phase_seen <= clk_axi_phase;
   end
 
+  // The AXI logic leaves reset at the fourth clk edge that sees axi_rst_n high
+  // (C4), and a waiting request is taken at the second rising clk_axi edge after
+  // it (C7 or C8). A zero-delay simulation may take it one clk_axi cycle earlier,
+  // because its clk_axi registers see clk registers' new values at a shared edge.
+  // C6 and C7 are seen there, so C6 to C8 pass.
+  task automatic check_first_accept(longint unsigned release_edge);
+    longint unsigned edges;
+    edges = u_axi.read_accept_edge - release_edge;
+    $display("first read after axi_rst_n release taken at C%0d", edges + 1);
+    if (edges < 5 || edges > 7) begin
+      fail($sformatf("first read after axi_rst_n release taken at C%0d, not C6 to C8", edges + 1));
+    end
+  endtask
+
   // One sensor read cut by a short AXI reset, then a read of another sensor
   // register in the first clk_axi cycle after release. SLVERR is allowed while
   // the AXI side recovers, and the old answer never.
@@ -627,7 +665,9 @@ module brent_vde_tb;
     bit              completed;
     longint unsigned accept_cycle;
     int              tries;
+    longint unsigned release_edge;
 
+    // Odd delays release the reset one clk cycle later, at the other clk_axi phase
     fork
       u_axi.read(REG_SENSOR + 12'(4 * old_index), data, response, completed, accept_cycle);
       begin
@@ -635,8 +675,9 @@ module brent_vde_tb;
         #(period_ns * 0.29);
         axi_rst_n = 0;
         u_axi.wait_cycles(3);
-        #(period_ns * 0.61);
-        axi_rst_n = 1;
+        #(period_ns * (0.61 + delay % 2));
+        axi_rst_n    = 1;
+        release_edge = cycle + 1;
       end
     join
     if (completed) begin
@@ -653,10 +694,18 @@ module brent_vde_tb;
         fail("sensor read after the AXI reset did not complete");
         return;
       end
+      if (tries == 1) begin
+        check_first_accept(release_edge);
+      end
       if (response == OKAY && data !== {16'h0, new_value}) begin
         fail($sformatf("sensor register %0d read %08h after a short AXI reset, expected %04h%s",
                        new_index, data, new_value,
                        data[15:0] == old_value ? " (the answer of the cut access)" : ""));
+      end
+
+      // The reference side needs at least two clk_ref edges to echo the reset
+      if (tries == 1 && response != SLVERR) begin
+        fail("the first sensor read after a short AXI reset was not refused while the AXI side recovers");
       end
     end while (response == SLVERR && tries < 40);
     if (response != OKAY) begin
@@ -671,6 +720,7 @@ module brent_vde_tb;
     bit              completed;
     longint unsigned accept_cycle;
     int unsigned     changes_before;
+    longint unsigned release_edge;
 
     u_l1.latency_min  = 8;
     u_l1.latency_span = 40;
@@ -696,6 +746,7 @@ module brent_vde_tb;
         end
         #(period_ns * 0.83);
         axi_rst_n = 1;
+        release_edge = cycle + 1;
       end
     join
     if (completed) begin
@@ -705,6 +756,7 @@ module brent_vde_tb;
     // Access in the first clk_axi cycle after release
     u_axi.wait_drive_point();
     u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
+    check_first_accept(release_edge);
     u_axi.read_check(REG_HOLD_OFF, 32'd256, 32'hFFFF, OKAY);
     u_axi.read_check(REG_IRQ_ENABLE, 32'h0, 32'h3, OKAY);
 
@@ -814,6 +866,9 @@ module brent_vde_tb;
       if (completed && response == OKAY && data !== 32'h0456) begin
         fail($sformatf("DROOP read %08h right after ref_rst_n release, expected 0456", data));
       end
+      if (tries == 1 && response != SLVERR) begin
+        fail("the first sensor read after ref_rst_n release was not refused, though the reference side is still in reset");
+      end
     end while (completed && response == SLVERR && tries < 40);
     if (!completed || response != OKAY) begin
       fail($sformatf("sensor window still fails %0d accesses after ref_rst_n release", tries));
@@ -843,18 +898,21 @@ module brent_vde_tb;
   //
   // Bound: issue follows the L1 return of the record's offset line, so the pipe
   // latency is below the smallest return-to-output latency seen (latency_min).
-  // No record may be delivered from edge E+3+latency_min until E+HOLD_OFF,
+  // No record may be delivered from edge E+3+latency_min until F+HOLD_OFF,
   // before which the hold-off cannot end.
   //
   // Gap: by the specification's edge chain, issue stops at E+2 and restarts at
-  // max(F, E+2)+HOLD_OFF+3, so the output gap holds exactly that many missing
-  // issue slots. A gap one short means issue stopped an edge late.
+  // max(F, E+2)+HOLD_OFF+3, and the output gap spans exactly those edges. A gap
+  // one short means issue stopped an edge late. A design late by the same number
+  // of edges at both ends keeps the gap, and only the bound sees it.
   longint unsigned pulse_edge      [$];
   longint unsigned pulse_fall_edge [$];
+  int unsigned     pulse_hold_off  [$];
 
   task automatic alarm_pulse(real offset_ns, real width_ns);
     @(posedge clk);
     pulse_edge.push_back(cycle + 1);
+    pulse_hold_off.push_back(hold_off);
     #(offset_ns);
     sensor_stimulus_pkg::alarm = 1;
     #(width_ns);
@@ -884,9 +942,16 @@ module brent_vde_tb;
       wait_cycles(hold_off + 160);
     end
 
+    // A new HOLD_OFF applies from the next alarm
+    u_axi.write_check(REG_HOLD_OFF, 32'd150, 4'b1111, OKAY);
+    hold_off = 150;
+    alarm_pulse(0.3 * period_ns, 0.1);
+    wait_cycles(hold_off + 160);
+
     // Long alarm
     @(posedge clk);
     pulse_edge.push_back(cycle + 1);
+    pulse_hold_off.push_back(hold_off);
     #(period_ns * 0.3);
     sensor_stimulus_pkg::alarm = 1;
     expected_alarms++;
@@ -904,6 +969,19 @@ module brent_vde_tb;
     u_axi.read_check(REG_IRQ_STATUS, 32'h1, 32'h1, OKAY);
     check_alarm_pulses();
     report_rate(0);
+
+    // Test mode blocks the catch flop's asynchronous set
+    test_mode = 1;
+    wait_cycles(8);
+    #(period_ns * 0.4);
+    sensor_stimulus_pkg::alarm = 1;
+    #0.1;
+    sensor_stimulus_pkg::alarm = 0;
+    wait_cycles(8);
+    u_axi.read_check(REG_STATUS, 32'h0, 32'h1, OKAY);
+    test_mode = 0;
+    wait_cycles(8);
+    check_counters();
   endtask
 
   task automatic check_alarm_pulses();
@@ -920,7 +998,7 @@ module brent_vde_tb;
     end
     foreach (pulse_edge[n]) begin
       first_forbidden = pulse_edge[n] + 3 + latency_min;
-      hold_end        = pulse_fall_edge[n] + hold_off;
+      hold_end        = pulse_fall_edge[n] + pulse_hold_off[n];
       if (delivered_between(pulse_edge[n] > 16 ? pulse_edge[n] - 16 : 0, pulse_edge[n]) == 0) begin
         fail($sformatf("alarm %0d at edge %0d met an idle output, so it proves nothing", n, pulse_edge[n]));
       end
@@ -941,11 +1019,11 @@ module brent_vde_tb;
       // widens the gap, so only a wide excess counts as a late release.
       gap_edges      = resumed - last_before - 1;
       expected_edges = (pulse_fall_edge[n] > pulse_edge[n] + 2 ? pulse_fall_edge[n] : pulse_edge[n] + 2)
-                       + hold_off + 3 - pulse_edge[n] - 2;
+                       + pulse_hold_off[n] + 3 - pulse_edge[n] - 2;
       $display("alarm %0d: edge %0d, last record before the hold at edge %0d, resumed at edge %0d, gap %0d edges, %0d expected",
                n, pulse_edge[n], last_before, resumed, gap_edges, expected_edges);
       if (gap_edges + lane_cycles - 1 < expected_edges) begin
-        fail($sformatf("alarm %0d at edge %0d: output gap of %0d edges, %0d expected, so issue stopped late",
+        fail($sformatf("alarm %0d at edge %0d: output gap of %0d edges, %0d expected, so issue stopped late or resumed early",
                        n, pulse_edge[n], gap_edges, expected_edges));
       end else if (gap_edges > expected_edges + 2 + 2 * lane_cycles) begin
         fail($sformatf("alarm %0d at edge %0d: output gap of %0d edges, %0d expected, so the hold-off ended late",
@@ -999,18 +1077,65 @@ module brent_vde_tb;
     u_axi.read_check(address, new_value, mask, OKAY);
   endtask
 
+  // The later of a sensor read and write of TEMP_LIMIT starts delay cycles after
+  // the earlier, and the read sees the value from before the write only if it
+  // came first.
+  task automatic staggered_access(bit read_first, int unsigned delay, logic [15:0] old_value,
+                                  logic [15:0] new_value);
+    logic [31:0]     data;
+    logic [1:0]      read_response;
+    logic [1:0]      write_response;
+    bit              read_done;
+    bit              write_done;
+    longint unsigned read_cycle;
+    longint unsigned write_cycle;
+    logic [11:0]     address;
+
+    address = REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT);
+    u_axi.wait_drive_point();
+    fork
+      begin
+        if (!read_first) begin
+          repeat (delay) begin
+            u_axi.wait_drive_point();
+          end
+        end
+        u_axi.read(address, data, read_response, read_done, read_cycle);
+      end
+      begin
+        if (read_first) begin
+          repeat (delay) begin
+            u_axi.wait_drive_point();
+          end
+        end
+        u_axi.write(address, {16'h0, new_value}, 4'b1111, 0, write_response, write_done, write_cycle);
+      end
+    join
+    if (!read_done || !write_done || read_response != OKAY || write_response != OKAY) begin
+      fail($sformatf("staggered sensor read and write (read first %0d, delay %0d) failed", read_first, delay));
+    end else if (data !== {16'h0, read_first ? old_value : new_value}) begin
+      fail($sformatf("sensor read %s a write %0d cycles %s returned %08h (read taken in clk_axi cycle %0d, write in %0d)",
+                     read_first ? "ahead of" : "behind", delay, read_first ? "later" : "earlier", data,
+                     read_cycle, write_cycle));
+    end
+    sensor_read_check(SENSOR_TEMP_LIMIT, new_value);
+  endtask
+
   task automatic test_registers();
     logic [1:0]      response;
     bit              completed;
     longint unsigned accept_cycle;
     logic [11:0]     unmapped [6] = '{12'h024, 12'h02C, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
 
-    // Reset values
+    // Responses are held off at random, so their valid must wait
+    u_axi.response_ready_pct = 60;
+
+    // Reset values, reserved bits included
     u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
-    u_axi.read_check(REG_STATUS, 32'h0, 32'h7, OKAY);
-    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
-    u_axi.read_check(REG_IRQ_ENABLE, 32'h0, 32'h3, OKAY);
-    u_axi.read_check(REG_HOLD_OFF, 32'd256, 32'hFFFF, OKAY);
+    u_axi.read_check(REG_STATUS, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h0, '1, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'd256, '1, OKAY);
     u_axi.read_check(REG_DROP_COUNT, 32'h0, '1, OKAY);
     u_axi.read_check(REG_ALARM_COUNT, 32'h0, '1, OKAY);
     u_axi.read_check(REG_UVERT_COUNT, 32'h0, '1, OKAY);
@@ -1019,7 +1144,7 @@ module brent_vde_tb;
 
     // Byte strobes on HOLD_OFF
     u_axi.write_check(REG_HOLD_OFF, 32'hFFFF_ABCD, 4'b1111, OKAY);
-    u_axi.read_check(REG_HOLD_OFF, 32'h0000_ABCD, 32'hFFFF, OKAY);
+    u_axi.read_check(REG_HOLD_OFF, 32'h0000_ABCD, '1, OKAY);
     u_axi.write_check(REG_HOLD_OFF, 32'h0000_0012, 4'b0001, OKAY);
     u_axi.read_check(REG_HOLD_OFF, 32'h0000_AB12, 32'hFFFF, OKAY);
     u_axi.write_check(REG_HOLD_OFF, 32'h0000_3400, 4'b0010, OKAY);
@@ -1038,18 +1163,26 @@ module brent_vde_tb;
 
     // IRQ_ENABLE
     u_axi.write_check(REG_IRQ_ENABLE, 32'hFFFF_FFFE, 4'b1111, OKAY);
-    u_axi.read_check(REG_IRQ_ENABLE, 32'h2, 32'h3, OKAY);
+    u_axi.read_check(REG_IRQ_ENABLE, 32'h2, '1, OKAY);
     u_axi.write_check(REG_IRQ_ENABLE, 32'h0000_0001, 4'b0000, OKAY);
     u_axi.read_check(REG_IRQ_ENABLE, 32'h2, 32'h3, OKAY);
     u_axi.write_check(REG_IRQ_ENABLE, 32'h0, 4'b1111, OKAY);
 
-    // Read-only registers ignore writes
-    u_axi.write(REG_ID, 32'h0, 4'b1111, 0, response, completed, accept_cycle);
+    // Read-only registers answer OKAY and ignore writes
+    u_axi.write_check(REG_ID, 32'h0, 4'b1111, OKAY);
     u_axi.read_check(REG_ID, ID_VALUE, '1, OKAY);
-    u_axi.write(REG_UVERT_COUNT, 32'h1234_5678, 4'b1111, 0, response, completed, accept_cycle);
+    u_axi.write_check(REG_UVERT_COUNT, 32'h1234_5678, 4'b1111, OKAY);
     u_axi.read_check(REG_UVERT_COUNT, 32'h0, '1, OKAY);
-    u_axi.write(REG_IRQ_STATUS, 32'h3, 4'b1111, 0, response, completed, accept_cycle);
-    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY);
+    u_axi.write_check(REG_DROP_COUNT, 32'h0000_0077, 4'b1111, OKAY);
+    u_axi.read_check(REG_DROP_COUNT, 32'h0, '1, OKAY);
+    u_axi.write_check(REG_IRQ_STATUS, 32'h3, 4'b1111, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, '1, OKAY);
+
+    // Address bits 1:0 are ignored
+    u_axi.read_check(REG_ID + 12'h3, ID_VALUE, '1, OKAY);
+    u_axi.write_check(REG_HOLD_OFF + 12'h2, 32'h0000_0155, 4'b1111, OKAY);
+    u_axi.read_check(REG_HOLD_OFF + 12'h1, 32'h0000_0155, '1, OKAY);
+    u_axi.write_check(REG_HOLD_OFF, 32'd256, 4'b1111, OKAY);
 
     // Unmapped addresses
     foreach (unmapped[n]) begin
@@ -1075,10 +1208,24 @@ module brent_vde_tb;
     sensor_read_check(SENSOR_STATUS, 16'h0000);
     u_axi.write(REG_SENSOR + 12'(4 * SENSOR_TEMP), 32'h0000_FFFF, 4'b1111, 0, response, completed, accept_cycle);
     sensor_read_check(SENSOR_TEMP, sensor_stimulus_pkg::temperature);
+
+    // Sensor writes need both low strobes: none is ignored, one is refused
+    u_axi.write_check(REG_SENSOR + 12'(4 * SENSOR_CONFIG), 32'h0000_0E0E, 4'b1100, OKAY);
+    u_axi.write_check(REG_SENSOR + 12'(4 * SENSOR_CONFIG), 32'h0000_0E0E, 4'b0001, SLVERR);
+    u_axi.write_check(REG_SENSOR + 12'(4 * SENSOR_CONFIG), 32'h0000_0E0E, 4'b0010, SLVERR);
+    sensor_read_check(SENSOR_CONFIG, 16'h00F1);
+    u_axi.write_check(REG_SENSOR + 12'(4 * SENSOR_CONFIG), 32'h0000_0E0E, 4'b0011, OKAY);
+    sensor_read_check(SENSOR_CONFIG, 16'h0E0E);
     sensor_write_check(6, 16'hBEEF);
     sensor_read_check(6, 16'h0000);
     sensor_read_check(15, 16'h0000);
     same_cycle_access(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), 32'h5A5A, 32'h0000_1E1E, 32'hFFFF_FFFF);
+
+    // A second sensor access waits until the first is answered
+    staggered_access(1, 1, 16'h1E1E, 16'h2D2D);
+    staggered_access(1, 2, 16'h2D2D, 16'h3C3C);
+    staggered_access(0, 1, 16'h3C3C, 16'h4B4B);
+    staggered_access(0, 2, 16'h4B4B, 16'h5A5A);
 
     // Counters after traffic
     u_l1.latency_min  = 8;
@@ -1126,6 +1273,9 @@ module brent_vde_tb;
   end
 
   task automatic finish_run();
+    if (triangle_count >= 4) begin
+      check_lanes_used();
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("records %0d of %0d expected, L1 reads %0d, returns %0d, cancelled %0d",
              records_received, records_expected, u_l1.requests_accepted, u_l1.returns_done,
@@ -1133,7 +1283,7 @@ module brent_vde_tb;
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in test %s, first: %s", error_count, test_name, first_error);
     end
     $finish;
   endtask

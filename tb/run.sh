@@ -2,7 +2,7 @@
 #------------------------------------------------------------------------------
 # run.sh  Build the testbench and run its tests
 #------------------------------------------------------------------------------
-# Usage: tb/run.sh [test ...]   (from the repository root; all tests by default)
+# Usage: tb/run.sh [test ...]   (from the repository root; every run by default)
 set -u
 
 cd "$(dirname "$0")/.."
@@ -11,9 +11,33 @@ rtl=${BENCH_RTL:-rtl}
 period_ns=${PERIOD_NS:-0.714}
 extra_args=${BENCH_ARGS:-}
 
-tests=(workload level6 small special latency reset_core reset_axi reset_ref alarm registers)
+#---- Run list: the bench's plusargs entries of the design description
+design=""
+for file in design.json designs/brent_vde.json designs/vde_lane.json; do
+  if [ -z "$design" ] && [ -f "$file" ]; then
+    design=$file
+  fi
+done
+if [ -n "$design" ]; then
+  mapfile -t entries < <(python3 -c 'import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(entry)' "$design")
+else
+  entries=()
+  for test in workload level6 small special latency reset_core reset_axi reset_ref alarm registers; do
+    entries+=("+test=$test")
+  done
+fi
 if [ $# -gt 0 ]; then
-  tests=("$@")
+  chosen=()
+  for test in "$@"; do
+    for entry in "${entries[@]}"; do
+      if [[ " $entry " == *" +test=$test "* ]]; then
+        chosen+=("$entry")
+      fi
+    done
+  done
+  entries=("${chosen[@]}")
 fi
 
 #---- Sources: packages first
@@ -53,26 +77,30 @@ fi
 
 #---- Runs
 failed=0
-for test in "${tests[@]}"; do
+total=0
+for entry in "${entries[@]}"; do
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$entry")
   log="$build/run.$test.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 +test="$test" $extra_args +period_ns="$period_ns" > "$log" 2>&1
+  "$build/obj/bench" +verilator+seed+1 $entry $extra_args +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -v -E '^(FIGURE |- |$)' "$log" | sed -n '/BENCH/p' | tail -n 1)
   last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
   figures=$(grep '^FIGURE ' "$log" | grep -v '^FIGURE cycles' | cut -d' ' -f2- | tr '\n' ' ')
-  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|%Fatal|readmem file not found' "$log"; then
     result=FAIL
     failed=1
   else
     result=PASS
   fi
-  printf '%-11s %-4s %8s cycles %6.1f s  %s\n' "$test" "$result" "${cycles:-?}" "$seconds" "$figures"
+  printf '%-34s %-4s %6s cycles %5.1f s  %s\n' "$entry" "$result" "${cycles:-?}" "$seconds" "$figures"
   if [ "$result" = FAIL ]; then
-    echo "            ${verdict:-$last}"
+    echo "    ${verdict:-$last}"
   fi
 done
+printf 'all runs %.1f s\n' "$total"
 exit $failed

@@ -38,6 +38,7 @@ module tb_axi_master (
   int unsigned     timeout_cycles     = 4000;
   longint unsigned axi_cycle          = 0;
   int unsigned     reset_count        = 0;
+  longint unsigned read_accept_edge   = 0;
 
   //----------------------------------------------------------------------------
   // Timing points
@@ -176,9 +177,14 @@ module tb_axi_master (
         response      = axi_rresp;
         response_done = 1;
       end
+      if (checks_enabled && address_done && address <= 12'h020 && axi_cycle == accept_cycle + 1
+          && !axi_rvalid) begin
+        fail($sformatf("read of register %03h not answered in the cycle after it was taken", address));
+      end
       if (axi_arvalid && axi_arready) begin
-        address_done = 1;
-        accept_cycle = axi_cycle;
+        address_done     = 1;
+        accept_cycle     = axi_cycle;
+        read_accept_edge = cycle + 1;
       end
 
       @(negedge clk);
@@ -266,15 +272,20 @@ module tb_axi_master (
   logic [40:0] outputs_now;
   logic [40:0] outputs_before;
   logic        phase_before;
-  logic        both_reset_recent;
-  int unsigned both_reset_age   = 0;
-  int unsigned axi_reset_age    = 0;
-  int unsigned writes_open      = 0;
-  int unsigned reads_open       = 0;
-  bit          response_stalled = 0;
-  bit          read_stalled     = 0;
+  int unsigned both_reset_age    = 0;
+  int unsigned axi_reset_age     = 0;
+  int unsigned writes_open       = 0;
+  int unsigned reads_open        = 0;
+  bit          response_stalled  = 0;
+  bit          read_stalled      = 0;
+  bit          sensor_read_open  = 0;
+  bit          sensor_write_open = 0;
   logic [1:0]  bresp_before;
   logic [33:0] read_before;
+
+  function automatic bit in_sensor_window(logic [11:0] address);
+    return address[11:6] == 6'h04;
+  endfunction
 
   assign outputs_now = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
                         axi_rvalid, axi_rresp, axi_rdata, axi_irq};
@@ -292,8 +303,8 @@ module tb_axi_master (
       end
     end
 
-    // Outputs quiet while the AXI side is held in reset
-    if (checks_enabled && axi_reset_age > 8
+    // Outputs quiet from four clk cycles after axi_rst_n falls
+    if (checks_enabled && axi_reset_age > 5
         && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)) begin
       fail("AXI ready or valid output high during axi_rst_n");
     end
@@ -301,11 +312,34 @@ module tb_axi_master (
     if (clk_axi_phase === 1'b1) begin
       axi_cycle++;
       if (!axi_rst_n) begin
-        writes_open      = 0;
-        reads_open       = 0;
-        response_stalled = 0;
-        read_stalled     = 0;
+        writes_open       = 0;
+        reads_open        = 0;
+        response_stalled  = 0;
+        read_stalled      = 0;
+        sensor_read_open  = 0;
+        sensor_write_open = 0;
       end else if (checks_enabled) begin
+
+        // One sensor access at a time, but for a read and a write taken together
+        if (axi_rvalid) begin
+          sensor_read_open = 0;
+        end
+        if (axi_bvalid) begin
+          sensor_write_open = 0;
+        end
+        if (axi_arvalid && axi_arready && in_sensor_window(axi_araddr) && sensor_write_open) begin
+          fail("sensor read taken while an earlier sensor write is unanswered");
+        end
+        if (axi_awvalid && axi_awready && in_sensor_window(axi_awaddr) && sensor_read_open) begin
+          fail("sensor write taken while an earlier sensor read is unanswered");
+        end
+        if (axi_arvalid && axi_arready && in_sensor_window(axi_araddr)) begin
+          sensor_read_open = 1;
+        end
+        if (axi_awvalid && axi_awready && in_sensor_window(axi_awaddr)) begin
+          sensor_write_open = 1;
+        end
+
         if (response_stalled && !(axi_bvalid && axi_bresp == bresp_before)) begin
           fail("axi_bvalid dropped or bresp changed before acceptance");
         end
@@ -330,9 +364,15 @@ module tb_axi_master (
           end
         end
         if (axi_awvalid && axi_awready) begin
+          if (writes_open != 0) begin
+            fail("a write was taken before the previous write response was accepted");
+          end
           writes_open++;
         end
         if (axi_arvalid && axi_arready) begin
+          if (reads_open != 0) begin
+            fail("a read was taken before the previous read data was accepted");
+          end
           reads_open++;
         end
         response_stalled = axi_bvalid && !axi_bready;

@@ -22,8 +22,11 @@ module tb_descriptor_driver #(
   int unsigned next_beat      = 0;
   int unsigned triangles_sent = 0;
 
-  // Queue triangles [first, first + count) after whatever is still being sent
+  // Send triangles [first, first + count), once the previous range is done or cut by reset
   function automatic void send(int unsigned first, int unsigned count);
+    if (next_triangle < end_triangle) begin
+      fail("descriptor range queued while another is being sent");
+    end
     for (int unsigned n = first; n < first + count; n++) begin
       triangle_queued[beats[3 * n + 2][211:192]] = 1;
     end

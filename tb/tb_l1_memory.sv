@@ -19,11 +19,11 @@ module tb_l1_memory (
   //----------------------------------------------------------------------------
   // Settings, written by the test before traffic starts
   //----------------------------------------------------------------------------
-  int unsigned latency_min      = 20;
-  int unsigned latency_span     = 20;
+  int unsigned latency_min       = 20;
+  int unsigned latency_span      = 20;
   int unsigned request_ready_pct = 100;
   int unsigned return_valid_pct  = 100;
-  bit          reorder          = 1;
+  bit          reorder           = 1;
 
   //----------------------------------------------------------------------------
   // Memory image and outstanding reads
@@ -63,20 +63,33 @@ module tb_l1_memory (
   // Request, return and cancel
   //----------------------------------------------------------------------------
   read_t       presented;
-  bit          presenting_stray;
-  logic        request_valid_seen;
+  bit          presenting_stray = 0;
   logic [33:0] request_addr_seen;
   logic [7:0]  request_tag_seen;
   logic        request_stalled;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Every read open when rst_n falls is dropped at once. Requests keep being
+  // taken while rst_n is low, as the interface allows, and are never served.
+  always @(negedge rst_n) begin
+    reads_cancelled  += pending.size() + ((l1_rsp_valid && !presenting_stray) ? 1 : 0);
+    pending.delete();
+    foreach (tag_outstanding[tag]) begin
+      tag_outstanding[tag] = 0;
+    end
+    l1_rsp_valid     <= 0;
+    presenting_stray <= 0;
+    request_stalled  <= 0;
+  end
+
+  always @(posedge clk) begin
     if (!rst_n) begin
-      reads_cancelled  += pending.size() + ((l1_rsp_valid && !presenting_stray) ? 1 : 0);
-      pending.delete();
+      if (l1_req_valid && l1_req_ready) begin
+        reads_cancelled++;
+      end
       foreach (tag_outstanding[tag]) begin
         tag_outstanding[tag] = 0;
       end
-      l1_req_ready     <= 0;
+      l1_req_ready     <= chance(request_ready_pct);
       l1_rsp_valid     <= 0;
       l1_rsp_tag       <= 0;
       l1_rsp_data      <= 0;
@@ -147,7 +160,7 @@ module tb_l1_memory (
           presenting_stray <= 1;
           l1_rsp_valid     <= 1;
           l1_rsp_tag       <= stray_tag;
-          l1_rsp_data      <= {16{32'hDEAD_BEEF}};
+          l1_rsp_data      <= {16{32'hA5A5_5A5A}};
         end else if (chosen >= 0 && chance(return_valid_pct)) begin
           presented         = pending[chosen];
           pending.delete(chosen);

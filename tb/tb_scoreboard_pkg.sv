@@ -9,8 +9,12 @@ package tb_scoreboard_pkg;
   longint unsigned cycle       = 0;
   int unsigned     error_count = 0;
   int unsigned     error_print_limit = 30;
+  string           first_error       = "";
 
   function automatic void fail(string message);
+    if (error_count == 0) begin
+      first_error = message;
+    end
     error_count++;
     if (error_count <= error_print_limit) begin
       $display("[%0t] cycle %0d ERROR %s", $time, cycle, message);
@@ -249,6 +253,22 @@ package tb_scoreboard_pkg;
     end
     if (missing > 8) begin
       fail($sformatf("%0d triangles incomplete in all", missing));
+    end
+  endfunction
+
+  // Every lane must have taken part, since the lanes are tested in place
+  function automatic void check_lanes_used();
+    int unsigned count [4] = '{0, 0, 0, 0};
+    foreach (triangle_ring[id]) begin
+      if (triangle_ring[id] >= 0) begin
+        count[triangle_ring[id]]++;
+      end
+    end
+    $display("triangles fetched for lanes 0 to 3: %0d %0d %0d %0d", count[0], count[1], count[2], count[3]);
+    foreach (count[lane]) begin
+      if (count[lane] == 0) begin
+        fail($sformatf("lane %0d received no triangle", lane));
+      end
     end
   endfunction
 

@@ -17,18 +17,18 @@ module tb_stream_receiver #(
   //----------------------------------------------------------------------------
   // Backpressure settings
   //----------------------------------------------------------------------------
-  // Ready is high with ready_pct percent per cycle. Every stall_interval cycles on
-  // average a stall of up to stall_length cycles holds it low.
+  // Ready is high in ready_pct percent of the cycles, and about once every
+  // stall_interval cycles a stall of up to stall_length cycles holds it low.
   bit          enabled        = 0;
   int unsigned ready_pct      = 100;
   int unsigned stall_interval = 0;
   int unsigned stall_length   = 0;
 
-  int unsigned     beats_received = 0;
-  int unsigned     stall_left     = 0;
-  logic            stalled_before;
-  logic [3:0]      keep_before;
-  logic [511:0]    data_before;
+  int unsigned  beats_received = 0;
+  int unsigned  stall_left     = 0;
+  logic         stalled_before;
+  logic [3:0]   keep_before;
+  logic [511:0] data_before;
 
   function automatic bit kept_records_equal(logic [511:0] first, logic [511:0] second, logic [3:0] keep);
     for (int slot = 0; slot < 4; slot++) begin
