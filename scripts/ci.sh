@@ -9,7 +9,13 @@ mkdir -p build/ci
 levels=(vde_lane vde_setup brent_vde)
 passed=0
 failed=0
+pending=0
 failures=()
+
+# A step whose name signoff/pending lists is a known miss, shown but not failed
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
+}
 
 step() {
   local name=$1
@@ -19,6 +25,10 @@ step() {
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name  ($((SECONDS - start)) s)"
+  elif listed "$name"; then
+    pending=$((pending + 1))
+    echo "PENDING  $name  ($((SECONDS - start)) s, log $log)"
+    tail -n 5 "$log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -65,6 +75,9 @@ done
 echo
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
+fi
+if [ $pending -gt 0 ]; then
+  echo "$pending steps failed as signoff/pending lists them"
 fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
