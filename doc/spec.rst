@@ -597,11 +597,12 @@ the synchronized core reset from a top register as their ``rst_n`` port, which
 is timed like any other port.
 
 At power-up all three resets are asserted together, with ``rst_n`` and
-``axi_rst_n`` held for at least 8 ``clk`` cycles. In hardware the divider runs
-from power-up, so the AXI registers take their reset before it stops. In a
-four-state simulation the divider starts unknown and no ``clk_axi`` edge is
-defined before it stops, so the AXI outputs are defined only from about 6
-``clk`` edges after the first of ``rst_n`` and ``axi_rst_n`` is released.
+``axi_rst_n`` held for at least 8 ``clk`` cycles. The divider stops about six
+``clk`` edges into that reset, counted by registers that power up in any
+state, so the AXI registers may stop before they have taken their reset on a
+``clk_axi`` edge. The AXI outputs are therefore undefined during the power-on
+reset, and defined from about 6 ``clk`` edges after the first of ``rst_n`` and
+``axi_rst_n`` is released. This is an open fault of the design.
 After a release, the logic leaves reset with the delays below.
 
 ============= ==========================================================
