@@ -60,17 +60,15 @@ the same settings, as below (SS, mixed threshold voltages, registers kept,
 =============== ========= ========= ==========
 ``LANE_CYCLES`` Cells     Registers SLVT share
 =============== ========= ========= ==========
-1               109,312   33,680    13.0%
-2               72,935    22,926    17.3%
+1               112,814   34,153    4.6%
+2               75,387    23,427    4.7%
 =============== ========= ========= ==========
 
 The value whose count is nearest 68,000 is kept, and a value whose lane
 synthesizes to more than 110,000 cells is excluded, because sign-off cannot
-run a level that large. The value 1 lies less than 1% below that exclusion
-and moved between 106,900 and 110,700 cells over small RTL changes. The
-default is therefore 2, and the block's planned rate is 2 micro-vertices per
-cycle (2,000 per 1,000 cycles). The same trial counted about 10,200 cells in
-the top and 28,300 in the setup partition.
+run a level that large. The value 1 is excluded, so the default is 2, and the
+block's planned rate is 2 micro-vertices per cycle (2,000 per 1,000 cycles).
+The run is recorded as r01 in the run records.
 
 SRAMs, clock gates, synchronizers and the clock divider are instantiated only
 through the wrappers ``sram_64x256``, ``sram_256x64``, ``clock_gate``,

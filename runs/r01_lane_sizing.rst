@@ -3,8 +3,9 @@ Run r01: lane sizing at the first synthesis
 
 The lane was synthesized at both values of ``LANE_CYCLES`` with the project's
 synthesis script and the same settings (``make synth LEVEL=vde_lane``, SS
-libraries, 714 ps, registers kept), on the RTL of commit ``c4e4c0e`` with the
-parameter's default set to each value in a scratch copy.
+libraries, 714 ps, registers kept) as committed in ``fa5d009``, on the RTL of
+commit ``c4e4c0e`` with the parameter's default set to each value in a scratch
+copy.
 
 The specification keeps the value whose lane lies nearest the 68,000-cell
 estimate, and excludes a value whose lane synthesizes to more than 110,000
