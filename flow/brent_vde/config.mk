@@ -1,0 +1,82 @@
+#------------------------------------------------------------------------------
+# config.mk  Layout flow settings of the top level
+#------------------------------------------------------------------------------
+
+#==============================================================================
+# Design
+#==============================================================================
+export DESIGN_NAME      = brent_vde
+export DESIGN_NICKNAME  = brent_vde
+export PLATFORM         = asap7
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/brent_vde_func.sdc
+export LEVEL_SDC        = $(SDC_FILE)
+
+#==============================================================================
+# Libraries
+#==============================================================================
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(TOP_PARTITION_LEFS)
+export ADDITIONAL_LIBS  = $(TOP_PARTITION_LIBS_SS)
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_PARTITION_LIBS_SS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_LIBS_FF)
+
+#==============================================================================
+# Floorplan
+#==============================================================================
+# A first die large enough for every block; the floorplan script
+# replaces it with the one derived from the partitions.
+export DIE_AREA  = 0 0 500 500
+export CORE_AREA = 0 0 500 500
+
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/brent_vde/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/brent_vde/tapcell.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/brent_vde/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/brent_vde/pdn_corridor.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# The platform's 10 um placement halo would close the 12 um channels, so
+# the blocks keep only the row halo.
+export MACRO_PLACE_HALO    = 1.08 0.54
+
+# Flops kept out of the scan chains: the divider and the first stage of
+# every synchronizer. Reset synchronizers and the alarm catch flop have
+# asynchronous pins, so the swap passes them by.
+export SCAN_EXCLUDE        = u_clock_divider.* *_sync.stage1_q*
+
+#==============================================================================
+# Routing layers
+#==============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/brent_vde/fastroute.tcl
+
+#==============================================================================
+# Placement
+#==============================================================================
+export PRE_GLOBAL_PLACE_TCL          = $(PROJECT_ROOT)/flow/brent_vde/regions.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/brent_vde/global_place_post.tcl
+export PLACE_DENSITY                 = 0.40
+
+# The channels are 12 um wide. Fine density bins let the placer see them
+# as room, where coarse ones mostly cover blocks and spread the logic of
+# channel C along the other channels.
+export GLOBAL_PLACEMENT_ARGS         = -bin_grid_count 1024
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export TNS_END_PERCENT               = 100
+export SETUP_SLACK_MARGIN            = 0
+
+#==============================================================================
+# Clock tree
+#==============================================================================
+# The port budgets count from the mean register arrival, so the SDC is read
+# again once the tree is built and the repair runs after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,119 @@
+#----------------------------------------------------------------------
+# pdn_corridor.tcl  Sensor supply corridor and bump source points
+#----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+dict with ::bump_map {}
+
+set die_box    [$block getDieArea]
+set die_width  [um [$die_box xMax]]
+set die_height [um [$die_box yMax]]
+
+#----------------------------------------------------------------------
+# Reservations
+#----------------------------------------------------------------------
+# The grid is built, so the room kept for the corridor is given back.
+foreach reservation $::pdn_reservations {
+    odb::dbObstruction_destroy $reservation
+}
+
+#----------------------------------------------------------------------
+# Sensor supply corridor
+#----------------------------------------------------------------------
+# VDDA and VSSA each get a 3.6 um M9 strap along channel B, from their
+# bump to a via stack on the sensor's M5 pin. The stacks stand in one
+# east-west row and are only 0.4 um tall, so that they close about seven
+# of the M6 tracks on which the feeds of lanes 1 and 3 cross the sensor.
+# The cut pitch of 0.12 um keeps the spacing that the kit's rules want
+# between V6 cuts (0.078 um pitch) and between V8 cuts (0.114 um pitch).
+set analog_width 3.6
+set analog_gap   1.0
+set cut_pitch    0.12
+set stack_height 0.4
+
+proc add_box {wire layer_name x0 y0 x1 y1} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbSBox_create $wire $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
+}
+
+proc add_stack {wire pin_box cut_pitch} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    lassign $pin_box x0 y0 x1 y1
+    foreach layer {M6 M7 M8} {
+        add_box $wire $layer $x0 $y0 $x1 $y1
+    }
+    set columns [expr {int(($x1 - $x0 - 0.1) / $cut_pitch) + 1}]
+    set rows    [expr {int(($y1 - $y0 - 0.1) / $cut_pitch) + 1}]
+    set first_x [expr {($x0 + $x1) / 2 - ($columns - 1) * $cut_pitch / 2}]
+    set first_y [expr {($y0 + $y1) / 2 - ($rows - 1) * $cut_pitch / 2}]
+    foreach via_name {VIA56 VIA67 VIA78 VIA89} {
+        set via [$tech findVia $via_name]
+        for {set i 0} {$i < $columns} {incr i} {
+            for {set j 0} {$j < $rows} {incr j} {
+                odb::dbSBox_create $wire $via \
+                    [expr {round(($first_x + $i * $cut_pitch) * $dbu)}] \
+                    [expr {round(($first_y + $j * $cut_pitch) * $dbu)}] STRIPE
+            }
+        }
+    }
+}
+
+set vdda_strap_x [expr {$centre_x - $analog_gap / 2 - $analog_width / 2}]
+set vssa_strap_x [expr {$centre_x + $analog_gap / 2 + $analog_width / 2}]
+foreach {net_name strap_x far_y} [list \
+        VDDA $vdda_strap_x [expr {$analog_up + $pad_size / 2}] \
+        VSSA $vssa_strap_x [expr {$analog_down - $pad_size / 2}]] {
+    set net     [$block findNet $net_name]
+    set box     [[$sensor findITerm $net_name] getBBox]
+    set pin_y   [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set pin_box [list [um [$box xMin]] [expr {$pin_y - $stack_height / 2}] \
+                      [um [$box xMax]] [expr {$pin_y + $stack_height / 2}]]
+    set wire    [odb::dbSWire_create $net ROUTED]
+    add_stack $wire $pin_box $cut_pitch
+    add_box $wire M9 [expr {$strap_x - $analog_width / 2}] [expr {min($pin_y - $stack_height / 2, $far_y)}] \
+        [expr {$strap_x + $analog_width / 2}] [expr {max($pin_y + $stack_height / 2, $far_y)}]
+}
+
+#----------------------------------------------------------------------
+# Source points for sign-off
+#----------------------------------------------------------------------
+# Each bump feeds its strap at three points under its pad, which keeps
+# the drop near that of the real pad.
+set sources {VDD {} VSS {} VDDA {} VSSA {}}
+for {set column 0} {$column0 + $column * $pitch + $strap_offset < $die_width} {incr column} {
+    set x [expr {$column0 + $column * $pitch}]
+    for {set row 0} {$row0 + $row * $pitch + $pad_size / 2 < $die_height} {incr row} {
+        set y [expr {$row0 + $row * $pitch}]
+        if {$column == $centre_column && $row == $analog_row} {
+            foreach dy {-6 0 6} { dict lappend sources VSSA [list $vssa_strap_x [expr {$y + $dy}]] }
+            continue
+        }
+        if {$column == $centre_column && $row == $analog_row + 1} {
+            foreach dy {-6 0 6} { dict lappend sources VDDA [list $vdda_strap_x [expr {$y + $dy}]] }
+            continue
+        }
+        if {($column + $row) % 2 == 0} {
+            set net   VDD
+            set strap [expr {$x - $strap_offset}]
+        } else {
+            set net   VSS
+            set strap [expr {$x + $strap_offset}]
+        }
+        foreach dy {-6 0 6} { dict lappend sources $net [list $strap [expr {$y + $dy}]] }
+    }
+}
+
+set source_file $::env(POWER_SOURCES_FILE)
+file mkdir [file dirname $source_file]
+set out [open $source_file w]
+puts $out "\[power\]"
+dict for {net points} $sources {
+    set entries [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }]
+    puts $out "sources.$net = \[\n    [join $entries ",\n    "]\n\]"
+}
+close $out
+puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points in $source_file"
