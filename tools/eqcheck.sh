@@ -11,6 +11,7 @@ for word in "$@"; do
   declare "${word%%=*}=${word#*=}"
 done
 threads=${THREADS:-4}
+clocks=${clocks:-clk}
 wall=${EQUIV_WALL_S:-1800}
 synth_exe=${SYNTH_EXE:-gatesyn}
 equiv_exe=${EQUIV_EXE:-eqcheck}
@@ -37,13 +38,20 @@ import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(";", 1)
 head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1)
-body = re.sub(r"^\s*output\s+scan_out\s*;\s*$", "  wire scan_out;", body, count=1, flags=re.M)
+body = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?scan_out\s*;\s*$", r"  wire \1scan_out;", body, count=1, flags=re.M)
 open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 cp -r "$stages" "$folder/in/stages"
 
 #---- Job
+# With several clocks the checker's control rule is dropped, so glitches and
+# crossings between them are left to the crossing check.
 lib_list=$(printf "'%s', " $libs)
+clock_list=$(printf "'%s', " $clocks)
+control_rule=""
+if [ $(wc -w <<< "$clocks") -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
 write_job() {
   cat > "$folder/job.yaml" <<JOB
 input_paths:
@@ -55,7 +63,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $1
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+$control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
