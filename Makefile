@@ -200,7 +200,8 @@ EQUIV_FILE    := $(if $(filter synth,$(EQUIV_NETLIST)),$(SYNTH_NETLIST),$(BUILD)
 equiv: synth
 	$(EQUIV_RUN) level=$(LEVEL) top=$(LEVEL_TOP) 'rtl=$(LEVEL_RTL)' netlist=$(EQUIV_FILE) \
 	  stages=$(SYNTH_DIR)/stages folder=$(BUILD)/equivalence \
-	  'libs=$(call std_libs,SS) $(MACRO_LIBS)' 'blackbox=$(LEVEL_BLACKBOX)'
+	  'libs=$(call std_libs,SS) $(abspath $(MACRO_LIBS))' 'blackbox=$(LEVEL_BLACKBOX)' \
+	  'clocks=$(or $(LEVEL_CLOCKS),clk)'
 
 #==============================================================================
 # Floorplan check

@@ -9,6 +9,7 @@ LEVEL_RTL       := rtl/brent_vde.sv $(wildcard rtl/top_*.sv) \
 LEVEL_SDC_FUNC  := constraints/brent_vde_func.sdc
 LEVEL_SDC_SHIFT := constraints/brent_vde_shift.sdc
 LEVEL_CONFIG    := flow/brent_vde/config.mk
+LEVEL_CLOCKS    := clk clk_ref
 LEVEL_MACROS    :=
 # The partitions and the sensor enter synthesis as the cells of their
 # timing views, so their RTL is not read here.
