@@ -41,8 +41,8 @@ step() {
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants}
 for level in "${levels[@]}"; do
   ( signoff run "signoff/$level.toml" --only "$signoff_checks" -j 4 \
-      --out "build/signoff/$level.function" > "build/ci/function_$level.log" 2>&1
-    echo $? > "build/ci/function_$level.status" ) &
+      --out "build/signoff/$level.function" > "build/ci/signoff_$level.log" 2>&1
+    echo $? > "build/ci/signoff_$level.status" ) &
 done
 
 # Reference model and floating-point units
@@ -76,8 +76,8 @@ step four_state tb/check_x.sh
 # Function checks
 wait
 for level in "${levels[@]}"; do
-  step "function_$level" test "$(cat "build/ci/function_$level.status" 2>/dev/null)" = 0
-  grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "build/ci/function_$level.log" | sed 's/^/      /'
+  step "function_$level" test "$(cat "build/ci/signoff_$level.status" 2>/dev/null)" = 0
+  grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "build/ci/signoff_$level.log" | sed 's/^/      /'
 done
 
 echo
