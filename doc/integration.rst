@@ -398,6 +398,14 @@ their figures, and the others come from analysis of the design and its flow.
      - -9.6 ps at SS after routing
      - The misses are on the ``l1_rsp_data`` inputs, because no hold repair
        runs after routing yet.
+   * - AXI4-Lite outputs during power-on reset
+     - unknown through the power-on reset and for 4 ``clk`` cycles after its
+       release, in a four-state simulation
+     - The divider can stop before the AXI4-Lite registers have seen a
+       ``clk_axi`` edge under reset, so in silicon they can also power up
+       asserted. The master should ignore ``axi_awready``, ``axi_wready``,
+       ``axi_bvalid``, ``axi_arready``, ``axi_rvalid`` and ``axi_irq`` until
+       then.
    * - ``clk_axi`` in zero-delay simulation
      - first AXI4-Lite request after a reset taken at the sixth or seventh
        ``clk`` edge after the release in simulation, against the seventh or

@@ -597,18 +597,10 @@ is timed like any other port.
 At power-up all three resets are asserted together, with ``rst_n`` and
 ``axi_rst_n`` held for at least 8 ``clk`` cycles. The divider stops about six
 ``clk`` edges into that reset, counted by registers that power up in any
-state, so the AXI registers may not have taken their reset on a ``clk_axi``
-edge before it stops. The AXI ready and valid outputs and ``axi_irq`` are
-therefore gated with a port enable, the output of a reset synchronizer on
-``clk_axi`` (``u_reset/u_axi_port_reset_sync``, not scanned). The enable is
-cleared asynchronously while the synchronized core and AXI resets are both
-asserted, so these outputs are low from the moment the second of ``rst_n`` and
-``axi_rst_n`` is asserted, without any ``clk_axi`` edge. This is the only case
-in which an AXI output can change between ``clk_axi`` edges. The enable is
-released on the second rising edge of ``clk_axi`` after the first of the two
-resets is released, which is never later than the AXI logic's first ready, so
-the first access is accepted at the same edge as without the enable. While
-only one of the two resets is asserted, the enable stays high.
+state, so the AXI registers may stop before they have taken their reset on a
+``clk_axi`` edge. The AXI outputs are therefore undefined during the power-on
+reset, and defined from about 6 ``clk`` edges after the first of ``rst_n`` and
+``axi_rst_n`` is released. This is an open fault of the design.
 After a release, the logic leaves reset with the delays below.
 
 ============= ==========================================================

@@ -74,14 +74,12 @@ module brent_vde (
   logic       setup_rst_n;
   logic [3:0] lane_rst_n;
   logic       axi_logic_rst_n;
-  logic       axi_port_enable;
   logic       ref_logic_rst_n;
   logic       divider_stop;
   logic       divider_stopped;
 
   top_reset u_reset (
     .clk             (clk),
-    .clk_axi         (clk_axi),
     .clk_ref         (clk_ref),
     .rst_n           (rst_n),
     .axi_rst_n       (axi_rst_n),
@@ -93,7 +91,6 @@ module brent_vde (
     .setup_rst_n     (setup_rst_n),
     .lane_rst_n      (lane_rst_n),
     .axi_logic_rst_n (axi_logic_rst_n),
-    .axi_port_enable (axi_port_enable),
     .ref_logic_rst_n (ref_logic_rst_n),
     .divider_stop    (divider_stop)
   );
@@ -527,7 +524,6 @@ module brent_vde (
   top_axi_regs u_axi_regs (
     .clk_axi           (clk_axi),
     .rst_n             (axi_logic_rst_n),
-    .port_enable       (axi_port_enable),
     .scan_en           (scan_en),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),

@@ -4,7 +4,6 @@
 module top_axi_regs (
   input  logic        clk_axi,
   input  logic        rst_n,
-  input  logic        port_enable,
   input  logic        scan_en,
 
   // AXI4-Lite
@@ -82,14 +81,12 @@ module top_axi_regs (
 
   // Every AXI output comes from a clk_axi register, so it changes only at
   // edges that clk_axi_phase marks. The synchronous reset clears ready and
-  // valid within three clk cycles of axi_rst_n being asserted. Ready, valid
-  // and axi_irq also pass one gate with the port enable, which holds them low
-  // while both resets are asserted, when clk_axi may be stopped.
-  assign axi_awready = write_ready_q & port_enable;
-  assign axi_wready  = write_ready_q & port_enable;
-  assign axi_arready = read_ready_q & port_enable;
-  assign axi_bvalid  = bvalid_q & port_enable;
-  assign axi_rvalid  = rvalid_q & port_enable;
+  // valid within three clk cycles of axi_rst_n being asserted.
+  assign axi_awready = write_ready_q;
+  assign axi_wready  = write_ready_q;
+  assign axi_arready = read_ready_q;
+  assign axi_bvalid  = bvalid_q;
+  assign axi_rvalid  = rvalid_q;
 
   assign write_fire = axi_awvalid && axi_wvalid && axi_awready;
   assign read_fire  = axi_arvalid && axi_arready;
@@ -178,7 +175,7 @@ module top_axi_regs (
   end
 
   assign hold_off = hold_off_q;
-  assign axi_irq  = irq_q & port_enable;
+  assign axi_irq  = irq_q;
 
   //----------------------------------------------------------------------------
   // Read value

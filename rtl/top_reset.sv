@@ -3,7 +3,6 @@
 //------------------------------------------------------------------------------
 module top_reset (
   input  logic       clk,
-  input  logic       clk_axi,
   input  logic       clk_ref,
   input  logic       rst_n,
   input  logic       axi_rst_n,
@@ -15,7 +14,6 @@ module top_reset (
   output logic       setup_rst_n,
   output logic [3:0] lane_rst_n,
   output logic       axi_logic_rst_n,
-  output logic       axi_port_enable,
   output logic       ref_logic_rst_n,
   output logic       divider_stop
 );
@@ -82,20 +80,6 @@ module top_reset (
   end
 
   assign axi_logic_rst_n = axi_q;
-
-  // AXI port enable
-  // The enable is cleared at once while both resets are asserted, because the
-  // divider can then stop before clk_axi has reset the AXI registers.
-  logic axi_port_reset_n;
-
-  assign axi_port_reset_n = core_sync_n | axi_sync_n;
-
-  reset_synchronizer u_axi_port_reset_sync (
-    .clk        (clk_axi),
-    .rst_n      (axi_port_reset_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (axi_port_enable)
-  );
 
   //----------------------------------------------------------------------------
   // Reference reset
