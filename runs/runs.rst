@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file.
+Slacks are at SS; placement figures use ideal clocks, routing figures the
+layout tool's own extraction.
+
+=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
+Run    Level and purpose            Stage       WNS (ps)    TNS (ps)   Hold (ps)    Overflow    DRC         Area (um2)
+=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
+r01    vde_lane, LANE_CYCLES 1      synthesis   -139        -160,933   not timed    n/a         n/a         21,992
+r01    vde_lane, LANE_CYCLES 2      synthesis   -105        -61,693    not timed    n/a         n/a         16,273
+r02    vde_lane                     placement   +3.2        0          +14.3        not run     not run     13,615 cells
+r02    vde_setup                    placement   +29.9       0          +19.2        not run     not run     6,069 cells
+r03    vde_lane                     routing     -17.1       -88        +0.8         0           0           90,090 cells
+r03    vde_setup                    routing     +13.2       0          -9.6         136         0           43,854 cells
+r04    vde_setup, 48.2 um wide      global rt   n/a         n/a        n/a          201,505     n/a         n/a
+r04    vde_setup, 60 um, banks S    routing     +29.9 (pl)  0          n/a          136         0           n/a
+r05    trial port registers, lane   routing     -26.2       -1,047     +6.3         not kept    0           76,136 synth
+r05    trial port registers, setup  routing     +18.7       0          -21.3        not kept    0           28,914 synth
+r06    brent_vde                    placement   -9.9        -19.9      +27.1        127 (GR)    not run     2,306 cells
+r07    all levels, function checks  RTL         n/a         n/a        n/a          n/a         n/a         n/a
+r08    brent_vde, AXI port enable   placement   -288        -1,714     +23.9        not kept    not run     2,330 cells
+=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
