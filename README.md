@@ -26,7 +26,7 @@ later commits change no RTL (records in [runs/](runs/runs.rst)).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 | `signoff --only bench`, run test=workload |
-| Droop alarm stops lane issue | within 4 core cycles | met for 100 ps pulses at nine phases | run test=alarm |
+| Droop alarm stops lane issue | within 4 core cycles | met for eight 100 ps pulses at eight phases of `clk` and one long alarm | run test=alarm (r07) |
 | Lane cells (synthesis) | 136,000 limit, sign-off fits 110,000 | 75,387 | r01 |
 | Setup-and-fetch cells (synthesis) | 80,000 | 28,917 | r02 |
 | Top cells (placement) | 60,000 | 15,184 | r06 |
