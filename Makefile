@@ -160,20 +160,21 @@ flow-check: route
 #==============================================================================
 # Views for the top
 #==============================================================================
-# One session per corner, from the SDC without driving cells, so that each
-# view carries its own corner's clock-to-output.
+# One session per corner on the routed database, from the SDC without
+# driving cells, so that each view carries its own corner's clock-to-output.
 VIEW_CORNERS := SS TT FF
+VIEW_SOURCE  := $(BUILD)/routed.odb
 
 views: $(STAMPS)/views.stamp
-$(STAMPS)/views.stamp: $(STAMPS)/place.stamp FORCE
-	flow/common/stage.sh $@ $(BUILD)/placed.odb $(LEVEL_SDC_FUNC) flow/common/views.tcl -- \
+$(STAMPS)/views.stamp: $(STAMPS)/route.stamp FORCE
+	flow/common/stage.sh $@ $(VIEW_SOURCE) $(LEVEL_SDC_FUNC) flow/common/views.tcl -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-views
 
 .PHONY: run-views
 run-views:
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	$(foreach corner,$(VIEW_CORNERS), \
-	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/placed.odb \
+	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(VIEW_SOURCE) \
 	  VIEW_DIR=$(BUILD)/views VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
 	  LIB_FILES='$(call std_libs,$(corner)) $(MACRO_LIBS)' \
 	  $(PNR_CMD) flow/common/views.tcl > $(BUILD)/logs/views_$(corner).log &&) true

@@ -1,21 +1,35 @@
 #------------------------------------------------------------------------------
-# views.tcl  Abstract and timing view of a partition, one corner
+# views.tcl  Abstract and timing view of a routed partition, one corner
 #------------------------------------------------------------------------------
 
+#==============================================================================
+# Routed design with its extracted wires
+#==============================================================================
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+#==============================================================================
+# Timing view
+#==============================================================================
 set name   $::env(LEVEL_TOP)
 set folder $::env(VIEW_DIR)
 set corner [string tolower $::env(VIEW_CORNER)]
 write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
 
-# The abstract is the same at every corner, so it is written once.
+#==============================================================================
+# Abstract
+#==============================================================================
+# The abstract is the same at every corner, so it is written once. Shapes
+# within 1 um of the edge are kept as drawn and the inside is closed. A
+# blanket obstruction of every used layer covers the M5 pins, and the top's
+# router then finds no access to them.
 if {$corner eq "tt"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
+  write_abstract_lef -edge_detail 1 $folder/$name.lef
 }
