@@ -566,6 +566,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: leave out layers, utilization and the sensor")
     options = parser.parse_args()
     target = TARGETS[options.level]
 
@@ -579,11 +581,15 @@ def main():
                 raise InputError(f"no LEF for {component['master']} ({name})")
         print(f"check_floorplan: {options.level} from {options.def_file}")
         check_settings(options.level, target, settings, misses)
-        check_layers(target, layout, misses)
-        check_utilization(target, layout, macros, settings, misses)
+
+        # After routing, sign-off's routing check holds the layers, and
+        # check_layout.py measures utilization and the sensor at every level.
+        if not options.routed:
+            check_layers(target, layout, misses)
+            check_utilization(target, layout, macros, settings, misses)
         check_pins(target, layout, misses)
         check_macros(target, layout, macros, misses)
-        if "sensor" in target:
+        if "sensor" in target and not options.routed:
             check_sensor(target, layout, macros, misses)
         if target.get("corner_blockage"):
             check_corner(layout, macros, misses)
