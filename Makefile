@@ -251,3 +251,69 @@ clean-level:
 	rm -rf $(BUILD)
 
 FORCE:
+
+#==============================================================================
+# Layout checks
+#==============================================================================
+# Targets of the final layouts that sign-off does not measure. Each level is
+# read from its final DEF, or from its latest stage until the final one is
+# built; the check names the file it read. Nothing here rebuilds a layout.
+.PHONY: check-layout check-design check-layout-case
+LAYOUT_CHECKS  := build/checks/layout
+LAYOUT_REPORTS ?= build/signoff
+TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+layout_def      = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/routed.def \
+                    build/$(1)/placed.def) build/$(1)/final/$(1).def)
+
+DESIGN_LEFS := $(TECH_LEF) $(STD_LEFS) \
+               $(foreach macro,fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+               macros/sensor/thermal_droop_sensor.lef \
+               $(wildcard build/vde_lane/views/vde_lane.lef build/vde_setup/views/vde_setup.lef)
+
+# SLVT share and utilization of one level, then its pin sides, macro
+# orientations and scan chains on the same DEF.
+check-layout:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/check_layout.py level --level $(LEVEL) --def $(call layout_def,$(LEVEL)) \
+	  --config $(LEVEL_CONFIG) --build $(BUILD) $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) \
+	  > $(LAYOUT_CHECKS)/$(LEVEL).txt; status=$$?; cat $(LAYOUT_CHECKS)/$(LEVEL).txt; exit $$status
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(call layout_def,$(LEVEL)) --routed \
+	  --config $(LEVEL_CONFIG) $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))
+
+# SLVT share over the whole design, the sensor's keep-out and track use at
+# every level, and the static IR drop summed over the levels from each
+# level's sign-off report.
+check-design:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 scripts/check_layout.py design --top $(call layout_def,brent_vde) \
+	  $(foreach level,vde_lane vde_setup,--partition $(level)=$(call layout_def,$(level))) \
+	  $(foreach level,brent_vde vde_lane vde_setup,--report $(level)=$(LAYOUT_REPORTS)/$(level)/report.json) \
+	  $(addprefix --lef ,$(DESIGN_LEFS)) > $(LAYOUT_CHECKS)/design.txt; \
+	  status=$$?; cat $(LAYOUT_CHECKS)/design.txt; exit $$status
+
+check-layout-case:
+	LAYOUT_CASE_OUT=$(LAYOUT_CHECKS)/case FLOW_HOME=$(FLOW_HOME) tests/cases/layout/run.sh
+
+#==============================================================================
+# Scan shift
+#==============================================================================
+# A pattern is flushed through every chain of a level's netlist in the
+# simulator, and scan-shift-design does the same for the top with the
+# partitions' routed netlists linked in. Nothing here rebuilds a netlist.
+.PHONY: scan-shift scan-shift-design scan-shift-case
+SCAN_STAGE     ?= routed
+SCAN_TOP_STAGE ?= $(SCAN_STAGE)
+SCAN_DIR       := build/scan
+SCAN_LIBS       = $(call std_libs,SS)
+
+scan-shift:
+	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh $(LEVEL_TOP) $(SCAN_DIR)/$(LEVEL) $(BUILD)/$(SCAN_STAGE).v
+
+scan-shift-design:
+	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh brent_vde $(SCAN_DIR)/design \
+	  build/brent_vde/$(SCAN_TOP_STAGE).v build/vde_setup/routed.v build/vde_lane/routed.v
+
+# Two copies of the setup partition's netlist, one with a chain link opened
+# and one with a flop's scan enable tied low, must each fail.
+scan-shift-case:
+	SCAN_LIBS='$(SCAN_LIBS)' tests/cases/scan/run.sh build/vde_setup/$(SCAN_STAGE).v $(SCAN_DIR)/case

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+#----------------------------------------------------------------------
+# run.sh  Layout checks on the broken case, each of which must fail
+#----------------------------------------------------------------------
+set -u
+here=$(dirname "$0")
+root=$here/../../..
+lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+out=${LAYOUT_CASE_OUT:-$root/build/checks/layout/case}
+mkdir -p "$out"
+
+lef_args=(--lef "$lefs/asap7_tech_1x_201209.lef")
+for vt in R L SL; do
+  lef_args+=(--lef "$lefs/asap7sc7p5t_28_${vt}_1x_220121a.lef")
+done
+lef_args+=(--lef "$root/macros/sensor/thermal_droop_sensor.lef" --lef "$here/blocks.lef")
+
+python3 "$root/scripts/check_layout.py" level --level vde_lane --def "$here/bad_lane.def" \
+  --config "$here/config.mk" "${lef_args[@]}" --pending /dev/null > "$out/level.log"
+level_status=$?
+
+python3 "$root/scripts/check_layout.py" design --top "$here/bad_top.def" \
+  --partition vde_lane="$here/bad_lane.def" --partition vde_setup="$here/bad_setup.def" \
+  --report brent_vde="$here/reports/brent_vde.json" --report vde_lane="$here/reports/vde_lane.json" \
+  --report vde_setup="$here/reports/vde_setup.json" "${lef_args[@]}" --pending /dev/null > "$out/design.log"
+design_status=$?
+
+python3 "$root/scripts/check_floorplan.py" --level brent_vde --def "$here/bad_top.def" --routed \
+  --config "$here/config.mk" "${lef_args[@]}" --pending /dev/null > "$out/routed.log"
+routed_status=$?
+
+# Every check must have failed, each with its own miss
+status=0
+expect() {
+  local log=$1 code=$2 pattern=$3
+  if [ "$code" -ne 1 ]; then
+    echo "layout case: $(basename "$log" .log) gave exit $code, not the expected 1"
+    status=1
+  elif grep -qE "$pattern" "$out/$log"; then
+    echo "layout case: failed as expected: $(grep -m1 -E "$pattern" "$out/$log")"
+  else
+    echo "layout case: $(basename "$log" .log) missed no '$pattern'"
+    status=1
+  fi
+}
+
+expect level.log $level_status "vde_lane: slvt: "
+expect level.log $level_status "vde_lane: utilization: 140.0%"
+expect design.log $design_status "design: slvt: .* design's cells"
+expect design.log $design_status "design: slvt: vde_setup has 50"
+expect design.log $design_status "sensor: 1 cells of brent_vde within 4 um"
+for lane in 0 1 2 3; do
+  expect design.log $design_status "sensor: 1 cells of u_lane$lane within 4 um .*u_lane$lane/corner_buffer"
+done
+expect design.log $design_status "sensor: 1 signal shapes on M1 to M4 .*across_m3 on M3"
+expect design.log $design_status "sensor: 5 M6 crossings book 83.3% of the 6 tracks"
+expect design.log $design_status "ir: VDD drops 2.100% in the top and 1.000% in vde_lane"
+expect design.log $design_status "ir: no drop figure for VSS at vde_setup"
+expect design.log $design_status "ir: VDDA drops 2.300%"
+expect design.log $design_status "ir: no drop figure for VSSA at brent_vde"
+expect routed.log $routed_status "pins: desc_valid .* on the south edge"
+expect routed.log $routed_status "macros: u_setup is S"
+expect routed.log $routed_status "scan: port scan_in\[0\] drives nothing"
+if grep -q "routing: \|utilization \|sensor: " "$out/routed.log"; then
+  echo "layout case: the routed floorplan check judged layers, utilization or the sensor"
+  status=1
+fi
+
+if [ $status -ne 0 ]; then
+  echo "layout case: FAIL (logs in $out)"
+  exit 1
+fi
+echo "layout case: every layout check failed on the broken layout, as expected"
