@@ -674,8 +674,10 @@ def check_ir(reports, def_files, misses):
         worst = max(PARTITIONS, key=lambda level: drops[level][net][0])
         part = drops[worst][net][0]
         total = top[0] + part
+        over = [f"{level} over its share" for level, value, share in
+                ((TOP, top[0], IR_SHARE_TOP), (worst, part, IR_SHARE_PARTITION)) if value > share + EPSILON]
         print(f"    {net:8s} {top[0]:6.3f} %  {IR_SHARE_TOP:4.1f} %  {worst:10s} {part:6.3f} %  "
-              f"{IR_SHARE_PARTITION:4.1f} %  {total:6.3f} %  {limit:.1f} %")
+              f"{IR_SHARE_PARTITION:4.1f} %  {total:6.3f} %  {limit:.1f} %  {', '.join(over)}")
         if total > limit + EPSILON:
             misses.append(f"ir: {net} drops {top[0]:.3f}% in the top and {part:.3f}% in {worst}, "
                           f"{total:.3f}% in all, above {limit:.1f}%")
