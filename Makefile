@@ -317,3 +317,107 @@ scan-shift-design:
 # and one with a flop's scan enable tied low, must each fail.
 scan-shift-case:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/cases/scan/run.sh build/vde_setup/$(SCAN_STAGE).v $(SCAN_DIR)/case
+
+#==============================================================================
+# Flat checks across levels
+#==============================================================================
+# The top's sign-off times each partition by its Liberty view, so paths
+# inside a partition and its real clock arrival are checked here, on the
+# top's netlist linked with each partition's own netlist and parasitics.
+# FLAT_INPUTS holds LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef
+# of every level, as a sign-off run leaves them. flat-inputs writes the
+# same from the flow's routed databases into FLAT_FLOW_INPUTS.
+.PHONY: flat-inputs flat-timing clock-insertion flat-timing-case
+
+FLAT_INPUTS      ?= build/signoff
+FLAT_FLOW_INPUTS ?= build/checks/timing/inputs
+FLAT_REPORTS     ?= build/checks/timing
+FLAT_TOP         := brent_vde
+FLAT_BLOCKS      := vde_lane:4 vde_setup:1
+FLAT_TIMEOUT     ?= 1800
+FLAT_CORNERS     := SS TT FF
+
+# Mode and corner of each timing run, and the checks judged at each corner
+FLAT_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+flat_checks_SS   := setup hold
+flat_checks_FF   := hold
+
+# Insertion delay limits in ps by clock, and the skew limit over one clock
+LATENCY_LIMITS   := clk 640 clk_axi 760
+SKEW_LIMIT       := 120
+
+lower_SS := ss
+lower_TT := tt
+lower_FF := ff
+flat_libs = $(call std_libs,$(1)) $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib \
+            $(abspath macros/sensor/thermal_droop_sensor_$(lower_$(1)).lib)
+flat_blocks = $(foreach block,$(FLAT_BLOCKS),$(subst :, ,$(block)) \
+              $(FLAT_INPUTS)/$(firstword $(subst :, ,$(block)))/layout/final.v \
+              $(FLAT_INPUTS)/$(firstword $(subst :, ,$(block)))/parasitics/$(1).spef)
+
+# Environment of one session at corner $(1)
+flat_env = TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_INPUTS)/$(FLAT_TOP)/layout/final.v \
+  TOP_SPEF=$(FLAT_INPUTS)/$(FLAT_TOP)/parasitics/$(1).spef \
+  BLOCKS='$(strip $(call flat_blocks,$(1)))' LIB_FILES='$(call flat_libs,$(1))' CORNER=$(1)
+
+# Runs the sessions $(2) of check $(1), goes on past a failed one, then
+# prints each verdict line and one for the check. A session that leaves no
+# verdict fails the check.
+define flat_check
+	@mkdir -p $(FLAT_REPORTS)
+	@rm -f $(FLAT_REPORTS)/$(1)*
+	@$(MAKE) --no-print-directory -k $(addprefix $(subst _,-,$(1))-,$(2)) \
+	  > $(FLAT_REPORTS)/$(1).make.log 2>&1; \
+	status=$$?; \
+	for run in $(2); do \
+	  line=$$(tail -n 1 $(FLAT_REPORTS)/$(1)_$$run.txt 2>/dev/null); \
+	  case "$$line" in \
+	    PASS*) ;; \
+	    FAIL*) status=1 ;; \
+	    *) line="FAIL $(1) $$run: no verdict, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1 ;; \
+	  esac; \
+	  echo "$$line"; \
+	done > $(FLAT_REPORTS)/$(1).txt; \
+	if [ $$status -eq 0 ]; then echo "$(1): PASS" >> $(FLAT_REPORTS)/$(1).txt; \
+	else echo "$(1): FAIL" >> $(FLAT_REPORTS)/$(1).txt; fi; \
+	cat $(FLAT_REPORTS)/$(1).txt; \
+	exit $$status
+endef
+
+#---- Inputs from the routed databases
+FLAT_DATABASES ?= $(foreach level,$(LEVELS),build/$(level)/routed.odb)
+flat_level = $(notdir $(patsubst %/,%,$(dir $(1))))
+
+flat-inputs:
+	@mkdir -p $(FLAT_FLOW_INPUTS)
+	$(foreach odb,$(FLAT_DATABASES), \
+	  ODB_FILE=$(odb) OUT_DIR=$(FLAT_FLOW_INPUTS)/$(call flat_level,$(odb)) \
+	  CORNERS='$(FLAT_CORNERS)' FLOW_HOME=$(FLOW_HOME) \
+	  LIB_FILES='$(call flat_libs,SS) $(wildcard build/*/views/*_ss.lib)' \
+	  $(PNR_CMD) scripts/flat_inputs.tcl > $(FLAT_FLOW_INPUTS)/$(call flat_level,$(odb)).log &&) true
+	@cat $(FLAT_FLOW_INPUTS)/*/parasitics/source.txt
+
+#---- Setup and hold
+flat-timing:
+	$(call flat_check,flat_timing,$(FLAT_TIMING_RUNS))
+
+flat-timing-%:
+	$(call flat_env,$(lastword $(subst _, ,$*))) MODE=$(firstword $(subst _, ,$*)) \
+	  SDC_FILE=constraints/$(FLAT_TOP)_$(firstword $(subst _, ,$*)).sdc \
+	  CHECKS='$(flat_checks_$(lastword $(subst _, ,$*)))' REPORT=$(FLAT_REPORTS)/flat_timing_$*.txt \
+	  timeout $(FLAT_TIMEOUT) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_REPORTS)/flat_timing_$*.log 2>&1
+
+#---- Insertion delay and skew
+clock-insertion:
+	$(call flat_check,clock_insertion,$(FLAT_CORNERS))
+
+clock-insertion-%:
+	$(call flat_env,$*) SDC_FILE=constraints/$(FLAT_TOP)_func.sdc \
+	  LATENCY_LIMITS='$(LATENCY_LIMITS)' SKEW_LIMIT=$(SKEW_LIMIT) \
+	  REPORT=$(FLAT_REPORTS)/clock_insertion_$*.txt \
+	  timeout $(FLAT_TIMEOUT) $(PNR_CMD) scripts/clock_insertion.tcl > $(FLAT_REPORTS)/clock_insertion_$*.log 2>&1
+
+#---- Cases that must fail
+flat-timing-case:
+	@PNR_CMD='$(PNR_CMD)' LIB_FILES='$(call flat_libs,SS)' CASE_DIR=$(FLAT_REPORTS)/cases \
+	  tests/cases/timing/run.sh
