@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/$(LEVEL).mk
 
-.PHONY: all synth floorplan place cts route flow-check views picture equiv early ci ci-flow clean-level \
+.PHONY: all synth floorplan place cts route final flow-check views picture equiv early ci ci-flow clean-level \
         FORCE
 all: place
 
@@ -150,6 +150,33 @@ run-route:
 	  LIB_FILES='$(call std_libs,SS) $(MACRO_LIBS)' \
 	  $(PNR_CMD) flow/common/route_report.tcl > $(BUILD)/logs/route_report.log
 	@cat $(BUILD)/reports/route_summary.txt
+
+#==============================================================================
+# Final database, GDS and hand-off files
+#==============================================================================
+# Filler cells are placed in the route stage. The final report writes the DEF
+# and netlist before it extracts, and the GDS is streamed from the DEF in the
+# flow's own results folder, whose layer file names the LEFs from there. The
+# kit has one set of extraction rules, so every corner gets the same SPEF.
+FINAL        := $(BUILD)/final
+SPEF_CORNERS := ss tt ff
+
+final: $(STAMPS)/final.stamp
+$(STAMPS)/final.stamp: $(STAMPS)/route.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_FINAL_INPUTS) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-final
+
+.PHONY: run-final
+run-final:
+	@mkdir -p $(FINAL) $(BUILD)/logs
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $(FINAL)/$(LEVEL_TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(LEVEL_TOP).gds
+	cp $(RESULTS)/6_final.v $(FINAL)/$(LEVEL_TOP).v
+	$(foreach corner,$(SPEF_CORNERS),cp $(RESULTS)/6_final.spef $(FINAL)/$(LEVEL_TOP)_$(corner).spef &&) true
+	@ls -l $(FINAL)
 
 # Router violations, slack, unrouted nets, supplies and constraints after
 # routing, each failing unless signoff/pending lists it (flow.LEVEL.CHECK).
