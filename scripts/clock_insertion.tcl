@@ -24,9 +24,27 @@ set limits     $::env(LATENCY_LIMITS)
 set skew_limit $::env(SKEW_LIMIT)
 set corner     $::env(CORNER)
 
-set edge_time {}
+set ::edge_time {}
 foreach clock [all_clocks] {
-  dict set edge_time [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  dict set ::edge_time [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
+}
+
+# {clock latency} of each clock whose rising edge reaches the pin upright
+proc rise_arrivals {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late]} {
+      if {$early ne "---" && $late ne "---"} {
+        dict set found $clock [expr {($early + $late) / 2.0 - [dict get $::edge_time $clock]}]
+      }
+    } elseif {[regexp {^\((\S+) v\) } $line]} {
+      continue
+    } elseif {[string trim $line] ne "" && ![string match "No paths*" $line]} {
+      error "unread line of report_arrival at [get_full_name $pin]: $line"
+    }
+  }
+  return $found
 }
 
 set latency {}
@@ -34,26 +52,28 @@ set unclocked {}
 set other {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  set found 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late]} {
-      if {$early eq "---" || $late eq "---"} continue
-      set time [expr {($early + $late) / 2.0 - [dict get $edge_time $clock]}]
-      if {[dict exists $limits $clock]} {
-        dict set latency $clock $name $time
-      } else {
-        dict incr other $clock
-      }
-      set found 1
-    } elseif {[regexp {^\((\S+) v\) } $line]} {
-      continue
-    } elseif {[string trim $line] ne "" && ![string match "No paths*" $line]} {
-      error "unread line of report_arrival at $name: $line"
+  set arrivals [rise_arrivals $pin]
+  if {![dict size $arrivals]} {
+    lappend unclocked $name
+  }
+  dict for {clock time} $arrivals {
+    if {[dict exists $limits $clock]} {
+      dict set latency $clock $name $time
+    } else {
+      dict incr other $clock
     }
   }
-  if {!$found} {
-    lappend unclocked $name
+}
+
+# Arrival at each partition copy's clock pins, which splits the latency
+# into the top's trunk and the partition's own tree
+set pin_arrival {}
+foreach {instance module spef} $::flat_copies {
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    if {[get_property $pin clocks] eq ""} continue
+    dict for {clock time} [rise_arrivals $pin] {
+      dict set pin_arrival $clock $instance $time
+    }
   }
 }
 
@@ -107,8 +127,16 @@ dict for {clock limit} $limits {
     dict lappend levels [level_of $name] $time
   }
   dict for {level times} $levels {
-    lappend level_rows [format "%-9s %-10s %7d %9.1f %9.1f" $clock $level [llength $times] \
-      [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times]]
+    set high [tcl::mathfunc::max {*}$times]
+    set low [tcl::mathfunc::min {*}$times]
+    if {[dict exists $pin_arrival $clock $level]} {
+      set entry [dict get $pin_arrival $clock $level]
+      lappend level_rows [format "%-9s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock $level \
+        [llength $times] $high $low $entry [expr {$high - $entry}]]
+    } else {
+      lappend level_rows [format "%-9s %-10s %7d %9.1f %9.1f %9s %9s" $clock $level \
+        [llength $times] $high $low - -]
+    }
   }
 
   foreach {time name} [lrange [lreverse $ordered] 0 19] {
@@ -154,7 +182,11 @@ foreach row $rows {
   puts $report $row
 }
 puts $report ""
-puts $report [format "%-9s %-10s %7s %9s %9s" Clock Level Sinks "Max (ps)" "Min (ps)"]
+puts $report "Latency by level, with the arrival at each partition's clock pin and the"
+puts $report "latest sink counted from there."
+puts $report ""
+puts $report [format "%-9s %-10s %7s %9s %9s %9s %9s" Clock Level Sinks "Max (ps)" "Min (ps)" \
+  "Pin (ps)" "Inside"]
 foreach row $level_rows {
   puts $report $row
 }
