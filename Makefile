@@ -258,6 +258,12 @@ early: place
 ci:
 	scripts/ci.sh
 
+# Every level from its sources to GDS, the sign-off command on each, one at
+# a time, and the project's own checks. Its failures are the next work.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # Every level as far as its flow goes, then its floorplan check and the
 # equivalence of its scan-stitched netlist.
 CI_STAGE ?= route

@@ -7,35 +7,8 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 levels=(vde_lane vde_setup brent_vde)
-passed=0
-failed=0
-pending=0
-failures=()
-
-# A step whose name signoff/pending lists is a known miss, shown but not failed
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
-}
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
-  elif listed "$name"; then
-    pending=$((pending + 1))
-    echo "PENDING  $name  ($((SECONDS - start)) s, log $log)"
-    tail -n 5 "$log" | sed 's/^/      /'
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
-    tail -n 15 "$log" | sed 's/^/      /'
-  fi
-}
+STEP_LOGS=build/ci
+. scripts/steps.sh
 
 # Function checks of every level run beside the flow, four cores each
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants}
@@ -80,12 +53,4 @@ for level in "${levels[@]}"; do
   grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "build/ci/signoff_$level.log" | sed 's/^/      /'
 done
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-if [ $pending -gt 0 ]; then
-  echo "$pending steps failed as signoff/pending lists them"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary
