@@ -20,6 +20,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 \
     [get_pins u_clock_divider?u_clock_buffer/Y]
 
+# clk reaches the divided clock through the divider's reset gate only while
+# the toggle flop is held in a reset of both domains, when every register on
+# clk_axi takes its reset and nothing else. clk is stopped at that gate, so
+# that clk_axi is traced through the toggle flop alone.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+    [get_pins u_clock_divider?u_reset_gate?u_icg/GCLK]
+
 create_clock -name clk_ref -period $clk_ref_period [get_ports clk_ref]
 
 set_clock_uncertainty -setup 20 [all_clocks]
