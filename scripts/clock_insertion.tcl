@@ -47,7 +47,23 @@ proc rise_arrivals {pin} {
   return $found
 }
 
+# The register that drives a generated clock (the divider's toggle flop) is
+# tapped early on purpose, so that the divided clock's sinks land with the
+# others. It is the root of that clock and not a sink, so it is held to its
+# clock's latency limit but left out of the skew.
+set roots {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    foreach start [get_fanin -to $source -startpoints_only] {
+      if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
+      dict set roots [get_full_name $start] [get_name $clock]
+    }
+  }
+}
+
 set latency {}
+set root_latency {}
 set unclocked {}
 set other {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -57,10 +73,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend unclocked $name
   }
   dict for {clock time} $arrivals {
-    if {[dict exists $limits $clock]} {
-      dict set latency $clock $name $time
-    } else {
+    if {![dict exists $limits $clock]} {
       dict incr other $clock
+    } elseif {[dict exists $roots $name]} {
+      dict set root_latency $name [list $clock $time]
+    } else {
+      dict set latency $clock $name $time
     }
   }
 }
@@ -96,6 +114,17 @@ proc level_of {name} {
     }
   }
   return $::env(TOP)
+}
+
+set root_rows {}
+dict for {name entry} $root_latency {
+  lassign $entry clock time
+  set limit [dict get $limits $clock]
+  lappend root_rows [format "%-9s %9.1f %7.0f  %s (root of %s)" $clock $time $limit $name \
+    [dict get $roots $name]]
+  if {$time > $limit} {
+    lappend failures [format "%s latency %.1f ps over %s ps at %s" $clock $time $limit $name]
+  }
 }
 
 set rows {}
@@ -179,6 +208,12 @@ puts $report ""
 puts $report [format "%-9s %7s %9s %9s %9s %9s %7s %7s" \
   Clock Sinks "Max (ps)" "Min (ps)" "Skew" "Mean" Limit "Skew lim"]
 foreach row $rows {
+  puts $report $row
+}
+puts $report ""
+puts $report "Registers that drive a generated clock, held to the latency limit only"
+puts $report [format "%-9s %9s %7s  %s" Clock "Lat (ps)" Limit Register]
+foreach row $root_rows {
   puts $report $row
 }
 puts $report ""
