@@ -80,4 +80,6 @@ model = ["macros/sram/fakeram_256x64.sv"]
 # Macro of the rest of the design, for the top-level bench
 [[macro]]
 name  = "thermal_droop_sensor"
+lef   = "macros/sensor/thermal_droop_sensor.lef"
+lib   = { slow = "macros/sensor/thermal_droop_sensor_ss.lib", typical = "macros/sensor/thermal_droop_sensor_tt.lib", fast = "macros/sensor/thermal_droop_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "macros/sensor/thermal_droop_sensor.sv"]
