@@ -346,8 +346,9 @@ scan-shift-design:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh brent_vde $(SCAN_DIR)/design \
 	  build/brent_vde/$(SCAN_TOP_STAGE).v build/vde_setup/routed.v build/vde_lane/routed.v
 
-# Two copies of the setup partition's netlist, one with a chain link opened
-# and one with a flop's scan enable tied low, must each fail.
+# Copies of the setup partition's netlist, each with one scan fault, must
+# fail: an open chain link, a flop on another clock, a synchronizer's first
+# stage at the chain's end, and a flop whose scan enable is tied low.
 scan-shift-case:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/cases/scan/run.sh build/vde_setup/$(SCAN_STAGE).v $(SCAN_DIR)/case
 
