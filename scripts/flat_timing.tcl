@@ -26,15 +26,48 @@ if {[llength $unannotated]} {
   lappend failures "[llength $unannotated] nets without parasitics"
 }
 
+# Level of an endpoint: the partition copy that holds it, or the top
+proc level_of {name} {
+  foreach {instance module spef} $::flat_copies {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return $::env(TOP)
+}
+
 set rows {}
+set level_rows {}
 foreach {check side} $sides {
   if {$check ni $::env(CHECKS)} continue
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
   set count [sta::endpoint_violation_count $side]
   lappend rows [format "%-8s %10.1f %12.1f %10d" $check $wns $tns $count]
-  if {$wns < 0} {
-    lappend failures [format "%s WNS %.1f ps" $check $wns]
+  if {$wns >= 0} continue
+  lappend failures [format "%s WNS %.1f ps" $check $wns]
+
+  # Failing endpoints of each level
+  with_output_to_variable text {
+    report_checks -path_delay $side -slack_max 0 -group_path_count $count \
+      -endpoint_path_count 1 -format end -digits 1
+  }
+  set worst {}
+  set failing {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) .* (-?[0-9.]+) \(VIOLATED\)$} $line -> endpoint slack]} continue
+    set level [level_of $endpoint]
+    dict incr failing $level
+    if {![dict exists $worst $level] || $slack < [dict get $worst $level]} {
+      dict set worst $level $slack
+    }
+  }
+  set parsed [tcl::mathop::+ {*}[dict values $failing]]
+  if {$parsed != $count} {
+    error "$parsed of $count failing $check endpoints read from report_checks"
+  }
+  dict for {level number} $failing {
+    lappend level_rows [format "%-8s %-10s %10.1f %10d" $check $level [dict get $worst $level] $number]
   }
 }
 
@@ -60,6 +93,14 @@ puts $report ""
 puts $report [format "%-8s %10s %12s %10s" Check "WNS (ps)" "TNS (ps)" Failing]
 foreach row $rows {
   puts $report $row
+}
+if {[llength $level_rows]} {
+  puts $report ""
+  puts $report "Failing endpoints by level"
+  puts $report [format "%-8s %-10s %10s %10s" Check Level "WNS (ps)" Failing]
+  foreach row $level_rows {
+    puts $report $row
+  }
 }
 close $report
 
