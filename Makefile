@@ -331,20 +331,23 @@ check-layout-case:
 # Scan shift
 #==============================================================================
 # A pattern is flushed through every chain of a level's netlist in the
-# simulator, and scan-shift-design does the same for the top with the
-# partitions' routed netlists linked in. Nothing here rebuilds a netlist.
+# simulator. The top alone runs with its partitions passing scan_in straight
+# to scan_out, and scan-shift-design links their routed netlists in. Nothing
+# here rebuilds a netlist.
 .PHONY: scan-shift scan-shift-design scan-shift-case
 SCAN_STAGE     ?= routed
 SCAN_TOP_STAGE ?= $(SCAN_STAGE)
 SCAN_DIR       := build/scan
 SCAN_LIBS       = $(call std_libs,SS)
+SCAN_PARTITIONS := build/vde_setup/routed.v build/vde_lane/routed.v
 
 scan-shift:
-	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh $(LEVEL_TOP) $(SCAN_DIR)/$(LEVEL) $(BUILD)/$(SCAN_STAGE).v
+	SCAN_LIBS='$(SCAN_LIBS)' SCAN_BLOCKS='$(if $(filter brent_vde,$(LEVEL)),$(SCAN_PARTITIONS))' \
+	  tests/scan/run.sh $(LEVEL_TOP) $(SCAN_DIR)/$(LEVEL) $(BUILD)/$(SCAN_STAGE).v
 
 scan-shift-design:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh brent_vde $(SCAN_DIR)/design \
-	  build/brent_vde/$(SCAN_TOP_STAGE).v build/vde_setup/routed.v build/vde_lane/routed.v
+	  build/brent_vde/$(SCAN_TOP_STAGE).v $(SCAN_PARTITIONS)
 
 # Copies of the setup partition's netlist, each with one scan fault, must
 # fail: an open chain link, a flop on another clock, a synchronizer's first
@@ -371,6 +374,9 @@ FLAT_BLOCKS      := vde_lane:4 vde_setup:1
 FLAT_TIMEOUT     ?= 1800
 FLAT_CORNERS     := SS TT FF
 
+# Cells without a timing view that a final netlist may hold
+FLAT_PHYSICAL    := TAPCELL* FILLER* DECAP*
+
 # Mode and corner of each timing run, and the checks judged at each corner
 FLAT_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
 flat_checks_SS   := setup hold
@@ -390,7 +396,7 @@ flat_blocks = $(foreach block,$(FLAT_BLOCKS),$(subst :, ,$(block)) \
               $(FLAT_INPUTS)/$(firstword $(subst :, ,$(block)))/parasitics/$(1).spef)
 
 # Environment of one session at corner $(1)
-flat_env = TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_INPUTS)/$(FLAT_TOP)/layout/final.v \
+flat_env = TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_INPUTS)/$(FLAT_TOP)/layout/final.v PHYSICAL_CELLS='$(FLAT_PHYSICAL)' \
   TOP_SPEF=$(FLAT_INPUTS)/$(FLAT_TOP)/parasitics/$(1).spef \
   BLOCKS='$(strip $(call flat_blocks,$(1)))' LIB_FILES='$(call flat_libs,$(1))' CORNER=$(1)
 
@@ -453,5 +459,6 @@ clock-insertion-%:
 
 #---- Cases that must fail
 flat-timing-case:
-	@PNR_CMD='$(PNR_CMD)' LIB_FILES='$(call flat_libs,SS)' CASE_DIR=$(FLAT_REPORTS)/cases \
+	@PNR_CMD='$(PNR_CMD)' LIB_FILES='$(call flat_libs,SS)' PHYSICAL_CELLS='$(FLAT_PHYSICAL)' \
+	  CASE_DIR=$(FLAT_REPORTS)/cases \
 	  tests/cases/timing/run.sh

@@ -4,7 +4,9 @@
 #------------------------------------------------------------------------------
 # Usage: tests/scan/run.sh TOP OUT_DIR NETLIST...   (from the repository root)
 # The first netlist holds TOP; the others are linked in below it. SCAN_LIBS
-# lists the Liberty files whose cells the netlists use.
+# lists the Liberty files whose cells the netlists use. The blocks of the
+# netlists in SCAN_BLOCKS are not linked but stand in as scan_in to scan_out
+# connections, so that a top's own chain segments can be run alone.
 set -u
 
 cd "$(dirname "$0")/../.."
@@ -24,6 +26,7 @@ fail() {
 }
 
 [ -n "${SCAN_LIBS:-}" ] || fail "SCAN_LIBS names no Liberty file"
+rm -rf "$out/netlists"
 mkdir -p "$out/netlists"
 out=$(cd "$out" && pwd)
 
@@ -36,6 +39,14 @@ for netlist in "${netlists[@]}"; do
   cp "$netlist" "$copy"
   echo "netlist $netlist ($(date -r "$netlist" '+%Y-%m-%d %H:%M'), $(wc -c < "$netlist") bytes)"
   copies+=("$copy")
+done
+blocks=()
+for netlist in ${SCAN_BLOCKS:-}; do
+  [ -s "$netlist" ] || fail "no netlist $netlist"
+  copy=$out/netlists/block${#blocks[@]}_$(basename "$netlist")
+  cp "$netlist" "$copy"
+  echo "block  $netlist ($(date -r "$netlist" '+%Y-%m-%d %H:%M'), $(wc -c < "$netlist") bytes)"
+  blocks+=("$copy")
 done
 
 #==============================================================================
@@ -56,9 +67,17 @@ yosys -q -l "$out/liberty.log" -p "$script write_verilog -noattr $out/liberty_ce
 #==============================================================================
 models=(tb/models/asap7_cells.sv macros/sram/fakeram7_64x256.sv macros/sram/fakeram_256x64.sv
         macros/sensor/thermal_droop_sensor.sv)
-python3 tests/scan/scan_chains.py --top "$top" --out "$out" --cells "$out/liberty_cells.v" \
-  $(printf -- '--models %s ' "${models[@]}") $(printf -- '--netlist %s ' "${copies[@]}") \
-  > "$out/chains.log" 2>&1
+arguments=(--top "$top" --out "$out" --cells "$out/liberty_cells.v")
+for model in "${models[@]}"; do
+  arguments+=(--models "$model")
+done
+for copy in "${copies[@]}"; do
+  arguments+=(--netlist "$copy")
+done
+for copy in "${blocks[@]}"; do
+  arguments+=(--block "$copy")
+done
+python3 tests/scan/scan_chains.py "${arguments[@]}" > "$out/chains.log" 2>&1
 status=$?
 cat "$out/chains.log"
 [ $status -eq 0 ] || fail "the chain walk found faults"
@@ -93,5 +112,5 @@ echo "simulation took $((SECONDS - start)) s, log $out/sim.log"
 [ $status -eq 0 ] || fail "the simulation failed (exit $status)"
 passed=$(grep -c '^CHAIN [0-9]* .* PASS$' "$out/sim.log")
 [ "$passed" -eq "$chains" ] || fail "$passed of $chains chains passed"
-grep -q "^SCAN SHIFT PASS $chains chains" "$out/sim.log" || fail "no pass line in $out/sim.log"
-echo "scan shift of $top passed: $chains chains"
+grep -q "^SCAN SHIFT PASS chains=$chains$" "$out/sim.log" || fail "no pass line in $out/sim.log"
+echo "scan shift of $top passed, chains=$chains"

@@ -352,9 +352,10 @@ class Level:
 
 
 class Walker:
-    def __init__(self, modules, library):
+    def __init__(self, modules, library, stubs):
         self.modules = modules
         self.library = library
+        self.stubs = stubs
         self.levels = {}
         self.chains = {}
         self.clock_memo = {}
@@ -445,7 +446,8 @@ class Walker:
         # Scan flops and scanned blocks left off every chain
         unstitched = []
         for instance, (master, _) in module.instances.items():
-            block = master in self.modules and self.modules[master].direction("scan_in")
+            block = (self.modules.get(master) or self.stubs.get(master))
+            block = block and block.direction("scan_in")
             if (SCAN_FLOP.match(master) or block) and instance not in on_chain:
                 unstitched.append(plain(instance))
         if unstitched:
@@ -521,6 +523,12 @@ class Walker:
                 length += chain["length"]
                 inverted ^= chain["inverted"]
                 net = level.pin_net(instance, chain["start"])
+            elif master in self.stubs and pin.startswith("scan_out"):
+                root = self.clock_root(name, level.pin_net(instance, "clk"))
+                elements.append(("stub", instance, 0, root))
+                on_chain[instance] = on_chain.get(instance, 0) + 1
+                pin_bits = self.stubs[master].bits("scan_out")
+                net = level.pin_net(instance, self.stubs[master].bits("scan_in")[pin_bits.index(pin)])
             else:
                 self.faults.append(f"{label}: passes through {master} {plain(instance)} pin {pin}, "
                                    f"{length} flops back from the scan output")
@@ -581,6 +589,22 @@ def escaped(name):
 # =============================================================================
 # Bench files
 # =============================================================================
+def stub_text(module):
+    """A block that is not linked passes scan_in straight to scan_out."""
+    names = ", ".join(port for port, _ in module.ports)
+    lines = [f"module {module.name} ({names});"]
+    for port, direction in module.ports:
+        width = module.widths.get(port)
+        vector = f" [{width[0]}:{width[1]}]" if width else ""
+        lines.append(f"  {direction}{vector} {port};")
+    for port, direction in module.ports:
+        if direction == "output":
+            value = "scan_in" if port == "scan_out" else "'0"
+            lines.append(f"  assign {port} = {value};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
 BENCH_INPUTS = {"clk": "clk", "clk_ref": "clk_ref", "scan_en": "scan_en",
                 "test_mode": "test_mode", "scan_in": "scan_in"}
 
@@ -645,8 +669,9 @@ def report(walker, top, chains, netlists):
         lines.append(f"{chain['index']:<6} {chain['length']:>8} {chain['inverted']:>9}  "
                      f"{clock:<40} {first} / {last}")
         for kind, instance, count, _ in elements:
-            if kind == "block":
-                lines.append(f"{'':<6} {count:>8} {'':>9}  {'':<40} block {instance}")
+            if kind in ("block", "stub"):
+                shown = "block" if kind == "block" else "pass-through"
+                lines.append(f"{'':<6} {count:>8} {'':>9}  {'':<40} {shown} {instance}")
     lines.append("")
     for fault in walker.faults:
         lines.append(f"FAULT {fault}")
@@ -662,6 +687,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True,
                         help="gate-level netlist; the first holds the top")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a block that stands in as a scan pass-through")
     parser.add_argument("--cells", required=True, help="cell models written from the Liberty")
     parser.add_argument("--models", action="append", default=[],
                         help="hand-written models, which take precedence over --cells")
@@ -682,12 +709,19 @@ def main():
     if args.top not in modules:
         raise NetlistError(f"no module {args.top} in {args.netlist[0]}")
 
+    stubs = {}
+    for path in args.block:
+        for name, module in read_modules(path, ports_only=True).items():
+            if name not in modules:
+                stubs[name] = module
+
     hand_written = {}
     for path in args.models:
         hand_written.update(read_modules(path, ports_only=True))
     generated = read_modules(args.cells, ports_only=True, keep_text=True)
     library = dict(generated)
     library.update(hand_written)
+    library.update(stubs)
     library.update(modules)
 
     # Models of the cells in use
@@ -701,10 +735,12 @@ def main():
     with open(out / "cells.v", "w") as cells:
         cells.write("// Written by tests/scan/scan_chains.py from the kit's Liberty\n")
         for master in sorted(used):
-            if master in generated and master not in hand_written and master not in modules:
+            if master in stubs:
+                cells.write(stub_text(stubs[master]) + "\n")
+            elif master in generated and master not in hand_written and master not in modules:
                 cells.write(generated[master].text + "\n")
 
-    walker = Walker(modules, library)
+    walker = Walker(modules, library, stubs)
     chains = walker.module_chains(args.top)
 
     text = report(walker, args.top, chains, args.netlist)

@@ -186,7 +186,7 @@ module scan_shift_tb;
       all_pass &= check_chain(chain);
     end
     if (all_pass) begin
-      $display("SCAN SHIFT PASS %0d chains", CHAINS);
+      $display("SCAN SHIFT PASS chains=%0d", CHAINS);
     end else begin
       $error("SCAN SHIFT FAIL");
     end
