@@ -9,8 +9,9 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults that they could show. Rows 1 to 15 are their
 findings. Rows 16 to 19 are faults found later in the same way while the
-interfaces between the units were settled, and row 20 is a change of the
-floorplan that the trial layouts forced. Every fix is in the Brent-VDE
+interfaces between the units were settled, row 20 is a change of the
+floorplan that the trial layouts forced, and row 21 is a fault that the
+four-state check found in the RTL, whose fix changes the clocking. Every fix is in the Brent-VDE
 Specification and the Brent-VDE Interface. No requirement was eased, and the
 one that row 20 misses stays listed as open.
 
@@ -198,8 +199,7 @@ below.
      - medium
      - Two plain flops follow each reset synchronizer, so every synchronous
        reset asserts on a clock edge. The AXI pair is clocked from ``clk``,
-       because ``clk_axi`` stops while both the core and the AXI reset are
-       asserted.
+       because it times the divider's hold in a reset of both domains.
      - sign-off timing of the reset paths, and ``test=reset_core``,
        ``test=reset_axi`` and ``test=reset_ref``
    * - 19
@@ -227,3 +227,22 @@ below.
        because the 48 um outline does not route.
      - the global route of ``vde_setup`` (172 overflowing edges) and its
        placement slack (+24 ps)
+   * - 21
+     - The power-on reset. The divider's toggle flop is held low about six
+       ``clk`` edges into a reset of both domains, timed by registers that
+       power up in any state, so it can be held before the ``clk_axi``
+       registers have taken their reset on any edge. They then keep their
+       power-up values through the reset, and ``axi_awready`` or
+       ``axi_rvalid`` can be high while the logic behind them is in reset.
+       The four-state check found the AXI outputs unknown until 4 ``clk``
+       cycles after the release.
+     - high
+     - While the toggle flop is held, a clock gate passes ``clk`` to
+       ``clk_axi`` through an OR gate ahead of the divider's buffer, so the
+       ``clk_axi`` registers take their reset at the ``clk`` rate. The gate
+       opens a cycle after the toggle flop is held and closes before it
+       toggles again. The toggle flop is still held only in a reset of both
+       domains, so row 6 stands. An enable on the outputs, cleared
+       asynchronously, was tried first and failed timing (run r08).
+     - ``tb/check_x.sh``, ``test=reset_core`` and ``test=reset_axi``, and
+       run r40

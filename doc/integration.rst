@@ -138,8 +138,11 @@ output on ``clk`` that is high in each ``clk`` cycle ending on a rising edge
 of ``clk_axi``. An AXI4-Lite master on ``clk`` must launch and sample on the
 ``clk`` edges that end such a cycle, because on the other edges it would have
 714 ps against a port budget of 786 ps. The phase keeps running through a
-reset of ``rst_n`` or ``axi_rst_n`` alone, and it is low while both are
-asserted, when the divider may stop.
+reset of ``rst_n`` or ``axi_rst_n`` alone. While both are asserted the divider
+may be held, and ``clk_axi`` then follows ``clk`` through a clock gate, so the
+phase is high in every cycle. The constraints stop ``clk`` at that gate's
+output (``u_clock_divider/u_reset_gate``), because the gated path carries only
+the AXI4-Lite registers' reset.
 
 ``clk_ref`` is asynchronous to ``clk``. It crosses to ``clk_axi`` only through
 the sensor window's request and acknowledge handshake with two-flop
@@ -398,14 +401,6 @@ their figures, and the others come from analysis of the design and its flow.
      - -9.6 ps at SS after routing
      - The misses are on the ``l1_rsp_data`` inputs, because no hold repair
        runs after routing yet.
-   * - AXI4-Lite outputs during power-on reset
-     - unknown through the power-on reset and for 4 ``clk`` cycles after its
-       release, in a four-state simulation
-     - The divider can stop before the AXI4-Lite registers have seen a
-       ``clk_axi`` edge under reset, so in silicon they can also power up
-       asserted. The master should ignore ``axi_awready``, ``axi_wready``,
-       ``axi_bvalid``, ``axi_arready``, ``axi_rvalid`` and ``axi_irq`` until
-       then.
    * - ``clk_axi`` in zero-delay simulation
      - first AXI4-Lite request after a reset taken at the sixth or seventh
        ``clk`` edge after the release in simulation, against the seventh or

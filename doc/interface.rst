@@ -81,8 +81,10 @@ power-up all three resets must be asserted together, with ``rst_n`` and
 divided by 2 inside the block, and an AXI4-Lite master clocked by ``clk``
 launches and samples on the ``clk`` edges that end a cycle in which
 ``clk_axi_phase`` is high. The phase keeps running through a reset of either
-``rst_n`` or ``axi_rst_n`` alone. While both are asserted the divider may
-stop, and ``clk_axi_phase`` is then low.
+``rst_n`` or ``axi_rst_n`` alone. While both are asserted the divider may be
+held, and ``clk_axi`` then follows ``clk``, so ``clk_axi_phase`` is high in
+every cycle. The AXI4-Lite outputs are low from the ninth ``clk`` edge of the
+power-on reset on.
 
 3.2 Descriptor port
 -------------------
@@ -207,9 +209,9 @@ once the reference side has finished them, which takes several ``clk_ref``
 cycles (section 5). After ``axi_rst_n`` is released, the AXI logic leaves
 reset at the fourth ``clk`` edge that samples it high (one edge later when the
 release falls inside the synchronizer's setup window). After a reset shorter
-than two ``clk_axi`` cycles, or one during which the divider stopped, it
+than two ``clk_axi`` cycles, or one during which the divider was held, it
 leaves reset later, because it first takes the reset on two rising edges of
-``clk_axi``. A request that waits at the port is then taken at the second
+the divided ``clk_axi``. A request that waits at the port is then taken at the second
 rising edge of ``clk_axi`` after the edge at which the logic leaves reset,
 which is the seventh or eighth ``clk`` edge after the release.
 

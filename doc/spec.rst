@@ -569,14 +569,28 @@ bounded by a maximum delay of one ``clk_axi`` period (1,428 ps in ``func`` and
 bounded by 714 ps into the catch flop. The reset ports are bounded by one core
 period in the same way.
 
-The divider is a toggle flop on ``clk`` followed by a buffer, on whose output
-``clk_axi`` is declared. The registered output ``clk_axi_phase`` is high in
-each ``clk`` cycle that ends on a rising edge of ``clk_axi``, which is the only
-view of the divided clock's phase at the ports. The divider is reset only
-while both ``rst_n`` and ``axi_rst_n`` are asserted, and only after the AXI
-logic has had its synchronous reset for at least two ``clk_axi`` edges. A
-reset of either domain alone therefore leaves ``clk_axi`` and its phase
-running.
+The divider is a toggle flop on ``clk`` followed by an OR gate and a buffer,
+on whose output ``clk_axi`` is declared. The registered output
+``clk_axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of
+``clk_axi``, which is the only view of the divided clock's phase at the ports.
+The toggle flop is held low only while both ``rst_n`` and ``axi_rst_n`` are
+asserted, and only after the AXI logic has had its synchronous reset for at
+least two ``clk_axi`` edges. A reset of either domain alone therefore leaves
+``clk_axi`` and its phase running.
+
+While the toggle flop is held, a clock gate feeds ``clk`` into the OR gate, so
+``clk_axi`` runs at the ``clk`` rate and ``clk_axi_phase`` is high in every
+cycle. The gate opens one cycle after the toggle flop is loaded low, and its
+last pulse comes one cycle before the toggle flop's first rising edge, so the
+two sources never overlap. The gated path is not timed, and ``clk`` is stopped
+at the gate's output in the constraints of both modes. Paths between ``clk``
+and ``clk_axi`` are timed at one ``clk`` period in any case, so only paths from
+``clk_axi`` to ``clk_axi`` run faster than they are timed. They carry constant
+values, because the hold needs the AXI logic in reset and the AXI logic leaves
+reset only after two divided edges. Every ``clk_axi`` register is therefore
+held in its synchronous reset while the gate is open. The registers without
+a reset sit behind clock gates whose enables come from reset registers, and
+the synchronizers on ``clk_axi`` take asynchronous inputs in any case.
 
 8. Resets
 =========
@@ -586,21 +600,23 @@ Each clock domain has its own reset, active low and asserted asynchronously:
 ``clk_ref``. Each is released through a ``reset_synchronizer``, which is
 followed by two plain flops. The flops make the synchronous resets of ordinary
 registers assert on a clock edge. The synchronizer and the pair of
-``axi_rst_n`` are clocked from ``clk``, because ``clk_axi`` stops while both
-the core and the AXI reset are asserted, and a synchronizer on ``clk_axi``
-could then never see the release. ``clk`` and ``clk_axi`` are one tree, so the
-release is an ordinary timed path. The AXI logic leaves reset only after it
-has taken the reset on two rising edges of ``clk_axi``. The partitions take
-the synchronized core reset from a top register as their ``rst_n`` port, which
-is timed like any other port.
+``axi_rst_n`` are clocked from ``clk``, because they time the divider's hold,
+which must follow the release whatever ``clk_axi`` is doing. ``clk`` and
+``clk_axi`` are one tree, so the release is an ordinary timed path. The AXI
+logic leaves reset only after it has taken the reset on two rising edges of
+the divided ``clk_axi``. The partitions take the synchronized core reset from a
+top register as their ``rst_n`` port, which is timed like any other port.
 
 At power-up all three resets are asserted together, with ``rst_n`` and
-``axi_rst_n`` held for at least 8 ``clk`` cycles. The divider stops about six
-``clk`` edges into that reset, counted by registers that power up in any
-state, so the AXI registers may stop before they have taken their reset on a
-``clk_axi`` edge. The AXI outputs are therefore undefined during the power-on
-reset, and defined from about 6 ``clk`` edges after the first of ``rst_n`` and
-``axi_rst_n`` is released. This is an open fault of the design.
+``axi_rst_n`` held for at least 8 ``clk`` cycles. The registers that time the
+divider's hold power up in any state, but ``clk_axi`` runs through the whole
+reset, divided before the hold and at the ``clk`` rate during it. The AXI
+registers therefore take their reset a few ``clk`` edges in. In a four-state
+simulation, where the toggle flop is unknown until the hold, the AXI outputs
+are low from the ninth ``clk`` edge of the power-on reset. After a reset of
+the minimum length the AXI logic leaves reset at about the seventeenth, so no
+transfer can be taken before its outputs are defined.
+
 After a release, the logic leaves reset with the delays below.
 
 ============= ==========================================================
@@ -655,7 +671,7 @@ The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, ``clk`` runs at 200 MHz, ``clk_axi`` follows at 100 MHz
 through the divider, and the tester drives ``clk_ref`` at 100 MHz. In test mode
 the reset synchronizers' outputs are controlled from their reset ports, the
-divider never stops, and the alarm's asynchronous set of the catch flop is
+divider is never held, and the alarm's asynchronous set of the catch flop is
 blocked.
 
 Every flop is on a scan chain except the synchronizers' first stages, the
