@@ -36,8 +36,31 @@ require_file $::env(TOP_NETLIST) "top netlist"
 require_file $::env(TOP_SPEF) "top parasitics"
 read_verilog $::env(TOP_NETLIST)
 
+# Taps, fill and decaps have no timing view and may stand in a final
+# netlist. They link as empty boxes, and any other empty box is an error.
+set physical [expr {[info exists ::env(PHYSICAL_CELLS)] ? $::env(PHYSICAL_CELLS) : {}}]
+set ::flat_physical 0
 if {![link_design -no_black_boxes $::env(TOP)]} {
-  error "$::env(TOP) has cells in no Liberty file and no netlist"
+  link_design $::env(TOP)
+  set unknown {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL"} continue
+    set master [get_property $cell ref_name]
+    set known 0
+    foreach pattern $physical {
+      if {[string match $pattern $master]} {
+        set known 1
+      }
+    }
+    if {$known && [llength [get_pins -quiet -of_objects $cell]] == 0} {
+      incr ::flat_physical
+    } else {
+      lappend unknown "[get_full_name $cell] ($master)"
+    }
+  }
+  if {[llength $unknown]} {
+    error "[llength $unknown] cells in no Liberty file and no netlist, first [lrange $unknown 0 4]"
+  }
 }
 
 #==============================================================================

@@ -84,6 +84,7 @@ foreach {instance module spef} $::flat_copies {
   puts $report [format "  %-10s %-10s %s" $instance $module $spef]
 }
 puts $report "  constraints $::env(SDC_FILE)"
+puts $report "  $::flat_physical physical cells without a timing view"
 puts $report ""
 puts $report "Nets with loads and no parasitics: [llength $unannotated]"
 foreach name [lrange $unannotated 0 9] {

@@ -56,6 +56,10 @@ expect missing_copy 1 "3 copies of case_block expected, 2 found" flat_timing.tcl
 expect broken_clock 1 "sinks reached by no rising clock" clock_insertion.tcl \
   TOP_NETLIST="$here/top_broken_clock.v"
 
+#---- A cell with no timing view on a signal net
+sed 's/^ TAPCELL_ASAP7_75t_R u_tap ();/ SPARE_ASAP7_75t_R u_spare (.A(n_out));/' "$here/top.v" > "$work/top_unknown_cell.v"
+expect unknown_cell 1 "1 cells in no Liberty file" flat_timing.tcl TOP_NETLIST="$work/top_unknown_cell.v"
+
 #---- Parasitics of a corner that was not extracted
 expect missing_corner 1 "top parasitics not found" flat_timing.tcl TOP_SPEF="$work/none/FF.spef"
 

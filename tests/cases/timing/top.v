@@ -11,5 +11,6 @@ module case_top (clk, d, q);
  BUFx4_ASAP7_75t_R u_trunk (.A(clk), .Y(clk_trunk));
  case_block u_block0 (.clk(clk_trunk), .d(d), .q(link));
  case_block u_block1 (.clk(clk_trunk), .d(link), .q(n_out));
+ TAPCELL_ASAP7_75t_R u_tap ();
  DFFHQNx1_ASAP7_75t_R u_out (.CLK(clk_trunk), .D(n_out), .QN(q));
 endmodule
