@@ -363,7 +363,8 @@ scan-shift-case:
 # top's netlist linked with each partition's own netlist and parasitics.
 # FLAT_INPUTS holds LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef
 # of every level, as a sign-off run leaves them. flat-inputs writes the
-# same from the flow's routed databases into FLAT_FLOW_INPUTS.
+# same from the flow's databases into FLAT_FLOW_INPUTS, for a level that
+# has no final stage yet.
 .PHONY: flat-inputs flat-timing clock-insertion flat-timing-case
 
 FLAT_INPUTS      ?= build/signoff
@@ -391,13 +392,24 @@ lower_TT := tt
 lower_FF := ff
 flat_libs = $(call std_libs,$(1)) $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib \
             $(abspath macros/sensor/thermal_droop_sensor_$(lower_$(1)).lib)
+
+# Netlist of level $(1) and its parasitics at corner $(2). FLAT_SOURCE=final
+# takes the flow's own final stage in place of a sign-off run.
+FLAT_SOURCE ?= signoff
+ifeq ($(FLAT_SOURCE),final)
+flat_netlist = build/$(1)/final/$(1).v
+flat_spef    = build/$(1)/final/$(1)_$(lower_$(2)).spef
+else
+flat_netlist = $(FLAT_INPUTS)/$(1)/layout/final.v
+flat_spef    = $(FLAT_INPUTS)/$(1)/parasitics/$(2).spef
+endif
 flat_blocks = $(foreach block,$(FLAT_BLOCKS),$(subst :, ,$(block)) \
-              $(FLAT_INPUTS)/$(firstword $(subst :, ,$(block)))/layout/final.v \
-              $(FLAT_INPUTS)/$(firstword $(subst :, ,$(block)))/parasitics/$(1).spef)
+              $(call flat_netlist,$(firstword $(subst :, ,$(block)))) \
+              $(call flat_spef,$(firstword $(subst :, ,$(block))),$(1)))
 
 # Environment of one session at corner $(1)
-flat_env = TOP=$(FLAT_TOP) TOP_NETLIST=$(FLAT_INPUTS)/$(FLAT_TOP)/layout/final.v PHYSICAL_CELLS='$(FLAT_PHYSICAL)' \
-  TOP_SPEF=$(FLAT_INPUTS)/$(FLAT_TOP)/parasitics/$(1).spef \
+flat_env = TOP=$(FLAT_TOP) TOP_NETLIST=$(call flat_netlist,$(FLAT_TOP)) \
+  TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(1)) PHYSICAL_CELLS='$(FLAT_PHYSICAL)' \
   BLOCKS='$(strip $(call flat_blocks,$(1)))' LIB_FILES='$(call flat_libs,$(1))' CORNER=$(1)
 
 # Runs the sessions $(2) of check $(1), goes on past a failed one, then

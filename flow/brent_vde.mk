@@ -63,7 +63,9 @@ LEVEL_PLACE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/regions.tcl \
                           flow/brent_vde/port_buffers.tcl \
                           $(call partition_libs,ss) $(call partition_libs,ff)
 
-LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG)
+LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG) flow/brent_vde/clock_trunk.tcl \
+                          flow/brent_vde/clock_balance.tcl flow/brent_vde/clock_post.tcl \
+                          $(call partition_libs,ss)
 LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl
 
 # Bump positions for the sign-off's static IR drop, written by the grid step.

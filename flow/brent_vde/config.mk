@@ -74,9 +74,14 @@ export SETUP_SLACK_MARGIN            = 0
 #==============================================================================
 # Clock tree
 #==============================================================================
-# The port budgets count from the mean register arrival, so the SDC is read
-# again once the tree is built and the repair runs after that.
+# The trunk and its branches are placed by script, and the tree builder
+# grows trees only on the nets that the script lists. The branches are then
+# delayed until the partitions' registers and the top's own flops arrive
+# together. The port budgets count from the mean register arrival, so the
+# SDC is read again after that and the timing repair runs on it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/brent_vde/clock_trunk.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/brent_vde/clock_post.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW           = 25
 export HOLD_SLACK_MARGIN      = 10

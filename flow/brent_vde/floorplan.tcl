@@ -188,13 +188,20 @@ set west_ports  {}
 set south_ports {}
 foreach term [$block getBTerms] {
     set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[$term getSigType] in {POWER GROUND} || $name eq "clk"} continue
     if {[string match desc_* $name] || [string match l1_* $name]} {
         lappend west_ports $name
     } elseif {![string match out0_* $name] && ![string match out1_* $name]} {
         lappend south_ports $name
     }
 }
+
+# The clock port stands at the foot of channel B, under the trunk.
+set m5_offset 0.012
+set m5_pitch  [expr {double([[[ord::get_db_tech] findLayer M5] getPitch]) / $dbu}]
+set trunk_x   [expr {([edge_of $lane2_box xMax] + [edge_of $lane3_box xMin]) / 2}]
+set trunk_x   [expr {$m5_offset + round(($trunk_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name clk -layer M5 -location "$trunk_x 0" -force_to_die_boundary
 
 set_io_pin_constraint -pin_names $west_ports  -region left:*
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
