@@ -351,7 +351,8 @@ scan-shift-design:
 
 # Copies of the setup partition's netlist, each with one scan fault, must
 # fail: an open chain link, a flop on another clock, a synchronizer's first
-# stage at the chain's end, and a flop whose scan enable is tied low.
+# stage at the chain's end, and a flop's scan enable or a clock gate's test
+# enable tied low.
 scan-shift-case:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/cases/scan/run.sh build/vde_setup/$(SCAN_STAGE).v $(SCAN_DIR)/case
 

@@ -11,13 +11,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scan"))
 import scan_chains  # noqa: E402
 
-FAULTS = ("open-link", "enable-low", "mixed-clock", "sync-end")
+FAULTS = ("open-link", "enable-low", "mixed-clock", "sync-end", "gate-closed")
 FIRST_STAGE_NAME = "\\u_case_sync.stage1_q[0] "
 
 
-def statements(text):
-    """Start and end offsets of every scan flop instance."""
-    for match in re.finditer(r"^ *SDFH\S+ .*?;", text, re.M | re.S):
+def statements(text, cells):
+    """Start and end offsets of every instance of the cells matched."""
+    for match in re.finditer(r"^ *" + cells + r"\S+ .*?;", text, re.M | re.S):
         yield match.start(), match.end()
 
 
@@ -60,10 +60,15 @@ def main():
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
-    flops = list(statements(text))
+    flops = list(statements(text, "SDFH"))
     if len(flops) < args.flop:
         raise SystemExit(f"{args.netlist}: only {len(flops)} scan flops")
     start, end = flops[args.flop - 1]
+    gates = list(statements(text, "ICG"))
+    if args.fault == "gate-closed":
+        if not gates:
+            raise SystemExit(f"{args.netlist}: no clock gate")
+        start, end = gates[0]
 
     if args.fault == "sync-end":
         name = last_flop(args.netlist, args.top)
@@ -72,10 +77,11 @@ def main():
         changed = f"renamed {name} to {FIRST_STAGE_NAME.strip()}"
     else:
         pin, value = {"open-link": ("SI", ""), "enable-low": ("SE", "1'b0"),
-                      "mixed-clock": ("CLK", "rst_n")}[args.fault]
+                      "mixed-clock": ("CLK", "rst_n"), "gate-closed": ("SE", "1'b0")}[args.fault]
         statement, count = re.subn(r"\." + pin + r"\([^)]*\)", f".{pin}({value})", text[start:end])
         text = text[:start] + statement + text[end:]
-        changed = f"{pin} of scan flop {args.flop} set to '{value}'"
+        target = "the first clock gate" if args.fault == "gate-closed" else f"scan flop {args.flop}"
+        changed = f"{pin} of {target} set to '{value}'"
     if count != 1:
         raise SystemExit(f"{args.netlist}: the {args.fault} edit matched {count} times")
 

@@ -23,6 +23,7 @@ cases=(
   "mixed-clock  ^FAULT vde_setup scan_out: mixes clocks"
   "sync-end     ^FAULT vde_setup scan_out: ends on synchronizer first stage"
   "enable-low   ^CHAIN 0 .* FAIL$"
+  "gate-closed  ^CHAIN 0 .* FAIL$"
 )
 
 status=0
@@ -45,11 +46,13 @@ for entry in "${cases[@]}"; do
   fi
 done
 
-# The last case must get past the chain walk, so that the simulation fails it
-if ! grep -q '^CHAINS PASS' "$out/enable-low.log"; then
-  echo "scan case enable-low: the chain walk failed, so the simulation was not tried"
-  status=1
-fi
+# The last two must get past the chain walk, so that the simulation fails them
+for fault in enable-low gate-closed; do
+  if ! grep -q '^CHAINS PASS' "$out/$fault.log"; then
+    echo "scan case $fault: the chain walk failed, so the simulation was not tried"
+    status=1
+  fi
+done
 
 if [ $status -eq 0 ]; then
   echo "scan case: every broken netlist failed as expected"
