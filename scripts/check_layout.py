@@ -224,7 +224,8 @@ class Layout:
     def signal_shapes(self, library, layers, boxes):
         """Wire and via shapes of signal nets on the given layers that overlap any box.
 
-        Gives (net, layer, shape box) each. Special nets are not read.
+        Gives (net, layer, shape box, kind) each, where kind is wire or via.
+        Special nets are not read.
         """
         vias = dict(library.vias)
         vias.update(self.def_vias())
@@ -287,7 +288,7 @@ class Layout:
                 if len(values) != 4 or last is None:
                     raise InputError(f"DEF {self.path}: net {net}: unparsed RECT")
                 box = (last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3])
-                self.add_shape(net, layer, box, layers, boxes)
+                self.add_shape(net, layer, box, layers, boxes, "wire")
                 index = end + 1
             elif token == "VIRTUAL":
                 end = tokens.index(")", index)
@@ -306,7 +307,7 @@ class Layout:
                         reach = max(abs(v) for v in rect)
                         rect = (-reach, -reach, reach, reach)
                     box = (last[0] + rect[0], last[1] + rect[1], last[0] + rect[2], last[1] + rect[3])
-                    self.add_shape(net, via_layer, box, layers, boxes)
+                    self.add_shape(net, via_layer, box, layers, boxes, "via")
 
                 # The path goes on from a via on its other metal layer
                 metals = {via_layer for via_layer, _ in vias[token] if via_layer in library.widths}
@@ -323,11 +324,11 @@ class Layout:
         half = library.widths[layer] / 2
         box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                max(start[0], end[0]) + half, max(start[1], end[1]) + half)
-        self.add_shape(net, layer, box, layers, boxes)
+        self.add_shape(net, layer, box, layers, boxes, "wire")
 
-    def add_shape(self, net, layer, box, layers, boxes):
+    def add_shape(self, net, layer, box, layers, boxes, kind):
         if layer in layers and any(overlap(box, other) for other in boxes):
-            self.found.append((net, layer, box))
+            self.found.append((net, layer, box, kind))
 
 
 # ----------------------------------------------------------------------
@@ -575,7 +576,7 @@ def check_sensor(top, library, partitions, places, misses):
 
     # Signal shapes over the outline, every level in the top's coordinates
     layers = set(SENSOR_CLEAR_LAYERS) | {SENSOR_TRACK_LAYER}
-    shapes = [(net, layer, box) for net, layer, box in top.signal_shapes(library, layers, [sensor_box])]
+    shapes = top.signal_shapes(library, layers, [sensor_box])
     for instance, layout, place in places:
         local = place.box_inverse(sensor_box)
         local = (local[0] + layout.die[0], local[1] + layout.die[1], local[2] + layout.die[0], local[3] + layout.die[1])
@@ -583,11 +584,11 @@ def check_sensor(top, library, partitions, places, misses):
         if not overlap(local, die):
             print(f"  sensor wires {instance} lies clear of the outline")
             continue
-        for net, layer, box in layout.signal_shapes(library, layers, [local]):
+        for net, layer, box, kind in layout.signal_shapes(library, layers, [local]):
             moved = (box[0] - die[0], box[1] - die[1], box[2] - die[0], box[3] - die[1])
-            shapes.append((f"{instance}/{net}", layer, place.box(moved)))
+            shapes.append((f"{instance}/{net}", layer, place.box(moved), kind))
 
-    low = [(net, layer, box) for net, layer, box in shapes if layer in SENSOR_CLEAR_LAYERS]
+    low = [(net, layer, box) for net, layer, box, _ in shapes if layer in SENSOR_CLEAR_LAYERS]
     print(f"  sensor M1-M4 {len(low):7d} signal shapes over the outline")
     if low:
         net, layer, box = low[0]
@@ -598,17 +599,24 @@ def check_sensor(top, library, partitions, places, misses):
     tracks = [y for y in top.tracks(SENSOR_TRACK_LAYER, "Y") if sensor_box[1] <= y <= sensor_box[3]]
     if not tracks:
         raise InputError(f"the top's DEF gives no {SENSOR_TRACK_LAYER} tracks over the sensor")
+    # A wire crosses the outline when it reaches past it; vias and wires that
+    # stay inside close tracks too, which is shown but not counted.
     booked = set()
-    for net, layer, box in shapes:
+    closed = set()
+    for net, layer, box, kind in shapes:
         if layer != SENSOR_TRACK_LAYER:
             continue
+        crossing = kind == "wire" and not (box[0] >= sensor_box[0] and box[2] <= sensor_box[2] and
+                                           box[1] >= sensor_box[1] and box[3] <= sensor_box[3])
         for y in tracks:
             if box[1] < y < box[3]:
-                booked.add((net, y))
-    used = len({y for _, y in booked})
+                (booked if crossing else closed).add((net, y))
     share = 100.0 * len(booked) / len(tracks)
     print(f"  sensor {SENSOR_TRACK_LAYER}    {share:6.2f} %   {len(booked):7d} crossings on {len(tracks)} tracks "
-          f"({used} tracks used, limit {SENSOR_TRACK_LIMIT:.0f} %)")
+          f"by {len({net for net, _ in booked})} nets  (limit {SENSOR_TRACK_LIMIT:.0f} %)")
+    print(f"  sensor {SENSOR_TRACK_LAYER}    {len({y for _, y in booked}):7d} tracks carry a crossing, "
+          f"{len({y for _, y in booked | closed})} hold a signal shape over the sensor, "
+          f"{len({net for net, _ in closed})} nets have vias or wires inside it")
     if share > SENSOR_TRACK_LIMIT:
         misses.append(f"sensor: {len(booked)} {SENSOR_TRACK_LAYER} crossings book {share:.1f}% of the "
                       f"{len(tracks)} tracks over the sensor, above {SENSOR_TRACK_LIMIT:.0f}%")
