@@ -100,7 +100,11 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
+# The M6 pairs are set between the partitions' edges. At an offset of
+# 0.513 um a pair straddled the lanes' south and north edges, where the
+# partitions' open edge lets it in, and its M6-M7 vias landed beside the
+# partition grid's own (16 V6 cut spacing markers).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.700 -nets {VDD VSS}
 
 # M7 runs over the partitions too and lands on their M6 supply pins.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
