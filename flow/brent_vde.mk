@@ -70,3 +70,15 @@ LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl
 
 # Bump positions for the sign-off's static IR drop, written by the grid step.
 export POWER_SOURCES_FILE := $(abspath $(BUILD))/power_sources.toml
+
+#==============================================================================
+# Clock report after routing
+#==============================================================================
+# Arrivals at the partitions' clock pins, with their views' own trees, and
+# at the top's flops by tap, on the routed and extracted top.
+.PHONY: clock-report
+clock-report:
+	LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/routed.odb REPORT_DIR=$(BUILD)/reports \
+	  LIB_FILES='$(call std_libs,SS) $(MACRO_LIBS)' PROJECT_ROOT=$(CURDIR) \
+	  $(PNR_CMD) flow/brent_vde/clock_report.tcl > $(BUILD)/logs/clock_report.log
+	@cat $(BUILD)/reports/clock_routed.txt

@@ -10,158 +10,7 @@ set ::hold_cell  BUFx2_ASAP7_75t_R
 set tolerance    8.0
 set hold_margin  15.0
 
-#----------------------------------------------------------------------
-# Partition latency from the views
-#----------------------------------------------------------------------
-# A partition's view carries its own tree as max_clock_tree_path on clk,
-# a table over the slew at the pin.
-proc view_table {master} {
-    foreach lib $::env(TOP_PARTITION_LIBS_SS) {
-        if {![string match ${master}_* [file tail $lib]]} continue
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set start [string first {pin("clk")} $text]
-        set arc   [string first max_clock_tree_path $text $start]
-        if {$start < 0 || $arc < 0 || ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
-                [string range $text $arc [expr {$arc + 600}]] -> template values]} {
-            utl::error FLW 950 "clock balance: no clk tree latency in $lib"
-        }
-        set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-        if {![regexp $pattern $text -> index]} {
-            utl::error FLW 951 "clock balance: no template $template in $lib"
-        }
-        return [list [split $index ,] [split $values ,]]
-    }
-    utl::error FLW 952 "clock balance: no view of $master"
-}
-
-proc view_latency {master slew} {
-    lassign [dict get $::partition_tables $master] index values
-    set last [expr {[llength $index] - 1}]
-    for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-set ::partition_tables {}
-foreach master {vde_lane vde_setup} {
-    dict set ::partition_tables $master [view_table $master]
-}
-
-#----------------------------------------------------------------------
-# Measurements
-#----------------------------------------------------------------------
-proc driver_of {pin} {
-    foreach other [[$pin getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            return [$other getInst]
-        }
-    }
-    return ""
-}
-
-proc arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# The tap, clock port or divided clock that a clock net descends from,
-# found back through the tree's buffers and the clock gates.
-proc clock_source {net} {
-    set name [$net getName]
-    if {[dict exists $::source_of $name]} {
-        return [dict get $::source_of $name]
-    }
-    set source ""
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-        set source [[lindex $ports 0] getName]
-    }
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} continue
-        set inst [$pin getInst]
-        if {[dict exists $::clock_branch_roots [$inst getName]]} {
-            set source [$inst getName]
-        } elseif {[string match *u_clock_divider?u_clock_buffer [$inst getName]]} {
-            set source clk_axi
-        } else {
-            foreach input {A CLK} {
-                set input_pin [$inst findITerm $input]
-                if {$input_pin ne "NULL" && [$input_pin getNet] ne "NULL"} {
-                    set source [clock_source [$input_pin getNet]]
-                }
-            }
-        }
-    }
-    dict set ::source_of $name $source
-    return $source
-}
-
-# Clock pins of the top's own flops, by the tap or clock they hang on
-set ::source_of {}
-set ::flops_of  {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict lappend ::flops_of [clock_source [$clock_pin getNet]] [sta::find_pin [$inst getName]/CLK]
-}
-
-proc flop_mean {source} {
-    mean [lmap pin [dict get $::flops_of $source] { arrival $pin }]
-}
-
-proc branch_net {branch} {
-    [[[ord::get_db_block] findInst $branch] findITerm Y] getNet
-}
-
-# Registers inside a partition: its clk pin arrival plus its view's tree
-proc partition_arrival {branch} {
-    set values {}
-    foreach pin [[branch_net $branch] getITerms] {
-        set inst [$pin getInst]
-        if {![[$inst getMaster] isBlock]} continue
-        set sta_pin [sta::find_pin [$inst getName]/clk]
-        lappend values [expr {[arrival $sta_pin] + [view_latency [[$inst getMaster] getName] \
-            [get_property $sta_pin slew_max_rise]]}]
-    }
-    mean $values
-}
-
-set ::partition_branches {clock_lanes_south clock_lanes_north clock_setup}
-set ::tap_branches       {}
-dict for {branch root} $::clock_branch_roots {
-    if {[string match clock_top_* $branch]} {
-        lappend ::tap_branches $branch
-    }
-}
-
-proc branch_arrivals {} {
-    set arrivals {}
-    foreach branch $::partition_branches {
-        dict set arrivals $branch [partition_arrival $branch]
-    }
-    foreach branch $::tap_branches {
-        dict set arrivals $branch [flop_mean $branch]
-    }
-    return $arrivals
-}
-
-proc top_clk_mean {} {
-    set values {}
-    foreach branch $::tap_branches {
-        lappend values {*}[lmap pin [dict get $::flops_of $branch] { arrival $pin }]
-    }
-    mean $values
-}
+source $::env(PROJECT_ROOT)/flow/brent_vde/clock_measure.tcl
 
 # One delay buffer ahead of a branch's first buffer
 set ::clock_trunk_delays {}
@@ -276,36 +125,14 @@ estimate_parasitics -placement
 #----------------------------------------------------------------------
 # Report
 #----------------------------------------------------------------------
-set report_dir $::env(LEVEL_BUILD)/reports
-file mkdir $report_dir
-set out [open $report_dir/clock_trunk.txt w]
-puts $out "Clock arrivals after the tree on estimated wires, slow corner, ps"
-puts $out ""
-puts $out [format "%-24s %9s %9s %9s" "Partition pin" pin view registers]
-foreach branch $::partition_branches {
-    foreach pin [[branch_net $branch] getITerms] {
-        set inst [$pin getInst]
-        if {![[$inst getMaster] isBlock]} continue
-        set sta_pin [sta::find_pin [$inst getName]/clk]
-        set view [view_latency [[$inst getMaster] getName] [get_property $sta_pin slew_max_rise]]
-        puts $out [format "%-24s %9.1f %9.1f %9.1f" [$inst getName]/clk [arrival $sta_pin] $view \
-            [expr {[arrival $sta_pin] + $view}]]
-    }
+dict set before clock_divider $axi_before
+dict set after  clock_divider [flop_mean clk_axi]
+set delays {}
+foreach branch [dict keys $before] {
+    dict set delays $branch [llength [lsearch -all -glob \
+        [lmap inst $::clock_trunk_delays { $inst getName }] ${branch}_delay*]]
 }
-puts $out ""
-puts $out [format "%-24s %9s %9s %9s %9s" "Top flops" count mean least most]
-foreach source [concat $::tap_branches clk_axi clk_ref] {
-    set values [lmap pin [dict get $::flops_of $source] { arrival $pin }]
-    puts $out [format "%-24s %9d %9.1f %9.1f %9.1f" $source [llength $values] [mean $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-puts $out ""
-puts $out [format "%-24s %9s %9s %9s" Branch before after delays]
-foreach branch [concat $::partition_branches $::tap_branches] {
-    puts $out [format "%-24s %9.1f %9.1f %9d" $branch [dict get $before $branch] [dict get $after $branch] \
-        [llength [lsearch -all -glob [lmap inst $::clock_trunk_delays { $inst getName }] ${branch}_delay*]]]
-}
-puts $out [format "%-24s %9.1f %9.1f %9d" "clock_divider (clk_axi)" $axi_before [flop_mean clk_axi] \
-    [llength [lsearch -all -glob [lmap inst $::clock_trunk_delays { $inst getName }] clock_divider_delay*]]]
-close $out
-puts "clock balance: [llength $::clock_trunk_delays] delay buffers, report in $report_dir/clock_trunk.txt"
+file mkdir $::env(LEVEL_BUILD)/reports
+write_clock_report $::env(LEVEL_BUILD)/reports/clock_trunk.txt \
+    "Clock arrivals after the tree on estimated wires, slow corner, ps" $before $after $delays
+puts "clock balance: [llength $::clock_trunk_delays] delay buffers"

@@ -4,6 +4,11 @@
 
 source $::env(PROJECT_ROOT)/flow/common/pre_cts.tcl
 
+# Estimates follow the extraction rules from here on, so that branches
+# balanced on them stay balanced once routed. On the platform's wire
+# values alone the trunk read 134 ps to the hub against 125 extracted.
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
