@@ -69,7 +69,13 @@ LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG) flow/brent_vde/clock_trunk.tcl \
 LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl
 
 # Bump positions for the sign-off's static IR drop, written by the grid step.
+# Sign-off reads the committed copy and checks it against the built one, so
+# power-sources renews the copy after a change of floorplan or grid.
 export POWER_SOURCES_FILE := $(abspath $(BUILD))/power_sources.toml
+
+.PHONY: power-sources
+power-sources: floorplan
+	cp $(POWER_SOURCES_FILE) signoff/brent_vde_power.toml
 
 #==============================================================================
 # Clock report after routing

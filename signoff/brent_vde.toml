@@ -1,7 +1,7 @@
 #------------------------------------------------------------------------------
 # brent_vde.toml  Sign-off configuration of the top level
 #------------------------------------------------------------------------------
-include = "signoff/brent_vde.limits.toml"
+include = ["signoff/brent_vde.limits.toml", "signoff/brent_vde_power.toml"]
 design  = "design.json"
 
 [files]
@@ -111,3 +111,11 @@ input_ns  = [0.0, 0.321]
 output_ns = [0.0, 0.321]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+#---- Power
+# The bump feed points come from the floorplan's grid step. The committed
+# copy must equal the one that the layout was built with.
+[[rebuilt]]
+committed = "signoff/brent_vde_power.toml"
+built     = "build/brent_vde/power_sources.toml"
+

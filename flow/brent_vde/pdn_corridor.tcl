@@ -110,6 +110,10 @@ for {set column 0} {$column0 + $column * $pitch + $strap_offset < $die_width} {i
 set source_file $::env(POWER_SOURCES_FILE)
 file mkdir [file dirname $source_file]
 set out [open $source_file w]
+puts $out "#[string repeat - 70]"
+puts $out "# brent_vde_power.toml  Bump feed points for static IR drop"
+puts $out "#[string repeat - 70]"
+puts $out "# Written by flow/brent_vde/pdn_corridor.tcl in the floorplan stage."
 puts $out "\[power\]"
 dict for {net points} $sources {
     set entries [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }]
