@@ -119,3 +119,42 @@ load_ff   = 5
 committed = "signoff/brent_vde_power.toml"
 built     = "build/brent_vde/power_sources.toml"
 
+#---- Clock-domain crossings
+# Resets assert asynchronously and are released through each domain's own
+# reset synchronizer. In shift the synchronizers are bypassed by test_mode,
+# so the reset ports reach the registers as the tester drives them.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "axi_rst_n", "ref_rst_n"]
+reason = "each domain's reset is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "axi_rst_n", "ref_rst_n"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds the resets static while it shifts"
+
+# Handshake between the AXI4-Lite side (clk_axi, folded into clk) and the
+# sensor's reference clock, and each side's view of the other's reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_bridge.request_q", "u_sensor_bridge.recover_q", "u_sensor_if.acknowledge_q",
+          "u_sensor_if.echo_q", "u_sensor_if.active_q"]
+reason = "request and acknowledge of the sensor-register handshake, the recovery echo and the reference side's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_bridge.write_q", "u_sensor_bridge.addr_q", "u_sensor_bridge.wdata_q"]
+reason = "access held stable from before the request is raised until its acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_if.answer_q"]
+reason = "answer held stable from before the acknowledge is raised until the next request"
+
+# Droop alarm
+[[crossing]]
+scheme = "other"
+from   = ["u_sensor.alarm"]
+reason = "the asynchronous alarm sets a catch flop through its set pin so that a pulse shorter than a cycle is kept; two synchronizer stages on clk follow it"
