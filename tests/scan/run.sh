@@ -52,22 +52,28 @@ done
 #==============================================================================
 # Cell models
 #==============================================================================
-# Written from the Liberty, since the kit's Verilog holds the RVT cells only.
+# Written from the Liberty, since the kit's Verilog holds the RVT cells only,
+# and kept beside the level folders until a library or the writer changes.
 # The clock gate has no function there and comes from tb/models.
-script=""
-for lib in $SCAN_LIBS; do
+cells=$(dirname "$out")/liberty_cells.v
+stale=0
+[ -s "$cells" ] || stale=1
+for lib in $SCAN_LIBS tests/scan/liberty_models.py; do
   [ -s "$lib" ] || fail "no Liberty file $lib"
-  script+="read_liberty -ignore_miss_func $lib; "
+  [ "$lib" -nt "$cells" ] && stale=1
 done
-yosys -q -l "$out/liberty.log" -p "$script write_verilog -noattr $out/liberty_cells.v" \
-  > /dev/null 2>&1 || fail "cell models could not be written, see $out/liberty.log"
+if [ $stale -eq 1 ]; then
+  python3 tests/scan/liberty_models.py --out "$cells.$$" $SCAN_LIBS > "$out/liberty.log" 2>&1 \
+    || fail "cell models could not be written, see $out/liberty.log"
+  mv "$cells.$$" "$cells"
+fi
 
 #==============================================================================
 # Chains
 #==============================================================================
 models=(tb/models/asap7_cells.sv macros/sram/fakeram7_64x256.sv macros/sram/fakeram_256x64.sv
         macros/sensor/thermal_droop_sensor.sv)
-arguments=(--top "$top" --out "$out" --cells "$out/liberty_cells.v")
+arguments=(--top "$top" --out "$out" --cells "$cells")
 for model in "${models[@]}"; do
   arguments+=(--models "$model")
 done
