@@ -63,12 +63,23 @@ Cells / plain flops             14,979 / 16                14,711 / 17
 Early sign-off, exceptions      18, pass                   20, pass
 Crossings, placed netlist       52, none listed            the same 52
 Equivalence with the RTL        not rerun                  equivalent
+Gate-level runs, seed 1         20 of 20 pass              20 of 20 pass
 ==============================  =========================  =========================
 
 The crossing search (``--only crossings``, on a copy of the configuration
 that names the placed DEF) takes ``clk_axi`` with its master ``clk`` in both
 netlists, so the gate adds no crossing. It fails in both because the top's
 configuration lists no crossing yet.
+
+The gate-level runs (``--only gatesim``, with the same copy of the
+configuration) cover the synthesized and the placed netlist. From seeds 2 and
+3 and from all ones every run stops at 1 ns, before and after the change, on
+an assertion of the setup partition's model::
+
+  %Error: setup_feed_issue.sv:160: Assertion failed in brent_vde_tb.dut.u_u_setup.u_feed_issue.g_lane[0].feed_credit_bound: 'assert' failed.
+
+The partition's ``rst_n`` comes from a top register that starts high in those
+runs, so the assertion judges the credits before the reset has reached them.
 
 The worst path after the change (``out0_ready`` into ``u_merge0``) and before
 it (``u_scheduler``) are both on ``clk`` away from the divider, and their
@@ -78,5 +89,4 @@ equivalence from ``make equiv LEVEL=brent_vde``.
 
 Not run: the clock tree, routing and sign-off timing with the built tree, so
 the insertion delay of ``clk_axi`` through the OR gate and the tree builder's
-handling of the gate are unchecked. Gate-level simulation and the mutants
-were not run either.
+handling of the gate are unchecked. The mutants were not run either.
