@@ -54,7 +54,6 @@ done
 #==============================================================================
 # Written from the Liberty, since the kit's Verilog holds the RVT cells only,
 # and kept beside the level folders until a library or the writer changes.
-# The clock gate has no function there and comes from tb/models.
 cells=$(dirname "$out")/liberty_cells.v
 stale=0
 [ -s "$cells" ] || stale=1

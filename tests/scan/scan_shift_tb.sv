@@ -8,11 +8,10 @@ module scan_shift_tb;
   // CHAINS, CHAIN_LENGTH, CHAIN_INVERTED and CHAIN_CLOCK from the netlist
   `include "scan_chains.svh"
 
-  localparam int               MARKER_BITS = 8;
-  localparam logic [7:0]       MARKER      = 8'b1110_1000;
-  localparam int               EXTRA_BITS  = 16;
-  localparam int               PREFIX_BITS = MARKER_BITS + 8;
-  localparam int               RESET_CYCLES = 20;
+  localparam int         MARKER_BITS  = 8;
+  localparam logic [7:0] MARKER       = 8'b1110_1000;
+  localparam int         EXTRA_BITS   = 16;
+  localparam int         RESET_CYCLES = 20;
 
   //============================================================================
   // Clocks and mode
@@ -88,10 +87,7 @@ module scan_shift_tb;
     int length = pattern_length(chain);
     for (int start = 0; start + length <= count; start++) begin
       bit matched = 1'b1;
-      for (int index = 0; index < PREFIX_BITS && matched; index++) begin
-        matched = samples[chain][start + index] === expected_bit(chain, index);
-      end
-      for (int index = PREFIX_BITS; index < length && matched; index++) begin
+      for (int index = 0; index < length && matched; index++) begin
         matched = samples[chain][start + index] === expected_bit(chain, index);
       end
       if (matched) begin
