@@ -7,22 +7,19 @@ import argparse
 import gzip
 import re
 import sys
-from pathlib import Path
 
 CELL = re.compile(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{')
 PIN = re.compile(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{')
 STATE = re.compile(r'\b(ff|latch)\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{')
 EXPRESSION = re.compile(r'[A-Za-z_]\w*|[01]|[!*&+|^()]|\s+')
-
-
-class LibertyError(Exception):
-    pass
-
-
 BRACE = re.compile(r"[{}]")
 ATTRIBUTE = re.compile(r'\b(direction|function|state_function|clocked_on|next_state|clear|preset|'
                        r'clear_preset_var1|enable|data_in|clock_gating_integrated_cell|'
                        r'clock_gate_\w+_pin)\s*:\s*("[^"]*"|[^;{}]*);')
+
+
+class LibertyError(Exception):
+    pass
 
 
 def group_end(text, start):
