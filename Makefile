@@ -427,7 +427,9 @@ define flat_check
 	  case "$$line" in \
 	    PASS*) ;; \
 	    FAIL*) status=1 ;; \
-	    *) line="FAIL $(1) $$run: no verdict, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1 ;; \
+	    *) reason=$$(grep -h -m 1 -o 'Error: .*' $(FLAT_REPORTS)/$(1)_$$run.log 2>/dev/null); \
+	       line="FAIL $(1) $$run: no verdict ($${reason:-no error message}), see $(FLAT_REPORTS)/$(1)_$$run.log"; \
+	       status=1 ;; \
 	  esac; \
 	  echo "$$line"; \
 	done > $(FLAT_REPORTS)/$(1).txt; \
