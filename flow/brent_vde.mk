@@ -30,7 +30,10 @@ partition_libs = $(LANE_VIEWS)/vde_lane_$(1).lib $(SETUP_VIEWS)/vde_setup_$(1).l
                  $(SENSOR_VIEWS)/thermal_droop_sensor_$(1).lib
 
 LEVEL_MACRO_LEFS := $(PARTITION_LEFS)
-LEVEL_MACRO_LIBS := $(call partition_libs,ss)
+LEVEL_MACRO_LIBS    := $(call partition_libs,ss)
+LEVEL_MACRO_LIBS_SS := $(call partition_libs,ss)
+LEVEL_MACRO_LIBS_TT := $(call partition_libs,tt)
+LEVEL_MACRO_LIBS_FF := $(call partition_libs,ff)
 
 # With the project's own views, the partitions are brought up to date
 # first; their stages are skipped when nothing changed.
@@ -43,6 +46,20 @@ partition-views:
 $(STAMPS)/synth.stamp: | partition-views
 endif
 
+# The partitions' layouts are merged into the top's GDS.
+LANE_GDS  ?= build/vde_lane/final/vde_lane.gds
+SETUP_GDS ?= build/vde_setup/final/vde_setup.gds
+
+ifeq ($(LANE_GDS)$(SETUP_GDS),build/vde_lane/final/vde_lane.gdsbuild/vde_setup/final/vde_setup.gds)
+.PHONY: partition-finals
+partition-finals:
+	$(MAKE) --no-print-directory LEVEL=vde_setup final
+	$(MAKE) --no-print-directory LEVEL=vde_lane final
+
+$(STAMPS)/final.stamp: | partition-finals
+endif
+
+export TOP_PARTITION_GDS      := $(abspath $(LANE_GDS) $(SETUP_GDS))
 export TOP_PARTITION_LEFS     := $(abspath $(PARTITION_LEFS))
 export TOP_PARTITION_LIBS_SS  := $(abspath $(call partition_libs,ss))
 export TOP_PARTITION_LIBS_FF  := $(abspath $(call partition_libs,ff))
@@ -67,6 +84,7 @@ LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG) flow/brent_vde/clock_trunk.tcl \
                           flow/brent_vde/clock_balance.tcl flow/brent_vde/clock_post.tcl \
                           $(call partition_libs,ss)
 LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl
+LEVEL_FINAL_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/final_report_pre.tcl $(LANE_GDS) $(SETUP_GDS)
 
 # Bump positions for the sign-off's static IR drop, written by the grid step.
 # Sign-off reads the committed copy and checks it against the built one, so

@@ -85,3 +85,16 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/brent_vde/clock_post.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW           = 25
 export HOLD_SLACK_MARGIN      = 10
+
+#==============================================================================
+# Final report and GDS
+#==============================================================================
+# M8 and M9 carry the bump grid but have no resistance in the platform,
+# which stops the final report's drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/brent_vde/final_report_pre.tcl
+
+# The partitions come in as their own final GDS. The sensor is a black box
+# whose layout the power-management team delivers, so its cell stays empty
+# like the platform's SRAMs inside the partitions.
+export ADDITIONAL_GDS       = $(TOP_PARTITION_GDS)
+export GDS_ALLOW_EMPTY      = (fakeram.*|thermal_droop_sensor)
