@@ -881,6 +881,35 @@ module brent_vde_tb;
     u_axi.read_check(REG_STATUS, 32'h0, 32'h6, OKAY);
     u_axi.read_check(REG_HOLD_OFF, 32'd320, 32'hFFFF, OKAY);
 
+    // Write cut by the reset, two clk_axi cycles in and long before the
+    // sensor could answer: SLVERR, and the old or the new value remains
+    fork
+      u_axi.write(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), 32'h0000_0C0D, 4'b1111, 0,
+                  response, completed, accept_cycle);
+      begin
+        u_axi.wait_cycles(2);
+        #(period_ns * 0.36);
+        ref_rst_n = 0;
+      end
+    join
+    if (!completed || response != SLVERR) begin
+      fail($sformatf("sensor write cut by ref_rst_n: completed %0d response %0d, expected SLVERR",
+                     completed, response));
+    end
+    u_axi.wait_cycles(40);
+    #(period_ns * 0.58);
+    ref_rst_n = 1;
+    u_axi.wait_drive_point();
+    tries = 0;
+    do begin
+      u_axi.read(REG_SENSOR + 12'(4 * SENSOR_TEMP_LIMIT), data, response, completed, accept_cycle);
+      tries++;
+    end while (completed && response == SLVERR && tries < 40);
+    if (!completed || response != OKAY || (data !== 32'h0A0B && data !== 32'h0C0D)) begin
+      fail($sformatf("TEMP_LIMIT after a write cut by ref_rst_n: completed %0d response %0d data %08h",
+                     completed, response, data));
+    end
+
     wait_traffic_done(4000);
     wait_cycles(200);
     check_complete();
