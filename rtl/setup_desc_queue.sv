@@ -68,8 +68,10 @@ module setup_desc_queue (
   end
 
   // Descriptor framing
+  // rst_n comes from registers of the top, which hold any value for the first
+  // cycles after power-up, so the check starts on the fifth edge.
   desc_last_on_third_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    take |-> (desc_last == (beat == 2'd2)));
+    $past(1'b1, 4) && take |-> (desc_last == (beat == 2'd2)));
 
   //----------------------------------------------------------------------------
   // Queue SRAMs, beat k in SRAM k

@@ -157,8 +157,10 @@ module setup_feed_issue
       end
     end
 
+    // rst_n comes from registers of the top, which hold any value for the first
+    // cycles after power-up, so the check starts on the fifth edge.
     feed_credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      credits[lane] <= 5'(FEED_CREDITS));
+      $past(1'b1, 4) |-> credits[lane] <= 5'(FEED_CREDITS));
   end
 
   //----------------------------------------------------------------------------

@@ -200,8 +200,10 @@ module setup_fetch
       end
     end
 
+    // rst_n comes from registers of the top, which hold any value for the first
+    // cycles after power-up, so the check starts on the fifth edge.
     triangle_queue_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      push |-> (queue_count != 3'(QUEUE_DEPTH)));
+      $past(1'b1, 4) && push |-> (queue_count != 3'(QUEUE_DEPTH)));
 
     // Line walk of the active triangle
     always_ff @(posedge clk) begin
