@@ -103,6 +103,108 @@ def smooth_offsets(rng, level):
 
 
 # ----------------------------------------------------------------------------
+# Cancelling sums
+# ----------------------------------------------------------------------------
+
+def cancellation(a, b, fmt):
+    """Leading bits lost in the exact sum a + b, or None for a special, zero or exact-zero sum."""
+    kind_a, sign_a, man_a, exp_a = fp.decode(a, fmt)
+    kind_b, sign_b, man_b, exp_b = fp.decode(b, fmt)
+    if kind_a != fp.NUM or kind_b != fp.NUM:
+        return None
+    base = min(exp_a, exp_b)
+    value_a = (man_a << (exp_a - base)) * (-1 if sign_a else 1)
+    value_b = (man_b << (exp_b - base)) * (-1 if sign_b else 1)
+    total = value_a + value_b
+    if total == 0:
+        return None
+    return max(abs(value_a), abs(value_b)).bit_length() - abs(total).bit_length()
+
+
+def value_of(bits, fmt):
+    kind, sign, mantissa, exponent = fp.decode(bits, fmt)
+    if kind != fp.NUM:
+        return 0.0
+    return (-1.0 if sign else 1.0) * mantissa * 2.0 ** exponent
+
+
+def lane_frame(normal, tangent):
+    """Unit tangent, bitangent and unit normal of one interpolated frame, as the lane forms them."""
+    n = vde.normalize(normal)
+    tn = vde.dot16(tangent, n)
+    u = [fp.sub16(tangent[i], fp.mul16(tn, n[i])) for i in range(3)]
+    t = vde.normalize(u)
+    b = [fp.sub16(fp.mul16(n[1], t[2]), fp.mul16(n[2], t[1])),
+         fp.sub16(fp.mul16(n[2], t[0]), fp.mul16(n[0], t[2])),
+         fp.sub16(fp.mul16(n[0], t[1]), fp.mul16(n[1], t[0]))]
+    return t, b, n
+
+
+def rotation_sums(frame, displacement):
+    """Operand pairs of the two rotation sums of each axis."""
+    t, b, n = frame
+    dx, dy, dz = (fp.widen(d) for d in displacement)
+    pairs = []
+    for i in range(3):
+        first = (fp.mul32(dx, fp.widen(t[i])), fp.mul32(dy, fp.widen(b[i])))
+        second = (fp.add32(*first), fp.mul32(dz, fp.widen(n[i])))
+        pairs.append((first, second))
+    return pairs
+
+
+def cancelling_offsets(rng, normal, tangent, scale, bias, count, samples=100000):
+    """Offsets for a triangle of constant frame whose rotation sums lose as many
+    different numbers of leading bits as a search finds, on every axis."""
+    t, b, n = lane_frame(normal, tangent)
+    wide_t = [fp.widen(v) for v in t]
+    wide_b = [fp.widen(v) for v in b]
+    wide_n = [fp.widen(v) for v in n]
+    displacement = {o: fp.add16(fp.mul16(fp.int2f(o, FP16), scale), bias) for o in range(-1024, 1024)}
+    wide = {o: fp.widen(d) for o, d in displacement.items()}
+    step = value_of(scale, FP16)
+    offset_bias = value_of(bias, FP16)
+    found = {}
+
+    def nearest(target, low, high):
+        ideal = int((target - offset_bias) / step)
+        return [o for o in range(ideal - 2, ideal + 3) if low <= o <= high]
+
+    # First sum: x offsets near -y b / t for every y
+    for axis in range(3):
+        ratio = -value_of(b[axis], FP16) / value_of(t[axis], FP16)
+        for oy in range(-1024, 1024):
+            second = fp.mul32(wide[oy], wide_b[axis])
+            for ox in nearest(value_of(displacement[oy], FP16) * ratio, -1024, 1023):
+                depth = cancellation(fp.mul32(wide[ox], wide_t[axis]), second, FP32)
+                if depth is not None and depth > 0:
+                    found.setdefault((axis, 0, depth), (ox, oy, 0))
+
+    # Second sum: y offsets that bring the first sum near -z n, for random x and z
+    for _ in range(samples):
+        ox, oz = rng.randint(-1024, 1023), rng.randint(-512, 511)
+        for axis in range(3):
+            first = fp.mul32(wide[ox], wide_t[axis])
+            third = fp.mul32(wide[oz], wide_n[axis])
+            target = -(value_of(first, FP32) + value_of(third, FP32)) / value_of(b[axis], FP16)
+            for oy in nearest(target, -1024, 1023):
+                partial = fp.add32(first, fp.mul32(wide[oy], wide_b[axis]))
+                depth = cancellation(partial, third, FP32)
+                if depth is not None and depth > 0:
+                    found.setdefault((axis, 1, depth), (ox, oy, oz))
+
+    # Deepest first, so that a short triangle keeps the rare cases
+    chosen = []
+    for key in sorted(found, key=lambda k: (-k[2], k[0], k[1])):
+        if found[key] not in chosen:
+            chosen.append(found[key])
+    chosen = chosen[:count]
+    while len(chosen) < count:
+        chosen.append((rng.randint(-1024, 1023), rng.randint(-1024, 1023), rng.randint(-512, 511)))
+    depths = [sorted({d for (a, _, d) in found if a == axis}) for axis in range(3)]
+    return [vde.pack_offset(*o) for o in chosen], depths
+
+
+# ----------------------------------------------------------------------------
 # Special values
 # ----------------------------------------------------------------------------
 
@@ -180,6 +282,32 @@ def special_descriptors(rng, next_id):
         p0=vector32((tiny * (1 + 2.0 ** -23), -tiny * (1 + 2.0 ** -22), 2 * tiny)),
         p1=vector32((tiny, -tiny * (1 + 2.0 ** -23), 2 * tiny * (1 + 2.0 ** -23))),
         p2=vector32((tiny * (1 + 2.0 ** -22), -tiny, 2 * tiny)))
+
+    # Deep cancellation in the rotation sums, with one frame for every micro-vertex
+    rng = random.Random(1043)
+    normal = vector16((0.3, -0.5, 0.8))
+    tangent = vector16((0.9, 0.2, -0.1))
+    scale = f16(1.9990234375)
+    offsets, depths = cancelling_offsets(rng, normal, tangent, scale, 0, vde.uvert_count(4))
+    deepest = ", ".join(str(d[-1]) for d in depths)
+    add(f"rotation sums cancel, down to {deepest} leading bits on x, y and z", level=4, offsets=offsets,
+        n0=normal, n1=normal, n2=normal, t0=tangent, t1=tangent, t2=tangent, scale=scale, bias=0)
+
+    # Frame sums whose far corners are the base corner scaled by 2^-k, so that
+    # P0 + N dPu gives P1 after losing about k leading bits, and likewise for P2, N and T
+    for k in range(1, 25):
+        k_v = 25 - k
+        k_half = (k - 1) % 11 + 1
+        k_half_v = 12 - k_half
+        p0 = (1.0, -3.0, 2.0 ** 40)
+        n0 = (1.0, -0.75, 0.5)
+        t0 = (-0.5, 1.0, 0.625)
+        add(f"frame sums cancel to depths {k} and {k_v} (FP16 {k_half} and {k_half_v})", level=0,
+            p0=vector32(p0), p1=vector32([v * 2.0 ** -k for v in p0]), p2=vector32([v * 2.0 ** -k_v for v in p0]),
+            n0=vector16(n0), n1=vector16([v * 2.0 ** -k_half for v in n0]),
+            n2=vector16([v * 2.0 ** -k_half_v for v in n0]),
+            t0=vector16(t0), t1=vector16([v * 2.0 ** -k_half for v in t0]),
+            t2=vector16([v * 2.0 ** -k_half_v for v in t0]))
     return cases
 
 
