@@ -158,3 +158,14 @@ reason = "answer held stable from before the acknowledge is raised until the nex
 scheme = "other"
 from   = ["u_sensor.alarm"]
 reason = "the asynchronous alarm sets a catch flop through its set pin so that a pulse shorter than a cycle is kept; two synchronizer stages on clk follow it"
+
+#---- Coverage exclusions
+[[coverage.exclude]]
+module = "fp_scale_int"
+text   = ["exp_rounded >= EXP_INF"]
+reason = "the count is a row or column of at most 2^L and the operand a delta pow2(D, -L) of a finite edge difference D, so the product rounds to at most |D| and never overflows"
+
+[[coverage.exclude]]
+module = "setup_delta"
+text   = ["ready_to_start == 2'b11"]
+reason = "an entry is captured only while empty and starts at the next edge unless the other entry is in issue steps 0 to 4, so the two entries are never loaded together"

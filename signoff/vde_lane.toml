@@ -66,3 +66,9 @@ name  = "thermal_droop_sensor"
 lef   = "macros/sensor/thermal_droop_sensor.lef"
 lib   = { slow = "macros/sensor/thermal_droop_sensor_ss.lib", typical = "macros/sensor/thermal_droop_sensor_tt.lib", fast = "macros/sensor/thermal_droop_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "macros/sensor/thermal_droop_sensor.sv"]
+
+#---- Coverage exclusions
+[[coverage.exclude]]
+module = "fp_scale_int"
+text   = ["exp_rounded >= EXP_INF"]
+reason = "the count is a row or column of at most 2^L and the operand a delta pow2(D, -L) of a finite edge difference D, so the product rounds to at most |D| and never overflows"

@@ -83,3 +83,9 @@ name  = "thermal_droop_sensor"
 lef   = "macros/sensor/thermal_droop_sensor.lef"
 lib   = { slow = "macros/sensor/thermal_droop_sensor_ss.lib", typical = "macros/sensor/thermal_droop_sensor_tt.lib", fast = "macros/sensor/thermal_droop_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "macros/sensor/thermal_droop_sensor.sv"]
+
+#---- Coverage exclusions
+[[coverage.exclude]]
+module = "setup_delta"
+text   = ["ready_to_start == 2'b11"]
+reason = "an entry is captured only while empty and starts at the next edge unless the other entry is in issue steps 0 to 4, so the two entries are never loaded together"
