@@ -19,6 +19,9 @@ SYNTH_CMD         = $(SYNTH_EXE) $(SYNTHESIS_SCRIPT) threads=$(THREADS) effort=$
 PNR_EXE          ?= $(shell command -v laypnr)
 PNR_CMD           = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
+# Repair rounds of the layout tool's own, sourced by the repair stage
+PNR_ROUTE_REPAIR := tools/hooks/route_repair.tcl
+
 # Variables of the layout tool's own, passed to every layout stage
 PNR_EFFORT       ?= normal
 PNR_FLOW_VARS     = OR_ARGS='-effort $(PNR_EFFORT)'
