@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/$(LEVEL).mk
 
-.PHONY: all synth floorplan place cts route final flow-check views picture equiv early ci ci-flow clean-level \
+.PHONY: all synth floorplan place cts route repair final flow-check views picture equiv early ci ci-flow clean-level \
         FORCE
 all: place
 
@@ -32,6 +32,12 @@ std_libs = $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 STD_LEFS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS   := $(LEVEL_MACRO_LEFS) $(foreach macro,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS   := $(LEVEL_MACRO_LIBS) $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Macro views of one corner (SS, TT or FF). A level whose macros have views
+# by corner gives LEVEL_MACRO_LIBS_SS and so on; the platform SRAMs have a
+# typical view only, which serves every corner.
+macro_libs = $(or $(LEVEL_MACRO_LIBS_$(1)),$(LEVEL_MACRO_LIBS)) \
+             $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)
 
 # DFFHQx4 has no scan twin, and scan flops and clock gates come from the RTL
 # or the scan swap only. A level may bar more cells (LEVEL_DONT_USE).
@@ -147,14 +153,54 @@ run-route:
 	$(ORFS) do-route
 	$(call keep_stage,routed,5_route)
 	LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/routed.odb REPORT_DIR=$(BUILD)/reports \
-	  LIB_FILES='$(call std_libs,SS) $(MACRO_LIBS)' \
+	  REPORT_RUN=route_func_SS LIB_FILES='$(call std_libs,SS) $(call macro_libs,SS)' \
 	  $(PNR_CMD) flow/common/route_report.tcl > $(BUILD)/logs/route_report.log
-	@cat $(BUILD)/reports/route_summary.txt
+	@cat $(BUILD)/reports/route_func_SS_summary.txt
+
+#==============================================================================
+# Repair on the routed database
+#==============================================================================
+# Setup and hold are repaired on extracted wires with SS and FF loaded
+# together, then timed one mode and corner a session, as sign-off does. The
+# hold margin covers the few ps that flat timing loses against a block.
+REPAIR_SETUP_MARGIN ?= 2
+REPAIR_HOLD_MARGIN  ?= 5
+REPAIR_RUNS         := func_SS func_FF shift_SS shift_FF
+FILL_CELLS          := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+repair: $(STAMPS)/repair.stamp
+$(STAMPS)/repair.stamp: $(STAMPS)/route.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_SDC_FUNC) $(LEVEL_SDC_SHIFT) \
+	  flow/common/route_repair.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) -- \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) \
+	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run-repair
+
+.PHONY: run-repair
+run-repair:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	rm -f $(BUILD)/reports/repair_*
+	LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(BUILD)/routed.odb OUTPUT_ODB=$(BUILD)/repaired.odb \
+	  SLOW_LIB_FILES='$(call std_libs,SS) $(call macro_libs,SS)' \
+	  FAST_LIB_FILES='$(call std_libs,FF) $(call macro_libs,FF)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' \
+	  SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	  REPAIR_HOOK=$(PNR_ROUTE_REPAIR) DRC_REPORT=$(BUILD)/reports/repair_drc.rpt \
+	  $(PNR_CMD) flow/common/route_repair.tcl > $(BUILD)/logs/repair.log
+	ODB_FILE=$(BUILD)/repaired.odb DEF_FILE=$(BUILD)/repaired.def VERILOG_FILE=$(BUILD)/repaired.v \
+	  $(PNR_CMD) flow/common/write_def.tcl > $(BUILD)/logs/repaired_def.log
+	$(foreach run,$(REPAIR_RUNS), \
+	  LEVEL_SDC=$(SDC_$(word 1,$(subst _, ,$(run)))) ODB_FILE=$(BUILD)/repaired.odb \
+	  REPORT_DIR=$(BUILD)/reports REPORT_RUN=repair_$(run) \
+	  LIB_FILES='$(call std_libs,$(word 2,$(subst _, ,$(run)))) $(call macro_libs,$(word 2,$(subst _, ,$(run))))' \
+	  $(PNR_CMD) flow/common/route_report.tcl > $(BUILD)/logs/repair_report_$(run).log &&) true
+	@grep -H wns $(BUILD)/reports/repair_*_summary.txt
 
 #==============================================================================
 # Final database, GDS and hand-off files
 #==============================================================================
-# Filler cells are placed in the route stage. The final report writes the DEF
+# The repaired database stands in the flow's folder as its routed one, so
+# that the flow's fill, final report and GDS merge take it. Filler cells are
+# placed by the route and repair stages. The final report writes the DEF
 # and netlist before it extracts, and the GDS is streamed from the DEF in the
 # flow's own results folder, whose layer file names the LEFs from there. The
 # kit has one set of extraction rules, so every corner gets the same SPEF.
@@ -162,14 +208,15 @@ FINAL        := $(BUILD)/final
 SPEF_CORNERS := ss tt ff
 
 final: $(STAMPS)/final.stamp
-$(STAMPS)/final.stamp: $(STAMPS)/route.stamp FORCE
-	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_FINAL_INPUTS) -- \
+$(STAMPS)/final.stamp: $(STAMPS)/repair.stamp FORCE
+	flow/common/stage.sh $@ $(BUILD)/repaired.odb $(LEVEL_FINAL_INPUTS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-final
 
 .PHONY: run-final
 run-final:
 	@mkdir -p $(FINAL) $(BUILD)/logs
 	rm -f $(RESULTS)/6_*
+	cp $(BUILD)/repaired.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.def $(FINAL)/$(LEVEL_TOP).def
@@ -180,9 +227,9 @@ run-final:
 
 # Router violations, slack, unrouted nets, supplies and constraints after
 # routing, each failing unless signoff/pending lists it (flow.LEVEL.CHECK).
-flow-check: route
+flow-check: repair
 	python3 flow/common/flow_check.py --level $(LEVEL) --reports $(BUILD)/reports \
-	  --drc $(BUILD)/orfs/reports/asap7/$(LEVEL_TOP)/base/5_route_drc.rpt
+	  --runs $(addprefix repair_,$(REPAIR_RUNS)) --drc $(BUILD)/reports/repair_drc.rpt
 
 #==============================================================================
 # Views for the top
@@ -190,10 +237,10 @@ flow-check: route
 # One session per corner on the routed database, from the SDC without
 # driving cells, so that each view carries its own corner's clock-to-output.
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE  := $(BUILD)/routed.odb
+VIEW_SOURCE  := $(BUILD)/final.odb
 
 views: $(STAMPS)/views.stamp
-$(STAMPS)/views.stamp: $(STAMPS)/route.stamp FORCE
+$(STAMPS)/views.stamp: $(STAMPS)/final.stamp FORCE
 	flow/common/stage.sh $@ $(VIEW_SOURCE) $(LEVEL_SDC_FUNC) flow/common/views.tcl -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-views
 
@@ -203,7 +250,7 @@ run-views:
 	$(foreach corner,$(VIEW_CORNERS), \
 	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(VIEW_SOURCE) \
 	  VIEW_DIR=$(BUILD)/views VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
-	  LIB_FILES='$(call std_libs,$(corner)) $(MACRO_LIBS)' \
+	  LIB_FILES='$(call std_libs,$(corner)) $(call macro_libs,$(corner))' \
 	  $(PNR_CMD) flow/common/views.tcl > $(BUILD)/logs/views_$(corner).log &&) true
 
 #==============================================================================
@@ -220,7 +267,7 @@ picture: place
 #==============================================================================
 # Equivalence
 #==============================================================================
-# EQUIV_NETLIST=placed (or cts, routed) checks that stage's scan-stitched
+# EQUIV_NETLIST=placed (or cts, routed, repaired) checks that stage's scan-stitched
 # netlist instead of the synthesized one.
 EQUIV_NETLIST ?= synth
 EQUIV_FILE    := $(if $(filter synth,$(EQUIV_NETLIST)),$(SYNTH_NETLIST),$(BUILD)/$(EQUIV_NETLIST).v)
@@ -275,9 +322,10 @@ ci-flow:
 	    || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=$$level check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=$$level equiv \
-	    EQUIV_NETLIST=$(if $(filter route,$(CI_STAGE)),routed,placed) || status=1; \
+	    EQUIV_NETLIST=$(if $(filter route,$(CI_STAGE)),repaired,placed) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-case || status=1; \
+	tests/cases/flow_check/run.sh || status=1; \
 	exit $$status
 
 clean-level:

@@ -18,30 +18,50 @@ def pending_keys(path):
     return keys
 
 
+def read_summary(path):
+    summary = {}
+    for line in path.read_text().splitlines():
+        name, value = line.split()
+        summary[name] = float(value)
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--reports", required=True, help="the level's report folder")
+    parser.add_argument("--runs", nargs="+", required=True,
+                        help="timing runs, each with RUN_summary.txt and RUN_check_setup.txt")
     parser.add_argument("--drc", required=True, help="the router's violation report")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
     reports = pathlib.Path(options.reports)
-    summary = {}
-    for line in (reports / "route_summary.txt").read_text().splitlines():
-        name, value = line.split()
-        summary[name] = float(value)
+    summaries = {run: read_summary(reports / f"{run}_summary.txt") for run in options.runs}
     violations = len(re.findall(r"^violation type", pathlib.Path(options.drc).read_text(), re.M))
-    unchecked = [line for line in (reports / "route_check_setup.txt").read_text().splitlines()
-                 if line.strip()]
+
+    # Worst figure over the runs, with the run that gave it
+    def worst(name):
+        run = min(summaries, key=lambda run: summaries[run][name])
+        return summaries[run][name], run
+
+    setup, setup_run = worst("setup_wns_ps")
+    hold, hold_run = worst("hold_wns_ps")
+    unrouted, _ = max((summary["unrouted_nets"], run) for run, summary in summaries.items())
+    supplies, _ = max((summary["unconnected_supplies"], run) for run, summary in summaries.items())
+    unchecked = []
+    for run in options.runs:
+        unchecked += [f"{run}: {line.strip()}"
+                      for line in (reports / f"{run}_check_setup.txt").read_text().splitlines()
+                      if line.strip()]
 
     # Keys carry no colon: they are the project's own, not sign-off's checks.
     misses = {
         "drc": (violations > 0, f"{violations} router violations"),
-        "setup": (summary["setup_wns_ps"] < 0, f"setup WNS {summary['setup_wns_ps']} ps at SS"),
-        "hold": (summary["hold_wns_ps"] < 0, f"hold WNS {summary['hold_wns_ps']} ps at SS"),
-        "unrouted": (summary["unrouted_nets"] > 0, f"{summary['unrouted_nets']:.0f} unrouted nets"),
-        "supply": (summary["unconnected_supplies"] > 0, "a supply net is not connected"),
+        "setup": (setup < 0, f"setup WNS {setup} ps in {setup_run}"),
+        "hold": (hold < 0, f"hold WNS {hold} ps in {hold_run}"),
+        "unrouted": (unrouted > 0, f"{unrouted:.0f} unrouted nets"),
+        "supply": (supplies > 0, "a supply net is not connected"),
         "constraints": (bool(unchecked), f"check_setup: {unchecked[0] if unchecked else ''}"),
     }
     pending = pending_keys(pathlib.Path(options.pending))

@@ -9,11 +9,16 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Wires first, so that the SDC's port delays count from the register that
+# is nearest the mean clock arrival of the routed tree.
+extract_parasitics -for_timing -ext_model_file $rules
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 
 #==============================================================================
 # Timing view
