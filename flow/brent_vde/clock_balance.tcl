@@ -20,7 +20,7 @@ proc add_delay {branch} {
     lassign [$root getLocation] x y
     lappend ::clock_trunk_delays [insert_buffer -buffer_cell $::delay_cell -load_pins [sta::find_pin [$root getName]/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${branch}_delay -net_name ${branch}_delay]
+        -buffer_name ${branch}_delay -net_name ${branch}_delay_net]
 }
 
 #----------------------------------------------------------------------
@@ -98,7 +98,7 @@ proc divider_hold {flop} {
 set data_nets {}
 dict for {net loads} $data_loads {
     set buffer [insert_buffer -buffer_cell $::hold_cell -load_pins $loads \
-        -buffer_name clock_divider_data -net_name clock_divider_data]
+        -buffer_name clock_divider_data -net_name clock_divider_data_net]
     lappend ::clock_trunk_delays $buffer
     lappend data_nets [[[$buffer findITerm Y] getNet] getName]
 }
@@ -107,7 +107,7 @@ set data_delays 0
 while {[llength $data_nets] && [divider_hold $divider_flop] < $hold_margin && $data_delays < 30} {
     foreach net $data_nets {
         lappend ::clock_trunk_delays [insert_buffer -buffer_cell $::hold_cell -net $net \
-            -buffer_name clock_divider_data -net_name clock_divider_data]
+            -buffer_name clock_divider_data -net_name clock_divider_data_net]
     }
     incr data_delays
     estimate_parasitics -placement

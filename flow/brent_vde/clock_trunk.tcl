@@ -23,14 +23,16 @@ proc centre {box} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer driven by the given net, placed at (x, y) um, with its own
-# output net of the same name.
+# A buffer driven by the given net, placed at (x, y) um. Its output net
+# takes the buffer's name with _net appended: a net that shares its name
+# with an instance lost its parasitics in the sign-off's SPEF, whose name
+# map then lists the name twice.
 proc add_clock_buffer {name input_net x y} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::trunk_cell]
     set inst   [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $output
