@@ -31,16 +31,26 @@ proc add_delay {branch} {
 # goal stays fixed, and a branch gets a buffer only while it lies more
 # than half a buffer's delay short of it, so that no branch overshoots
 # the goal by more than that.
+#
+# The setup partition aims 12 ps later than the rest. Its L1 and
+# descriptor inputs come straight from the ports with their whole budget
+# spent outside, and missed by 2 ps at sign-off with it balanced, while
+# its outputs kept 83 ps.
+set offset {clock_setup 12.0}
+
 estimate_parasitics -placement
 set before [branch_arrivals]
-set goal   [tcl::mathfunc::max {*}[dict values $before]]
+set goal   [tcl::mathfunc::max {*}[lmap {branch value} $before {
+    expr {$value - ([dict exists $offset $branch] ? [dict get $offset $branch] : 0.0)}
+}]]
 for {set round 0} {$round < 80} {incr round} {
     set late ""
     set late_gap $tolerance
     dict for {branch value} [branch_arrivals] {
-        if {$goal - $value > $late_gap} {
+        set aim [expr {$goal + ([dict exists $offset $branch] ? [dict get $offset $branch] : 0.0)}]
+        if {$aim - $value > $late_gap} {
             set late $branch
-            set late_gap [expr {$goal - $value}]
+            set late_gap [expr {$aim - $value}]
         }
     }
     if {$late eq ""} break
