@@ -64,9 +64,9 @@ proc add_stack {wire pin_box cut_pitch} {
 
 set vdda_strap_x [expr {$centre_x - $analog_gap / 2 - $analog_width / 2}]
 set vssa_strap_x [expr {$centre_x + $analog_gap / 2 + $analog_width / 2}]
-foreach {net_name strap_x far_y} [list \
-        VDDA $vdda_strap_x [expr {$analog_up + $pad_size / 2}] \
-        VSSA $vssa_strap_x [expr {$analog_down - $pad_size / 2}]] {
+foreach {net_name strap_x far_y bump_y} [list \
+        VDDA $vdda_strap_x [expr {$analog_up + $pad_size / 2}] $analog_up \
+        VSSA $vssa_strap_x [expr {$analog_down - $pad_size / 2}] $analog_down] {
     set net     [$block findNet $net_name]
     set box     [[$sensor findITerm $net_name] getBBox]
     set pin_y   [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
@@ -76,6 +76,16 @@ foreach {net_name strap_x far_y} [list \
     add_stack $wire $pin_box $cut_pitch
     add_box $wire M9 [expr {$strap_x - $analog_width / 2}] [expr {min($pin_y - $stack_height / 2, $far_y)}] \
         [expr {$strap_x + $analog_width / 2}] [expr {max($pin_y + $stack_height / 2, $far_y)}]
+
+    # Supply pin on the strap under the bump, where the package feeds it
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    set shape [odb::dbBPin_create $port]
+    odb::dbBox_create $shape [[ord::get_db_tech] findLayer M9] \
+        [expr {round(($strap_x - $analog_width / 2) * $dbu)}] [expr {round(($bump_y - $pad_size / 2) * $dbu)}] \
+        [expr {round(($strap_x + $analog_width / 2) * $dbu)}] [expr {round(($bump_y + $pad_size / 2) * $dbu)}]
+    $shape setPlacementStatus FIRM
 }
 
 #----------------------------------------------------------------------
