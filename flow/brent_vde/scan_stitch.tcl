@@ -145,6 +145,11 @@ proc free_output {name} {
             }
         }
         odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq $name} {
+        # The tie still feeds other pins. Its net gives up the port's name,
+        # which the netlist writer changes and the SPEF writer keeps, so that
+        # its parasitics would land on the port's new net when read back.
+        $tied rename "[string map {[ {} ] {}} $name]_tie"
     }
 }
 
