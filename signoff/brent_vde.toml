@@ -4,6 +4,14 @@
 include = ["signoff/brent_vde.limits.toml", "signoff/brent_vde_power.toml"]
 design  = "design.json"
 
+# The partitions' views and GDS as the top was built with them; a run on
+# copies of them gives their folders with -D.
+[vars]
+setup_views = "build/vde_setup/views"
+lane_views  = "build/vde_lane/views"
+setup_gds   = "build/vde_setup/final/vde_setup.gds"
+lane_gds    = "build/vde_lane/final/vde_lane.gds"
+
 [files]
 synth = "build/brent_vde/synth/brent_vde.v"
 def   = "build/brent_vde/final/brent_vde.def"
@@ -43,15 +51,15 @@ reason = "scan flops are swapped in and stitched by location in the layout"
 #---- Hardened partitions
 [[macro]]
 name = "vde_setup"
-lef  = "build/vde_setup/views/vde_setup.lef"
-gds  = "build/vde_setup/final/vde_setup.gds"
-lib  = { slow = "build/vde_setup/views/vde_setup_ss.lib", typical = "build/vde_setup/views/vde_setup_tt.lib", fast = "build/vde_setup/views/vde_setup_ff.lib" }
+lef  = "$setup_views/vde_setup.lef"
+gds  = "$setup_gds"
+lib  = { slow = "$setup_views/vde_setup_ss.lib", typical = "$setup_views/vde_setup_tt.lib", fast = "$setup_views/vde_setup_ff.lib" }
 
 [[macro]]
 name = "vde_lane"
-lef  = "build/vde_lane/views/vde_lane.lef"
-gds  = "build/vde_lane/final/vde_lane.gds"
-lib  = { slow = "build/vde_lane/views/vde_lane_ss.lib", typical = "build/vde_lane/views/vde_lane_tt.lib", fast = "build/vde_lane/views/vde_lane_ff.lib" }
+lef  = "$lane_views/vde_lane.lef"
+gds  = "$lane_gds"
+lib  = { slow = "$lane_views/vde_lane_ss.lib", typical = "$lane_views/vde_lane_tt.lib", fast = "$lane_views/vde_lane_ff.lib" }
 
 #---- Port budgets that the locked limits leave open
 # The divided clock's phase output is timed like the output streams; scan
