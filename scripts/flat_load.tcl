@@ -26,15 +26,18 @@ foreach lib $::env(LIB_FILES) {
 #==============================================================================
 # BLOCKS holds one entry per partition: module, number of copies, netlist
 # and parasitics.
+# The top's netlist is read first, so that a partition's own netlist
+# replaces any empty module of the same name that the top's may hold.
+require_file $::env(TOP_NETLIST) "top netlist"
+require_file $::env(TOP_SPEF) "top parasitics"
+read_verilog $::env(TOP_NETLIST)
+
 set blocks $::env(BLOCKS)
 foreach {module copies netlist spef} $blocks {
   require_file $netlist "netlist of $module"
   require_file $spef "parasitics of $module"
   read_verilog $netlist
 }
-require_file $::env(TOP_NETLIST) "top netlist"
-require_file $::env(TOP_SPEF) "top parasitics"
-read_verilog $::env(TOP_NETLIST)
 
 # Taps, fill and decaps have no timing view and may stand in a final
 # netlist. They link as empty boxes, and any other empty box is an error.
