@@ -343,8 +343,8 @@ FORCE:
 LAYOUT_CHECKS  := build/checks/layout
 LAYOUT_REPORTS ?= build/signoff
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-layout_def      = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/routed.def \
-                    build/$(1)/placed.def) build/$(1)/final/$(1).def)
+layout_def      = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/repaired.def \
+                    build/$(1)/routed.def build/$(1)/placed.def) build/$(1)/final/$(1).def)
 
 DESIGN_LEFS := $(TECH_LEF) $(STD_LEFS) \
                $(foreach macro,fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
