@@ -256,13 +256,17 @@ run-views:
 #==============================================================================
 # Picture
 #==============================================================================
-picture: place
+# PICTURE_STAGE=final draws the final DEF, wires included.
+PICTURE_STAGE ?= placed
+picture_def    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL)/$(LEVEL_TOP).def,$(BUILD)/placed.def)
+
+picture: $(if $(filter final,$(PICTURE_STAGE)),final,place)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/placed.def IMAGE_FILE=$(BUILD)/placed_full.png \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(picture_def) IMAGE_FILE=$(BUILD)/$(PICTURE_STAGE)_full.png \
 	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(MACRO_LEFS)' \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	convert $(BUILD)/placed_full.png -resize 960x960 -colors 32 doc/images/$(LEVEL)_placed.png
-	@ls -l doc/images/$(LEVEL)_placed.png
+	convert $(BUILD)/$(PICTURE_STAGE)_full.png -resize 960x960 -colors 32 doc/images/$(LEVEL)_$(PICTURE_STAGE).png
+	@ls -l doc/images/$(LEVEL)_$(PICTURE_STAGE).png
 
 #==============================================================================
 # Equivalence
