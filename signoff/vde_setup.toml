@@ -89,3 +89,9 @@ model = ["tb/sensor_stimulus_pkg.sv", "macros/sensor/thermal_droop_sensor.sv"]
 module = "setup_delta"
 text   = ["ready_to_start == 2'b11"]
 reason = "an entry is captured only while empty and starts at the next edge unless the other entry is in issue steps 0 to 4, so the two entries are never loaded together"
+
+#---- Structure
+[[allow]]
+what   = "unread_input"
+names  = ["desc_last"]
+reason = "the queue counts three beats to a descriptor; desc_last only marks the third, and an assertion checks that it does"
