@@ -101,7 +101,8 @@ Port           Dir Width Meaning
 ============== === ===== ======================================================
 
 A descriptor is three beats, beat 0 first, and ``desc_last`` is high on the
-third. ``desc_ready`` is low while the 64-entry queue is full, and it also
+third. The queue counts the beats itself, so ``desc_last`` is checked by an
+assertion in simulation and not read by the logic. ``desc_ready`` is low while the 64-entry queue is full, and it also
 drops for single cycles so that the queue can be read, which limits intake to
 one descriptor per four cycles. Beats of a descriptor may be separated by idle
 cycles. A core reset empties the queue, so every triangle not yet fully
