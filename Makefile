@@ -166,14 +166,16 @@ run-route:
 REPAIR_SETUP_MARGIN ?= 2
 REPAIR_HOLD_MARGIN  ?= 5
 REPAIR_RUNS         := func_SS func_FF shift_SS shift_FF
-FILL_CELLS          := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+FILL_MASTERS        := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+FILL_CELLS          := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 repair: $(STAMPS)/repair.stamp
 $(STAMPS)/repair.stamp: $(STAMPS)/route.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_SDC_FUNC) $(LEVEL_SDC_SHIFT) \
 	  flow/common/route_repair.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) \
-	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run-repair
+	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	  FILL_CELLS='$(FILL_CELLS)' run-repair
 
 .PHONY: run-repair
 run-repair:

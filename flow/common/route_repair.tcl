@@ -49,38 +49,68 @@ source $::env(REPAIR_HOOK)
 #==============================================================================
 # The rounds keep setup slack in hand and can leave a port path short of
 # hold at FF while SS setup still has room (RSZ-0064). Each such register
-# gets one buffer ahead of its data pin: the first cell below that reaches
-# the hold margin with setup at its margin, else the one that gains most
-# hold with setup kept at or above zero.
-proc try_hold_buffer {pin cells setup_margin hold_margin} {
-  set name   [get_full_name $pin]
-  set before [get_property $pin slack_min]
-  set best   {}
-  set gain   0
-  foreach cell $cells {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-      -buffer_name hold_port -net_name hold_port]
-    if {$buffer eq ""} continue
+# gets the first of these edits that reaches the hold margin with setup at
+# its margin, else the one that gains most hold with setup kept at zero or
+# more: a buffer ahead of its data pin, another size or flavor of its flop,
+# or both. An SLVT flop needs less setup at SS, which leaves room for the
+# buffer.
+proc try_hold_edit {pin buffers flops setup_margin hold_margin} {
+  set name     [get_full_name $pin]
+  set register [get_cells -of $pin]
+  set master   [get_property $register ref_name]
+  set before   [get_property $pin slack_min]
+  set edits    {}
+  foreach buffer $buffers {
+    lappend edits [list $master $buffer]
+  }
+  if {[string match SDFH* $master]} {
+    foreach flop $flops {
+      foreach buffer [linsert $buffers 0 {}] {
+        lappend edits [list $flop $buffer]
+      }
+    }
+  }
+
+  set best {}
+  set gain 0
+  foreach edit $edits {
+    lassign $edit flop buffer
+    replace_cell $register $flop
+    set inserted {}
+    if {$buffer ne ""} {
+      set inserted [insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name hold_port -net_name hold_port]
+    }
     set setup [get_property [get_pins $name] slack_max]
     set hold  [get_property [get_pins $name] slack_min]
-    remove_buffers [get_full_name $buffer]
+    if {$inserted ne ""} {
+      remove_buffers [get_full_name $inserted]
+    }
+    replace_cell $register $master
     if {$setup >= $setup_margin && $hold >= $hold_margin} {
-      set best $cell
+      set best $edit
       break
     }
     if {$setup >= 0 && $hold - $before > $gain} {
-      set best $cell
+      set best $edit
       set gain [expr {$hold - $before}]
     }
   }
-  if {$best ne ""} {
-    insert_buffer -buffer_cell $best -load_pins $pin -buffer_name hold_port -net_name hold_port
+
+  if {[llength $best]} {
+    lassign $best flop buffer
+    replace_cell $register $flop
+    if {$buffer ne ""} {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name hold_port -net_name hold_port
+    }
   }
   return $best
 }
 
 extract_parasitics -for_timing -ext_model_file $::extraction_rules
-set hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set hold_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set hold_flops   {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_L}
 set short_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $::env(HOLD_MARGIN)] {
@@ -89,8 +119,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 global_route -start_incremental
 foreach name $short_ends {
   if {![llength [get_pins -quiet $name]]} continue
-  set cell [try_hold_buffer [get_pins $name] $hold_cells $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)]
-  puts "hold buffer at $name: [expr {$cell eq {} ? {none} : $cell}]"
+  set edit [try_hold_edit [get_pins $name] $hold_buffers $hold_flops $::env(SETUP_MARGIN) \
+    $::env(HOLD_MARGIN)]
+  puts "hold edit at $name: [expr {[llength $edit] ? $edit : {none}}]"
 }
 detailed_placement
 global_route -end_incremental
