@@ -23,5 +23,6 @@ r07    all levels, function checks  RTL         n/a         n/a        n/a      
 r08    brent_vde, AXI port enable   placement   -288        -1,714     +23.9        not kept    not run     2,330 cells
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
+r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
 r40    brent_vde, AXI reset gate    placement   +15.7       0          +25.9        not run     not run     2,294 cells
 =====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
