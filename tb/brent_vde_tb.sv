@@ -595,17 +595,38 @@ module brent_vde_tb;
     sensor_read_check(SENSOR_DROOP_LIMIT, 16'h6B6B);
     u_axi.write_check(REG_HOLD_OFF, 32'd256, 4'b1111, OKAY);
 
-    // Second reset while records stream out, so that records are moving
-    // through the output queues at the reset edge
-    start = cycle;
-    while (records_since_release < 150 || delivered_between(cycle - 7, cycle) < 10) begin
-      @(posedge clk);
-      if (cycle - start > 20000) begin
-        fail("the outputs never streamed before the second core reset");
-        break;
+    // Second reset while the output queues of all four lanes drain at one
+    // record per cycle, so that every lane is loading its output register at
+    // the reset edge. The outputs are held off first for longer than the L1
+    // latency, so that every lane has filled its queue.
+    wait_records(records_received - records_since_release + 20, 20000);
+    u_out0.ready_pct = 0;
+    u_out1.ready_pct = 0;
+    wait_cycles(600);
+    u_out0.ready_pct = 100;
+    u_out1.ready_pct = 100;
+    begin
+      int unsigned lane_before [4][4];
+      bit          draining;
+      for (int step = 0; step < 40; step++) begin
+        @(posedge clk);
+        draining = 1;
+        foreach (lane_records[lane]) begin
+          lane_before[step % 4][lane] = lane_records[lane];
+          if (step < 3 || lane_records[lane] - lane_before[(step + 1) % 4][lane] < 3) begin
+            draining = 0;
+          end
+        end
+        if (draining) begin
+          break;
+        end
+      end
+      if (!draining) begin
+        fail("the four lanes never drained together before the second core reset");
       end
     end
-    $display("second core reset at cycle %0d, %0d records since the first", cycle, records_since_release);
+    $display("second core reset at cycle %0d, %0d records since the first, %0d in the last 8 cycles", cycle,
+             records_since_release, delivered_between(cycle - 7, cycle));
     core_reset(40);
     u_out0.ready_pct = 90;
     u_descriptors.send(2 * third, triangle_count - 2 * third);

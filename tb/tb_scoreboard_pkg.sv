@@ -44,6 +44,7 @@ package tb_scoreboard_pkg;
   int unsigned records_since_release   = 0;
   int unsigned triangles_completed     = 0;
   int unsigned triangles_since_release = 0;
+  int unsigned lane_records [4]        = '{0, 0, 0, 0};
 
   // Delivery cycle of every record, in arrival order
   longint unsigned delivery_cycle [$];
@@ -185,6 +186,9 @@ package tb_scoreboard_pkg;
 
     triangle_received[id] = index + 1;
     records_received++;
+    if (triangle_ring[id] >= 0) begin
+      lane_records[triangle_ring[id]]++;
+    end
     records_since_release++;
     delivery_cycle.push_back(cycle);
     if (index + 1 == triangle_uverts[id]) begin
