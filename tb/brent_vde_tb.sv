@@ -502,13 +502,53 @@ module brent_vde_tb;
     run_stream(1);
   endtask
 
+  // The first half meets backpressure. The second half streams freely, so
+  // that setup binds. Two setup entries held about 17 cycles each give about
+  // 1000 U / 9 micro-vertices per 1000 cycles, and the run asserts two thirds
+  // of that, which one entry alone cannot reach.
+  function automatic int unsigned uverts_sent(int unsigned first, int unsigned count);
+    int unsigned total;
+    total = 0;
+    for (int unsigned n = first; n < first + count; n++) begin
+      total += uverts_of_level(u_descriptors.beats[3 * n + 2][98:96]);
+    end
+    return total;
+  endfunction
+
   task automatic test_small();
+    int unsigned half;
+    int unsigned records_before;
+    int unsigned uverts;
+    int unsigned rate;
+    int unsigned bound;
+
+    half = triangle_count / 2;
     u_l1.latency_min        = 8;
     u_l1.latency_span       = 40;
     u_out0.ready_pct        = 80;
     u_out1.ready_pct        = 90;
     u_descriptors.valid_pct = 70;
-    run_stream(0);
+    u_descriptors.send(0, half);
+    wait_records(uverts_sent(0, half), 8000);
+
+    u_out0.ready_pct        = 100;
+    u_out1.ready_pct        = 100;
+    u_descriptors.valid_pct = 100;
+    records_before = records_received;
+    u_descriptors.send(half, triangle_count - half);
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+
+    uverts = uverts_sent(half, triangle_count - half);
+    rate   = window_rate((records_before + 0.1 * uverts) / records_received,
+                         (records_before + 0.9 * uverts) / records_received);
+    bound  = (2 * 1000 * uverts) / (3 * 9 * (triangle_count - half));
+    $display("FIGURE setup_bound_rate %0d", rate);
+    if (rate < bound) begin
+      fail($sformatf("free-running small triangles at %0d micro-vertices per 1000 cycles, below %0d", rate, bound));
+    end
   endtask
 
   task automatic test_special();
