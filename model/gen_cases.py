@@ -204,6 +204,52 @@ def cancelling_offsets(rng, normal, tangent, scale, bias, count, samples=100000)
     return [vde.pack_offset(*o) for o in chosen], depths
 
 
+def position_cancelling_offsets(rng, normal, tangent, count):
+    """A position and offsets for a triangle of constant frame and position, unit
+    scale and zero bias, whose position sums lose many leading bits on every axis.
+    The position cancels the rotated base offset, and the other offsets differ from
+    the base by steps whose rotation nearly vanishes."""
+    t, b, n = lane_frame(normal, tangent)
+    wide = [[fp.widen(v) for v in vector] for vector in (t, b, n)]
+
+    def rotated(o, axis):
+        d = [fp.widen(fp.int2f(v, FP16)) for v in o]
+        return fp.add32(fp.add32(fp.mul32(d[0], wide[0][axis]), fp.mul32(d[1], wide[1][axis])),
+                        fp.mul32(d[2], wide[2][axis]))
+
+    base = (rng.randint(600, 1000), rng.randint(-1000, -600), rng.randint(300, 500))
+    position = tuple(rotated(base, axis) ^ 0x80000000 for axis in range(3))
+    found = {}
+    for axis in range(3):
+        along_t, along_b, along_n = (value_of(vector[axis], FP16) for vector in (t, b, n))
+
+        # Steps by the size of their rotation, a few of each power of two
+        steps = {}
+        for dy in range(-1024 - base[1], 1024 - base[1]):
+            for dz in range(-512 - base[2], 512 - base[2], 7):
+                dx = round(-(dy * along_b + dz * along_n) / along_t)
+                residual = abs(dx * along_t + dy * along_b + dz * along_n)
+                if -1024 <= base[0] + dx <= 1023 and residual > 0:
+                    group = steps.setdefault(math.floor(math.log2(residual)), [])
+                    if len(group) < 16:
+                        group.append((base[0] + dx, base[1] + dy, base[2] + dz))
+        for group in steps.values():
+            for o in group:
+                depth = cancellation(position[axis], rotated(o, axis), FP32)
+                if depth is not None and depth > 0:
+                    found.setdefault((axis, depth), o)
+
+    chosen = [base]
+    for key in sorted(found, key=lambda k: (-k[1], k[0])):
+        if found[key] not in chosen:
+            chosen.append(found[key])
+    chosen = chosen[:count]
+    while len(chosen) < count:
+        chosen.append((rng.randint(-1024, 1023), rng.randint(-1024, 1023), rng.randint(-512, 511)))
+    depths = [sorted({d for (a, d) in found if a == axis}) for axis in range(3)]
+    return position, [vde.pack_offset(*o) for o in chosen], depths
+
+
 # ----------------------------------------------------------------------------
 # Special values
 # ----------------------------------------------------------------------------
@@ -293,6 +339,13 @@ def special_descriptors(rng, next_id):
     add(f"rotation sums cancel, down to {deepest} leading bits on x, y and z", level=4, offsets=offsets,
         n0=normal, n1=normal, n2=normal, t0=tangent, t1=tangent, t2=tangent, scale=scale, bias=0)
 
+    # Deep cancellation in the position sums, with one frame and one position
+    position, offsets, depths = position_cancelling_offsets(rng, normal, tangent, vde.uvert_count(4))
+    deepest = ", ".join(str(d[-1]) for d in depths)
+    add(f"position sums cancel, down to {deepest} leading bits on x, y and z", level=4, offsets=offsets,
+        p0=position, p1=position, p2=position, n0=normal, n1=normal, n2=normal, t0=tangent, t1=tangent,
+        t2=tangent, scale=f16(1.0), bias=0)
+
     # Frame sums whose far corners are the base corner scaled by 2^-k, so that
     # P0 + N dPu gives P1 after losing about k leading bits, and likewise for P2, N and T
     for k in range(1, 25):
@@ -326,6 +379,7 @@ class Case:
         self.memory = []
         self.expected = []
         self.notes = []
+        self.probes = 0
 
     def next_id(self):
         return self.ids.pop()
@@ -370,7 +424,7 @@ class Case:
         write_file("mem_data", [format(line, "0128x") for _, line in self.memory])
         write_file("expect", [format(record, "032x") for record in self.expected])
         write_file("count", [format(len(self.descriptors), "x"), format(len(self.memory), "x"),
-                             format(len(self.expected), "x")])
+                             format(len(self.expected), "x"), format(self.probes, "x")])
 
     def summary(self):
         levels = {}
@@ -423,16 +477,57 @@ def zero_sum_descriptor(triangle):
         scale=f16(-1.0), bias=0x8000, level=0, base=0, triangle=triangle)
 
 
+def signed_zero_frame_descriptor(triangle, normal_axis, tangent_axis, negative):
+    """Like zero_sum_descriptor with axis normal and tangent, where the listed normal
+    and tangent components are -0 at the base corner and -1 at the others, so that
+    their frame sums at micro-vertex 0 are -0 and the sign reaches the position."""
+    one, minus_one = f16(1.0), f16(-1.0)
+    base = {"n": [0, 0, 0], "t": [0, 0, 0]}
+    base["n"][normal_axis] = one
+    base["t"][tangent_axis] = one
+    corner = {"n": list(base["n"]), "t": list(base["t"])}
+    for kind, axis in negative:
+        base[kind][axis] = 0x8000
+        corner[kind][axis] = minus_one
+    return vde.Descriptor(
+        p0=(0x80000000,) * 3, p1=vector32((-1.0, -1.0, -1.0)), p2=vector32((-1.0, -1.0, -1.0)),
+        n0=tuple(base["n"]), n1=tuple(corner["n"]), n2=tuple(corner["n"]),
+        t0=tuple(base["t"]), t1=tuple(corner["t"]), t2=tuple(corner["t"]),
+        scale=minus_one, bias=0x8000, level=0, base=0, triangle=triangle)
+
+
+def power_of_two_descriptor(triangle, exponent32, exponent16):
+    """Level 0 from zero base corners to far corners of 2^e, so that every delta has
+    a zero mantissa and an exponent field that differs from all ones in one bit."""
+    far32 = fp.from_float(2.0 ** exponent32, FP32)
+    far16 = f16(2.0 ** exponent16)
+    return vde.Descriptor(
+        p0=(0, 0, 0), p1=(far32,) * 3, p2=(far32,) * 3,
+        n0=(0, 0, 0), n1=(far16,) * 3, n2=(far16,) * 3,
+        t0=(0, 0, 0), t1=(far16,) * 3, t2=(far16,) * 3,
+        scale=f16(1.0), bias=0, level=0, base=0, triangle=triangle)
+
+
 def special():
     # Top of the address space, so that the highest address bits are used
-    case = Case("special", 104, (1 << vde.ADDRESS_BITS) - 64 * 512)
+    case = Case("special", 104, (1 << vde.ADDRESS_BITS) - 64 * 1024)
 
-    # One -0 frame sum for each lane, first so that the scheduler spreads them.
-    # They use identifiers from the other end of the list and their own
-    # generator, so the triangles after them keep their data.
+    # Lane probes, sent in waves of four so that each lane takes one of every
+    # kind: -0 frame sums, -0 normal and tangent sums, and deltas of 2^e. They
+    # use identifiers from the other end of the list and their own generator,
+    # so the triangles after them keep their data.
     extra = random.Random(1042)
-    for copy in range(4):
-        case.add(zero_sum_descriptor(case.ids[copy]), [0, 0, 0], note="-0 frame sums", rng=extra)
+    probes = [(zero_sum_descriptor, (), "-0 frame sums")]
+    probes += [(signed_zero_frame_descriptor, (0, 1, [("n", 1), ("n", 2), ("t", 0), ("t", 2)]),
+                "-0 normal and tangent sums"),
+               (signed_zero_frame_descriptor, (1, 2, [("n", 0), ("t", 1)]), "-0 normal and tangent sums")]
+    probes += [(power_of_two_descriptor, (128 - (1 << bit), 16 - (1 << min(bit, 4))), "deltas of 2^e")
+               for bit in range(8)]
+    for kind, (build, arguments, note) in enumerate(probes):
+        for copy in range(4):
+            triangle = case.ids[4 * kind + copy]
+            case.add(build(triangle, *arguments), [0, 0, 0], note=note, rng=extra)
+    case.probes = len(case.descriptors)
 
     for note, descriptor, offsets in special_descriptors(case.rng, case.next_id):
         case.add(descriptor, offsets, garbage=True, note=note)
