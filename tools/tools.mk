@@ -22,8 +22,10 @@ PNR_CMD           = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # Repair rounds of the layout tool's own, sourced by the repair stage
 PNR_ROUTE_REPAIR := tools/hooks/route_repair.tcl
 
-# Variables of the layout tool's own, passed to every layout stage
-PNR_EFFORT       ?= normal
+# Variables of the layout tool's own, passed to every layout stage. The top
+# meets its port paths into the merges only at the higher effort.
+PNR_EFFORT_brent_vde := high
+PNR_EFFORT       ?= $(or $(PNR_EFFORT_$(LEVEL)),normal)
 PNR_FLOW_VARS     = OR_ARGS='-effort $(PNR_EFFORT)'
 
 #==============================================================================
