@@ -424,7 +424,9 @@ class Case:
         write_file("mem_data", [format(line, "0128x") for _, line in self.memory])
         write_file("expect", [format(record, "032x") for record in self.expected])
         write_file("count", [format(len(self.descriptors), "x"), format(len(self.memory), "x"),
-                             format(len(self.expected), "x"), format(self.probes, "x")])
+                             format(len(self.expected), "x")])
+        if self.probes:
+            write_file("probes", [format(self.probes, "x")])
 
     def summary(self):
         levels = {}

@@ -307,20 +307,18 @@ module brent_vde_tb;
   //----------------------------------------------------------------------------
   // Case files
   //----------------------------------------------------------------------------
-  logic [31:0]  case_count  [4];
+  logic [31:0]  case_count  [3];
   logic [255:0] case_beats  [3 * MAX_TRIANGLES];
   logic [33:0]  case_addr   [MAX_LINES];
   logic [511:0] case_lines  [MAX_LINES];
   logic [127:0] case_expect [MAX_RECORDS];
   int unsigned  triangle_count = 0;
-  int unsigned  probe_count    = 0;
 
   task automatic load_case(string name);
     string prefix;
     prefix = {"tests/cases/", name};
     $readmemh({prefix, "_count.hex"}, case_count);
     triangle_count = case_count[0];
-    probe_count    = case_count[3];
     if (case_count[0] == 0 || case_count[0] > MAX_TRIANGLES || case_count[1] > MAX_LINES
         || case_count[2] > MAX_RECORDS) begin
       fail($sformatf("case %s has sizes %0d %0d %0d outside the bench's arrays",
@@ -556,12 +554,14 @@ module brent_vde_tb;
   // The case's first triangles are lane probes, in groups of four alike. Each
   // group is sent to idle lanes, so that the scheduler gives one to every lane.
   task automatic test_special();
+    logic [31:0] probe_count [1];
     int unsigned lanes_reached;
     bit [19:0]   id;
 
+    $readmemh({"tests/cases/", case_name, "_probes.hex"}, probe_count);
     u_l1.latency_min  = 8;
     u_l1.latency_span = 24;
-    for (int unsigned first = 0; first < probe_count; first += 4) begin
+    for (int unsigned first = 0; first < probe_count[0]; first += 4) begin
       u_descriptors.send(first, 4);
       wait_records(records_received + uverts_sent(first, 4), 2000);
       lanes_reached = 0;
@@ -575,7 +575,7 @@ module brent_vde_tb;
         fail($sformatf("probes %0d to %0d reached lanes %04b, not all four", first, first + 3, lanes_reached));
       end
     end
-    u_descriptors.send(probe_count, triangle_count - probe_count);
+    u_descriptors.send(probe_count[0], triangle_count - probe_count[0]);
     wait_traffic_done(4000);
     wait_cycles(200);
     check_complete();
