@@ -27,16 +27,16 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 #==============================================================================
-# Scan enable tree
+# Scan enable and test mode trees
 #==============================================================================
-# Both modes hold scan_en constant, so no repair sees the slew on its net.
-# The case is lifted while the limits are repaired.
-set enable [get_ports -quiet scan_en]
-if {[llength $enable]} {
-  unset_case_analysis $enable
+# Both modes hold scan_en and test_mode constant, so no repair sees the slew
+# on their nets. The cases are lifted while the limits are repaired.
+set held [get_ports -quiet {scan_en test_mode}]
+if {[llength $held]} {
+  unset_case_analysis $held
   extract_parasitics -for_timing -ext_model_file $::extraction_rules
   repair_design
-  set_case_analysis 0 $enable
+  set_case_analysis 0 $held
 }
 
 #==============================================================================
