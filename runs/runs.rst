@@ -21,6 +21,10 @@ r05    trial port registers, setup  routing     +18.7       0          -21.3    
 r06    brent_vde                    placement   -9.9        -19.9      +27.1        127 (GR)    not run     2,306 cells
 r07    all levels, function checks  RTL         n/a         n/a        n/a          n/a         n/a         n/a
 r08    brent_vde, AXI port enable   placement   -288        -1,714     +23.9        not kept    not run     2,330 cells
+r09    vde_lane, abstract probe     probe top   n/a         n/a        n/a          n/a         0, was 203  205 nets
+r09    vde_setup, abstract probe    probe top   n/a         n/a        n/a          n/a         0, was 0    1,119 nets
+r10    vde_lane, repair, sign-off   final       -16.3       -1,540     +1.9 (FF)    n/a         0           91,073 cells
+r10    vde_setup, repair, sign-off  final       +3.7        0          +5.0 (FF)    n/a         0           42,496 cells
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
