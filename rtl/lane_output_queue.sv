@@ -88,10 +88,12 @@ module lane_output_queue #(
   // Output register
   //----------------------------------------------------------------------------
   // The gate opens whenever a record waits. vtx_ready arrives late, so it
-  // drives only the last select between the head and the held record.
+  // drives only the last select between the head and the held record. The
+  // held record is kept as a net of its own, so that synthesis leaves that
+  // select next to the register and merges no other term behind it.
   logic         gated_clk_output;
   logic [127:0] head;
-  logic [127:0] kept;
+  (* keep *) logic [127:0] kept;
 
   // Pointer values past the last entry never occur; they read zero so that
   // the read is defined for every pointer value.
