@@ -22,3 +22,8 @@ LEVEL_FLOORPLAN_INPUTS := $(LEVEL_CONFIG) flow/vde_lane/floorplan.mk flow/vde_la
                           flow/vde_lane/macros.tcl
 LEVEL_PLACE_INPUTS     := flow/vde_lane/place.mk
 LEVEL_CTS_INPUTS       := flow/vde_lane/cts.mk
+
+# The vertex port's window between setup at SS and hold at FF is about 18 ps
+# wide, and routing moved its paths by up to 4 ps from the estimates that
+# the hold edits are judged on, so those edits keep 5 ps of setup too.
+REPAIR_SETUP_MARGIN := 5

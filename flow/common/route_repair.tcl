@@ -50,32 +50,70 @@ source $::env(REPAIR_HOOK)
 # The rounds keep setup slack in hand and can leave a port path short of
 # hold at FF while SS setup still has room (RSZ-0064). Each such register
 # gets the first of these edits that reaches the hold margin with setup at
-# its margin, else the one that gains most hold with setup kept at zero or
-# more: a buffer ahead of its data pin, another size or flavor of its flop,
-# or both. An SLVT flop needs less setup at SS, which leaves room for the
-# buffer.
+# its margin, else the one that leaves the larger of the two shortfalls
+# smallest: a slower flavor of the gate that drives its data pin alone, a
+# buffer ahead of the pin, another size or flavor of its flop, or some of
+# these together. An SLVT flop needs less setup at SS, which leaves room for
+# the buffer; a slower driver adds less delay than a buffer, for paths whose
+# window between setup at SS and hold at FF is narrower than a buffer.
+proc slower_flavors {master} {
+  switch -glob -- $master {
+    *_75t_SL { return [list [string map {_75t_SL _75t_L} $master] [string map {_75t_SL _75t_R} $master]] }
+    *_75t_L  { return [list [string map {_75t_L _75t_R} $master]] }
+    default  { return {} }
+  }
+}
+
 proc try_hold_edit {pin buffers flops setup_margin hold_margin} {
   set name     [get_full_name $pin]
   set register [get_cells -of $pin]
   set master   [get_property $register ref_name]
   set before   [get_property $pin slack_min]
-  set edits    {}
-  foreach buffer $buffers {
-    lappend edits [list $master $buffer]
+
+  # The gate that drives the data pin and nothing else
+  set driver {}
+  set driver_master {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 1} {
+    set driving [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driving] == 1} {
+      set driver [get_cells -of $driving]
+      set driver_master [get_property $driver ref_name]
+      if {[get_property $driver is_sequential] || [string match *BUF* $driver_master]} {
+        set driver {}
+      }
+    }
   }
+  set drivers [list $driver_master]
+  if {$driver ne ""} {
+    lappend drivers {*}[slower_flavors $driver_master]
+  }
+
+  set flop_choices [list $master]
   if {[string match SDFH* $master]} {
-    foreach flop $flops {
+    lappend flop_choices {*}$flops
+  }
+  set edits {}
+  foreach flop $flop_choices {
+    foreach gate $drivers {
       foreach buffer [linsert $buffers 0 {}] {
-        lappend edits [list $flop $buffer]
+        if {$flop eq $master && $gate eq $driver_master && $buffer eq ""} continue
+        lappend edits [list $flop $buffer $gate]
       }
     }
   }
 
+  # Each edit is scored by the smaller of its setup and hold slacks over
+  # their margins; the first that meets both is taken, else the best, and
+  # none unless it beats the register as it stands.
   set best {}
-  set gain 0
+  set best_score [expr {min([get_property $pin slack_max] - $setup_margin, $before - $hold_margin)}]
   foreach edit $edits {
-    lassign $edit flop buffer
+    lassign $edit flop buffer gate
     replace_cell $register $flop
+    if {$driver ne ""} {
+      replace_cell $driver $gate
+    }
     set inserted {}
     if {$buffer ne ""} {
       set inserted [insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
@@ -87,19 +125,25 @@ proc try_hold_edit {pin buffers flops setup_margin hold_margin} {
       remove_buffers [get_full_name $inserted]
     }
     replace_cell $register $master
-    if {$setup >= $setup_margin && $hold >= $hold_margin} {
-      set best $edit
-      break
+    if {$driver ne ""} {
+      replace_cell $driver $driver_master
     }
-    if {$setup >= 0 && $hold - $before > $gain} {
+    set score [expr {min($setup - $setup_margin, $hold - $hold_margin)}]
+    if {$score > $best_score} {
       set best $edit
-      set gain [expr {$hold - $before}]
+      set best_score $score
+    }
+    if {$score >= 0} {
+      break
     }
   }
 
   if {[llength $best]} {
-    lassign $best flop buffer
+    lassign $best flop buffer gate
     replace_cell $register $flop
+    if {$driver ne ""} {
+      replace_cell $driver $gate
+    }
     if {$buffer ne ""} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
         -buffer_name hold_port -net_name hold_port
@@ -126,6 +170,103 @@ foreach name $short_ends {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(DRC_REPORT)
+
+#==============================================================================
+# Flavor trims on the routed wires
+#==============================================================================
+# The edits above are judged on wires estimated before routing, and routing
+# moves a port path by a few ps either way. Each endpoint still short of
+# setup or hold on the extracted wires gets the flavors of its flop and of
+# the gate that drives its data pin alone that leave the smaller shortfall,
+# counting the flop's own outputs too. Flavors share a footprint and pins,
+# so no wire changes.
+proc flavor_choices {master} {
+  if {![regexp {^(.*)_75t_(SL|L|R)$} $master -> base]} {
+    return [list $master]
+  }
+  set choices {}
+  foreach flavor {SL L R} {
+    if {[llength [get_lib_cells -quiet */${base}_75t_$flavor]]} {
+      lappend choices ${base}_75t_$flavor
+    }
+  }
+  return $choices
+}
+
+proc pins_score {pins} {
+  set score 1e9
+  foreach pin $pins {
+    foreach side {slack_max slack_min} {
+      set slack [get_property $pin $side]
+      if {$slack ne "" && $slack < $score} {
+        set score $slack
+      }
+    }
+  }
+  return $score
+}
+
+proc trim_flavors {pin} {
+  set register [get_cells -of $pin]
+  set cells {}
+  set judged [list $pin]
+  if {[string match SDFH* [get_property $register ref_name]]} {
+    lappend cells $register
+    lappend judged {*}[get_pins -of_objects $register -filter "direction == output"]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 1} {
+    set driving [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driving] == 1 && ![get_property [get_cells -of $driving] is_sequential]} {
+      lappend cells [get_cells -of $driving]
+    }
+  }
+  if {![llength $cells]} {
+    return {}
+  }
+  set masters [lmap cell $cells {get_property $cell ref_name}]
+  set combos {{}}
+  foreach master $masters {
+    set next {}
+    foreach combo $combos {
+      foreach choice [flavor_choices $master] {
+        lappend next [concat $combo [list $choice]]
+      }
+    }
+    set combos $next
+  }
+  set best $masters
+  set best_score [pins_score $judged]
+  foreach combo $combos {
+    foreach cell $cells choice $combo {
+      replace_cell $cell $choice
+    }
+    set score [pins_score $judged]
+    if {$score > $best_score} {
+      set best $combo
+      set best_score $score
+    }
+  }
+  foreach cell $cells choice $best {
+    replace_cell $cell $choice
+  }
+  return [list $best [format %.1f $best_score]]
+}
+
+extract_parasitics -for_timing -ext_model_file $::extraction_rules
+set trim_ends {}
+foreach side {max min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {$name ni $trim_ends} {
+      lappend trim_ends $name
+    }
+  }
+}
+foreach name $trim_ends {
+  puts "flavor trim at $name: [trim_flavors [get_pins $name]]"
+}
 
 #==============================================================================
 # Fillers, supplies and checks
