@@ -33,7 +33,6 @@ module lane_input_fifo #(
   logic        input_kind;
   logic        input_last;
   logic [63:0] input_data;
-  logic        gated_clk_input;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,14 +42,10 @@ module lane_input_fifo #(
     end
   end
 
-  clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (feed_valid),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk_input)
-  );
-
-  always_ff @(posedge gated_clk_input) begin
+  // Taken at every edge: every reader qualifies these with input_valid. A
+  // clock gate enabled by feed_valid had the port's input delay ahead of
+  // its enable setup on a clock that arrives well before the registers'.
+  always_ff @(posedge clk) begin
     input_kind <= feed_kind;
     input_last <= feed_last;
     input_data <= feed_data;
