@@ -135,7 +135,7 @@ run-place:
 cts: $(STAMPS)/cts.stamp
 $(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/placed.odb $(LEVEL_SDC_FUNC) flow/common/pre_cts.tcl \
-	  flow/common/post_cts.tcl $(LEVEL_CTS_INPUTS) -- \
+	  flow/common/post_cts.tcl flow/common/port_buffers.tcl $(LEVEL_CTS_INPUTS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-cts
 
 .PHONY: run-cts
@@ -172,7 +172,7 @@ FILL_CELLS          := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_M
 repair: $(STAMPS)/repair.stamp
 $(STAMPS)/repair.stamp: $(STAMPS)/route.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_SDC_FUNC) $(LEVEL_SDC_SHIFT) \
-	  flow/common/route_repair.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) -- \
+	  flow/common/route_repair.tcl flow/common/port_buffers.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) \
 	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
 	  FILL_CELLS='$(FILL_CELLS)' run-repair
@@ -389,11 +389,11 @@ check-layout-case:
 # to scan_out, and scan-shift-design links their routed netlists in. Nothing
 # here rebuilds a netlist.
 .PHONY: scan-shift scan-shift-design scan-shift-case
-SCAN_STAGE     ?= routed
+SCAN_STAGE     ?= repaired
 SCAN_TOP_STAGE ?= $(SCAN_STAGE)
 SCAN_DIR       := build/scan
 SCAN_LIBS       = $(call std_libs,SS)
-SCAN_PARTITIONS := build/vde_setup/routed.v build/vde_lane/routed.v
+SCAN_PARTITIONS := build/vde_setup/repaired.v build/vde_lane/repaired.v
 
 scan-shift:
 	SCAN_LIBS='$(SCAN_LIBS)' SCAN_BLOCKS='$(if $(filter brent_vde,$(LEVEL)),$(SCAN_PARTITIONS))' \

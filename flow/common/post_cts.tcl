@@ -7,6 +7,9 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source $::env(PROJECT_ROOT)/flow/common/port_buffers.tcl
+buffer_bare_inputs
+keep_port_nets
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

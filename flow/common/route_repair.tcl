@@ -42,6 +42,8 @@ if {[llength $held]} {
 #==============================================================================
 # Repair rounds on extracted wires
 #==============================================================================
+source flow/common/port_buffers.tcl
+keep_port_nets
 source $::env(REPAIR_HOOK)
 
 #==============================================================================
@@ -155,12 +157,16 @@ proc try_hold_edit {pin buffers flops setup_margin hold_margin} {
 extract_parasitics -for_timing -ext_model_file $::extraction_rules
 set hold_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 set hold_flops   {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_L}
+global_route -start_incremental
+
+# Every data input meets a buffer first; the rounds kept the port nets.
+buffer_bare_inputs
+
 set short_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $::env(HOLD_MARGIN)] {
   lappend short_ends [get_full_name [get_property $path endpoint]]
 }
-global_route -start_incremental
 foreach name $short_ends {
   if {![llength [get_pins -quiet $name]]} continue
   set edit [try_hold_edit [get_pins $name] $hold_buffers $hold_flops $::env(SETUP_MARGIN) \
@@ -265,6 +271,8 @@ foreach side {max min} {
   }
 }
 foreach name $trim_ends {
+  # Output ports end paths too, with no flop or gate of their own to trim
+  if {![llength [get_pins -quiet $name]]} continue
   puts "flavor trim at $name: [trim_flavors [get_pins $name]]"
 }
 
