@@ -32,11 +32,15 @@ proc add_delay {branch} {
 # than half a buffer's delay short of it, so that no branch overshoots
 # the goal by more than that.
 #
-# The setup partition aims 12 ps later than the rest. Its L1 and
-# descriptor inputs come straight from the ports with their whole budget
-# spent outside, and missed by 2 ps at sign-off with it balanced, while
-# its outputs kept 83 ps.
-set offset {clock_setup 12.0}
+# The registers that take the ports' inputs aim later than the rest: the
+# setup partition by 24 ps and the east tap, which holds the merges that
+# take out0_ready and out1_ready, by 10 ps. Those inputs spend their whole
+# budget outside, and missed by 2 to 6 ps with every branch balanced,
+# while the outputs of both kept more than 80 ps. With the setup partition
+# aiming 12 ps later, the other branches overshot the goal by up to 8 ps
+# (half a delay buffer), its clock pin came only 2 ps after theirs, and
+# desc_valid missed by 15 ps at SS; hence the 24 ps.
+set offset {clock_setup 24.0 clock_top_east 10.0}
 
 estimate_parasitics -placement
 set before [branch_arrivals]
