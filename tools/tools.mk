@@ -2,7 +2,9 @@
 # tools.mk  Tool commands and options for every flow step
 #------------------------------------------------------------------------------
 
-THREADS          ?= 4
+# Layout results depend on the thread count, so every build, CI included,
+# runs at the same count unless told otherwise.
+THREADS          ?= 8
 
 #==============================================================================
 # Synthesis
