@@ -5,7 +5,8 @@
 # Ports go on every step-th track of the layer, starting at start (um) along
 # the edge, in the order given; bus bits are sorted by index. Tracks under the
 # layer's supply straps, given as {pitch offset width} in um, are skipped.
-proc place_pin_row {patterns edge layer start step {straps {}}} {
+# Ports that match the patterns in centre go in the middle of the row.
+proc place_pin_row {patterns edge layer start step {straps {}} {centre {}}} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set dbu   [$block getDbUnitsPerMicron]
@@ -19,6 +20,17 @@ proc place_pin_row {patterns edge layer start step {straps {}}} {
       lappend found [get_name $port]
     }
     lappend names {*}[lsort -dictionary $found]
+  }
+  if {[llength $centre]} {
+    set middle {}
+    foreach pattern $centre {
+      foreach port [get_ports -quiet $pattern] {
+        lappend middle [get_name $port]
+      }
+    }
+    set rest [lmap name $names {expr {$name in $middle ? [continue] : $name}}]
+    set half [expr {[llength $rest] / 2}]
+    set names [concat [lrange $rest 0 [expr {$half - 1}]] $middle [lrange $rest $half end]]
   }
 
   # Track pitch and offset of the layer

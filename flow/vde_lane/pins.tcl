@@ -16,4 +16,9 @@ place_pin_row {rst_n feed_valid feed_kind feed_last feed_data*
 place_pin_row {clk hold} left M4 5.0 8
 
 #---- Top edge: vertex stream towards the output strip
-place_pin_row {vtx_valid vtx_ready vtx_data*} top M5 20.0 4 $m5_straps
+# Every second M5 track. At every track, the lane's own wires left one pin
+# without an access point for the top's router (DRT-0073 on vtx_data[2]),
+# and where the top split a net at the pin for a hold buffer, its wires
+# broke the spacing to the next pin. vtx_ready, which selects the next
+# record into all 128 output bits, sits in the middle of the row.
+place_pin_row {vtx_valid vtx_ready vtx_data*} top M5 20.0 8 $m5_straps {vtx_valid vtx_ready}
