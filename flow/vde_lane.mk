@@ -14,9 +14,12 @@ LEVEL_CONFIG    := flow/vde_lane/config.mk
 LEVEL_MACROS    := fakeram7_64x256
 LEVEL_BLACKBOX  :=
 
-# Width from the cell area at 64%, height 1.6 times the width, but at least
-# 150 um so that the 145 um SRAM stack fits with rows above and below it.
-LEVEL_OUTLINE   := --utilization 0.64 --aspect 1.6 --min-height 150
+# The outline that the cell area gave at 64% with the height 1.6 times the
+# width (at least 150 um, so that the 145 um SRAM stack fits with rows above
+# and below it), held fixed: the top's floorplan, supply vias and channels
+# follow the lane's size, and a lane 0.2 um narrower and 0.5 um lower left
+# the top's router 304 V6 spacing violations between the supply vias.
+LEVEL_OUTLINE   := --utilization 0.64 --height 204.660 --min-width 127.656
 
 LEVEL_FLOORPLAN_INPUTS := $(LEVEL_CONFIG) flow/vde_lane/floorplan.mk flow/vde_lane/pins.tcl \
                           flow/vde_lane/macros.tcl

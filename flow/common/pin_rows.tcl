@@ -5,7 +5,9 @@
 # Ports go on every step-th track of the layer, starting at start (um) along
 # the edge, in the order given; bus bits are sorted by index. Tracks under the
 # layer's supply straps, given as {pitch offset width} in um, are skipped.
-# Ports that match the patterns in centre go in the middle of the row.
+# Ports that match the patterns in centre go in the middle of the row, with
+# four empty steps on either side: a buffer at such a port wires up to the
+# edge and left its neighbours without an access point at the top.
 proc place_pin_row {patterns edge layer start step {straps {}} {centre {}}} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
@@ -21,8 +23,8 @@ proc place_pin_row {patterns edge layer start step {straps {}} {centre {}}} {
     }
     lappend names {*}[lsort -dictionary $found]
   }
+  set middle {}
   if {[llength $centre]} {
-    set middle {}
     foreach pattern $centre {
       foreach port [get_ports -quiet $pattern] {
         lappend middle [get_name $port]
@@ -48,6 +50,9 @@ proc place_pin_row {patterns edge layer start step {straps {}} {centre {}}} {
 
   set track [expr {int(ceil(($start - $origin) / $pitch))}]
   foreach name $names {
+    if {[llength $middle] && $name eq [lindex $middle 0]} {
+      incr track [expr {4 * $step}]
+    }
     set along [expr {$origin + $track * $pitch}]
     if {[llength $straps]} {
       lassign $straps strap_pitch strap_offset strap_width
@@ -66,6 +71,9 @@ proc place_pin_row {patterns edge layer start step {straps {}} {centre {}}} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary
     incr track $step
+    if {[llength $middle] && $name eq [lindex $middle end]} {
+      incr track [expr {4 * $step}]
+    }
   }
   return [llength $names]
 }
