@@ -11,7 +11,7 @@ STEP_LOGS=build/ci
 . scripts/steps.sh
 
 # Function checks of every level run beside the flow, four cores each
-signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants}
+signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants,coverage}
 for level in "${levels[@]}"; do
   ( signoff run "signoff/$level.toml" --only "$signoff_checks" -j 4 \
       --out "build/signoff/$level.function" > "build/ci/signoff_$level.log" 2>&1
@@ -22,21 +22,24 @@ done
 step model_selftest python3 -m model.selftest tests/cases/unit/*.hex
 step unit_benches tests/unit/run.sh
 
-# Layout of every level as far as it goes, its floorplan check and equivalence.
-# The partitions route; the top stops at placement until the lane's abstract
-# gives the router access to every lane pin.
+# Layout of every level through detailed routing with its router and slack
+# check, its floorplan, layout and scan checks, and the equivalence of its
+# routed netlist. The partitions go first, since the top is built with their
+# views.
 for level in "${levels[@]}"; do
-  if [ "$level" = brent_vde ]; then
-    step "flow_$level" make --no-print-directory LEVEL="$level" place
-    netlist=placed
-  else
-    step "flow_$level" make --no-print-directory LEVEL="$level" flow-check
-    netlist=routed
-  fi
+  step "flow_$level" make --no-print-directory LEVEL="$level" flow-check
   step "floorplan_$level" make --no-print-directory LEVEL="$level" check-floorplan
-  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=$netlist
+  step "layout_checks_$level" make --no-print-directory LEVEL="$level" check-layout
+  step "scan_shift_$level" make --no-print-directory LEVEL="$level" scan-shift
+  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=repaired
 done
+step scan_shift_design make --no-print-directory scan-shift-design
+
+# Each of the project's own checks fails on its broken case
 step floorplan_check_fails_on_bad_input make --no-print-directory check-floorplan-case
+step layout_checks_fail_on_bad_input make --no-print-directory check-layout-case
+step scan_shift_fails_on_bad_input make --no-print-directory scan-shift-case
+step flat_checks_fail_on_bad_input make --no-print-directory flat-timing-case
 
 # Constraints and taps on each placed level
 for level in "${levels[@]}"; do

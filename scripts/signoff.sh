@@ -15,7 +15,7 @@ jobs=${SIGNOFF_JOBS:-4}
 # The top's synthesis brings the partitions' views up to date first.
 for level in "${levels[@]}"; do
   step "layout_$level" make --no-print-directory LEVEL="$level" final
-  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=routed
+  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=repaired
 done
 
 #---- Sign-off command, one level at a time
