@@ -34,3 +34,7 @@ LEVEL_FLOORPLAN_INPUTS := $(LEVEL_CONFIG) flow/vde_setup/floorplan.mk flow/vde_s
 LEVEL_PLACE_INPUTS     := flow/vde_setup/place.mk flow/vde_setup/port_regions.tcl \
                           flow/common/port_registers.tcl
 LEVEL_CTS_INPUTS       := flow/vde_setup/cts.mk
+
+# The scan enable's tree came 3 ps over the 180 ps slew limit at one clock
+# gate at sign-off after routing, so its repair keeps 10% in hand.
+REPAIR_SLEW_MARGIN := 10

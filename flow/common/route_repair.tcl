@@ -30,12 +30,14 @@ set_propagated_clock [all_clocks]
 # Scan enable and test mode trees
 #==============================================================================
 # Both modes hold scan_en and test_mode constant, so no repair sees the slew
-# on their nets. The cases are lifted while the limits are repaired.
+# on their nets. The cases are lifted while the limits are repaired, with
+# a level's slew margin (percent), since routing after this repair moves
+# the slews by a few ps.
 set held [get_ports -quiet {scan_en test_mode}]
 if {[llength $held]} {
   unset_case_analysis $held
   extract_parasitics -for_timing -ext_model_file $::extraction_rules
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 $held
 }
 
