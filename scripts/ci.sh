@@ -10,13 +10,16 @@ levels=(vde_lane vde_setup brent_vde)
 STEP_LOGS=build/ci
 . scripts/steps.sh
 
-# Function checks of every level run beside the flow, four cores each
+# Function checks run beside the flow, one level at a time, since the
+# coverage and mutant builds of three levels at once can exhaust memory.
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants,coverage}
-for level in "${levels[@]}"; do
-  ( signoff run "signoff/$level.toml" --only "$signoff_checks" -j 4 \
+(
+  for level in "${levels[@]}"; do
+    signoff run "signoff/$level.toml" --only "$signoff_checks" -j 5 \
       --out "build/signoff/$level.function" > "build/ci/signoff_$level.log" 2>&1
-    echo $? > "build/ci/signoff_$level.status" ) &
-done
+    echo $? > "build/ci/signoff_$level.status"
+  done
+) &
 
 # Reference model and floating-point units
 step model_selftest python3 -m model.selftest tests/cases/unit/*.hex
