@@ -7,6 +7,7 @@ LEVELS    := vde_lane vde_setup brent_vde
 BUILD     := build/$(LEVEL)
 STAMPS    := $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .DEFAULT_GOAL := all
 
