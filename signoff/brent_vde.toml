@@ -48,6 +48,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
 
+#---- Unread inputs
+# The AXI4-Lite port keeps the bus's full width. Addresses are word aligned,
+# and the registers are 16 bits wide, so the low address bits, the upper
+# data half and its byte strobes are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]",
+          "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+          "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+          "axi_wdata[30]", "axi_wdata[31]"]
+reason = "AXI4-Lite bits that the 16-bit, word-aligned register map does not use (Brent-VDE Interface, section 3.5)"
+
 #---- Hardened partitions
 [[macro]]
 name = "vde_setup"
