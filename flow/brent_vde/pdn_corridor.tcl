@@ -92,28 +92,67 @@ foreach {net_name strap_x far_y bump_y} [list \
 # Source points for sign-off
 #----------------------------------------------------------------------
 # Each bump feeds its strap at three points under its pad, which keeps
-# the drop near that of the real pad.
+# the drop near that of the real pad. A point goes on the centre line of
+# the M9 strap that the pad covers, and only where that strap runs: the
+# straps stop short of the die's south and north edges by different
+# amounts for each net, so a bump of the edge rows loses one or two points.
+proc m9_boxes {net_name} {
+    set boxes {}
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    return $boxes
+}
+
+proc feed_points {boxes strap_x bump_y} {
+    set points {}
+    foreach dy {-6 0 6} {
+        set y [expr {$bump_y + $dy}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$strap_x >= $x0 - 1.0 && $strap_x <= $x1 + 1.0 && $y >= $y0 && $y <= $y1} {
+                lappend points [list [expr {($x0 + $x1) / 2}] $y]
+                break
+            }
+        }
+    }
+    if {[llength $points] == 0} {
+        error "pdn: the bump at [format %.3f $bump_y] um covers no M9 strap at x [format %.3f $strap_x] um"
+    }
+    return $points
+}
+
 set sources {VDD {} VSS {} VDDA {} VSSA {}}
+set strap_boxes [dict create]
+foreach net_name {VDD VSS VDDA VSSA} {
+    dict set strap_boxes $net_name [m9_boxes $net_name]
+}
 for {set column 0} {$column0 + $column * $pitch + $strap_offset < $die_width} {incr column} {
     set x [expr {$column0 + $column * $pitch}]
     for {set row 0} {$row0 + $row * $pitch + $pad_size / 2 < $die_height} {incr row} {
         set y [expr {$row0 + $row * $pitch}]
         if {$column == $centre_column && $row == $analog_row} {
-            foreach dy {-6 0 6} { dict lappend sources VSSA [list $vssa_strap_x [expr {$y + $dy}]] }
-            continue
-        }
-        if {$column == $centre_column && $row == $analog_row + 1} {
-            foreach dy {-6 0 6} { dict lappend sources VDDA [list $vdda_strap_x [expr {$y + $dy}]] }
-            continue
-        }
-        if {($column + $row) % 2 == 0} {
+            set net   VSSA
+            set strap $vssa_strap_x
+        } elseif {$column == $centre_column && $row == $analog_row + 1} {
+            set net   VDDA
+            set strap $vdda_strap_x
+        } elseif {($column + $row) % 2 == 0} {
             set net   VDD
             set strap [expr {$x - $strap_offset}]
         } else {
             set net   VSS
             set strap [expr {$x + $strap_offset}]
         }
-        foreach dy {-6 0 6} { dict lappend sources $net [list $strap [expr {$y + $dy}]] }
+        foreach point [feed_points [dict get $strap_boxes $net] $strap $y] {
+            dict lappend sources $net $point
+        }
     }
 }
 
