@@ -14,9 +14,8 @@ thermal and droop sensor (``u_sensor``, module ``thermal_droop_sensor``). The
 partitions are hardened on their own and placed in the top as macros, and the
 sensor is a black box of the power-management team.
 
-No level has signed off yet. The partitions have been taken through detailed
-routing and the top through clock-tree synthesis, and the open items are
-listed in section 10.
+Every level has been taken to GDS and through the full sign-off. The status
+of each level and the open items are given in section 10.
 
 2. Hand-over
 ============
@@ -27,42 +26,39 @@ listed in section 10.
 Every level is built by ``make LEVEL=<level> <target>``, with ``<level>`` one
 of ``vde_lane``, ``vde_setup`` and ``brent_vde``, and its files are written
 below ``build/<level>/``. The top's synthesis first brings both partitions'
-views up to date. The deliverables, the target that makes each and whether the
-flow has produced it so far are listed below.
+views up to date. The deliverables and the target that makes each are listed below. Every
+level has produced all of them.
 
-================== ======================================== ================== ==========================
-Deliverable        Path                                     Made by            Built so far
-================== ======================================== ================== ==========================
-GDS                ``build/<level>/final/<level>.gds``      full pass          no level
-final DEF          ``build/<level>/final/<level>.def``      full pass          no level
-SPEF               none yet                                 full pass          no level
-synthesized        ``build/<level>/synth/<level>.v``        ``synth``          every level
+================== ======================================== ==================
+Deliverable        Path                                     Made by
+================== ======================================== ==================
+GDS                ``build/<level>/final/<level>.gds``      ``final``
+final DEF          ``build/<level>/final/<level>.def``      ``final``
+SPEF               ``build/<level>/final/<level>_ss.spef``, ``final``
+                   ``_tt.spef`` and ``_ff.spef``
+layout netlist     ``build/<level>/final/<level>.v``        ``final``
+synthesized        ``build/<level>/synth/<level>.v``        ``synth``
 netlist
-layout netlist     ``build/<level>/routed.v``               ``route``          partitions (the top has
-                                                                               ``cts.v``)
-LEF abstract       ``build/<level>/views/<level>.lef``      ``views``          partitions
-Liberty            ``build/<level>/views/<level>_ss.lib``,  ``views``          partitions
+LEF abstract       ``build/<level>/views/<level>.lef``      ``views``
+Liberty            ``build/<level>/views/<level>_ss.lib``,  ``views``
                    ``_tt.lib`` and ``_ff.lib``
-SDC, ``func``      ``constraints/<level>_func.sdc``         written by hand    every level
-SDC, ``shift``     ``constraints/<level>_shift.sdc``        written by hand    every level
-bump positions     ``build/brent_vde/power_sources.toml``   ``floorplan``      yes
-================== ======================================== ================== ==========================
+SDC, ``func``      ``constraints/<level>_func.sdc``         written by hand
+SDC, ``shift``     ``constraints/<level>_shift.sdc``        written by hand
+bump positions     ``build/brent_vde/power_sources.toml``   ``floorplan``
+================== ======================================== ==================
 
-The GDS, the final DEF and the SPEF of each level are products of the full
-pass (``make signoff``), which rebuilds every level from a clean checkout to
-GDS and runs the sign-off command. The Makefile does not hold that target yet,
-and none of its present targets writes a GDS or a SPEF. The routing stage
-extracts parasitics for its own timing report but does not write them out. The
-sign-off configurations already expect the GDS and DEF at the paths above.
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs
+the sign-off command and the project's own checks on the result. The SPEF is
+extracted once from the routed database with the platform's rules, which
+serve every corner, so the three files are equal. The GDS of the top holds the
+partitions' layouts, merged from their own GDS.
 
-The ``views`` target writes the abstract and the timing views from the placed
-database, with parasitics estimated from placement, so the Liberty views are
-estimates until they are written again from the routed database. Each corner
-is written in its own session from the ``func`` constraints without a driving
-cell, so each view carries its own corner's clock-to-output. The abstract is
-written once, at TT. The top's own abstract and Liberty views come from the
-same target with ``LEVEL=brent_vde``, which has not been run. Layout netlists
-are written without tap, filler and decap cells.
+The ``views`` target writes the abstract and the timing views of a partition
+from its final database and extracted wires. Each corner is written in its
+own session from the ``func`` constraints without a driving cell, so each
+view carries its own corner's clock-to-output. The abstract is written once,
+at TT. The top is built with these views. Layout netlists are written without
+tap, filler and decap cells.
 
 Note that every SDC file sources the SDC procedures of the sign-off
 installation (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the
@@ -97,8 +93,8 @@ The model takes its alarm from the testbench's stimulus package
 The top is near square, with channels and strips of at most 12 um between the
 partitions. Its size follows from the partitions' abstracts, so the outline of
 record is the one in the top's LEF abstract. The plan gives 331 x 402 um, and
-the views of the trial layouts give a die of 356.292 x 443.070 um (Brent-VDE
-Specification, sections 11.1 and 11.2). Partitions route up to M6 and the top
+the final layout's die is 356.292 x 443.070 um (Brent-VDE Specification,
+sections 11.1 and 11.2). Partitions route up to M6 and the top
 up to M7, and M8 and M9 carry the power grid.
 
 The ports are placed on three edges as below, and the north edge has none.
@@ -284,7 +280,20 @@ VDDA, VSSA     2%           all in the top, at the sensor's 1 mW
 ============== ============ ============================================
 
 For IR analysis each ``fakeram7_64x256`` draws 3.0 mW and each
-``fakeram_256x64`` 2.0 mW. No IR-drop analysis has been run yet.
+``fakeram_256x64`` 2.0 mW. The drops of the final layouts (run r11) are listed
+below. The sum is the top's drop plus the larger partition's.
+
+============== ============ ============ ============ ============
+Supply         Top          ``vde_lane`` ``vde_setup`` Sum
+============== ============ ============ ============ ============
+VDD            1.70%        0.46%        0.75%        2.45%
+VSS            1.96%        0.46%        0.75%        2.71%
+VDDA           1.87%        none         none         1.87%
+VSSA           1.17%        none         none         1.17%
+============== ============ ============ ============ ============
+
+A partition's sign-off gives one figure for VDD and VSS together, its worse
+net, so the sums are bounds.
 
 9. Sensor
 =========
@@ -310,15 +319,15 @@ listed below.
 ======================== ============================================== ==============================
 Rule                     How it is met                                  Checked by
 ======================== ============================================== ==============================
-no cells within 4 um     22 x 20 um placement blockage in the channels, floorplan check of the placed
-                         and a 5.4 x 4.32 um hard blockage with cut     top (cells only until the top
-                         rows in each lane's inner corner               is routed)
-no signals on M1 to M4   M1 to M4 obstructed over the whole outline in  floorplan check, once the top
-over it                  the abstract, crossings on M5 and M6 only      is routed
-VDDA and VSSA on M5 from dedicated bump pair and corridor (section 8)   IR drop at 2%, full pass, not
-a dedicated bump pair                                                   run yet
+no cells within 4 um     22 x 20 um placement blockage in the channels, layout check of every
+                         and a 5.4 x 4.32 um hard blockage with cut     routed level and of the whole
+                         rows in each lane's inner corner               design
+no signals on M1 to M4   M1 to M4 obstructed over the whole outline in  layout check of the routed top
+over it                  the abstract, crossings on M5 and M6 only      and of the whole design
+VDDA and VSSA on M5 from dedicated bump pair and corridor (section 8)   sign-off IR drop of the top
+a dedicated bump pair                                                   at 2%
 register interface on    sensor interface on ``clk_ref``, Liberty arcs  sign-off timing in both modes,
-100 MHz, 120 ps setup,   of the data sheet, handshake to ``clk_axi``    full pass, not run yet
+100 MHz, 120 ps setup,   of the data sheet, handshake to ``clk_axi``    and flat timing
 40 ps hold, 350 ps
 clock-to-out
 alarm stops lane issue   asynchronous catch flop, two synchronizer      ``test=alarm`` (section 9.3),
@@ -371,14 +380,16 @@ ended with ``BENCH PASS`` and all 25,740
 records matching the reference model. The run is a zero-delay simulation of
 the RTL. In the layout the same bound rests on the alarm path into the catch
 flop (at most 714 ps) and on the ``hold`` paths meeting their port budgets,
-which sign-off timing checks at the full pass. No netlist simulation of the
-alarm has been run.
+which sign-off timing checks. Sign-off's gate-level simulation also runs
+``test=alarm`` on the final netlist of every level, and it
+passed in run r11.
 
 10. Known limitations
 =====================
 
-The items below are open. The first four are listed as sign-off misses with
-their figures, and the others come from analysis of the design and its flow.
+Every level has passed the full sign-off once (run r11). The items below are
+open. The first two are listed in ``signoff/pending`` with their figures,
+and the others come from analysis of the design and its flow.
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +398,20 @@ their figures, and the others come from analysis of the design and its flow.
    * - Item
      - Figure
      - Effect
-   * - testbench mutants of the top
-     - 25 of 30 caught (83.3%) against a bar of 85%
-     - Tests are missing for a same-cycle read and write of the sensor window,
-       the AXI4-Lite port's first cycle after reset, long output backpressure
-       and very large per-step deltas.
-   * - setup timing of ``vde_lane``
-     - -17.1 ps at SS after routing
-     - ``vtx_ready`` enables about 130 output-queue registers and
-       ``feed_valid`` drives a clock-gate enable. Both want a register after
-       the port, and a first trial of that was worse after routing.
-   * - hold timing of ``vde_setup``
-     - -9.6 ps at SS after routing
-     - The misses are on the ``l1_rsp_data`` inputs, because no hold repair
-       runs after routing yet.
+   * - utilization of ``vde_setup``
+     - 40.5% after placement and 47.7% after routing, against a start of 62%
+     - The narrower outlines did not route (Brent-VDE Specification, section
+       11.1, and Brent-VDE Design Review, row 20).
+   * - unread AXI4-Lite inputs in the router's own check
+     - 22 input bits counted as unconstrained endpoints
+     - ``axi_wdata[31:16]``, ``axi_wstrb[3:2]`` and the two low address bits
+       of each channel are not read by the 16-bit, word-aligned register map.
+       Sign-off's constrained check passes them.
+   * - timing margins
+     - lane +0.7 ps setup at SS and +0.6 ps hold at FF; flat hold +0.5 ps
+     - The lane's vertex port keeps a window of about 18 ps between the two
+       checks. Paths through an SRAM are estimates, since the SRAM timing
+       views are typical only.
    * - ``clk_axi`` in zero-delay simulation
      - first AXI4-Lite request after a reset taken at the sixth or seventh
        ``clk`` edge after the release in simulation, against the seventh or
@@ -409,11 +420,3 @@ their figures, and the others come from analysis of the design and its flow.
        rise the ``clk_axi`` registers take the new value of ``clk`` registers,
        where the layout gives them the old one. No other function has been
        checked for this difference.
-   * - utilization of ``vde_setup``
-     - about 43% after placement against a start of 62%
-     - The narrower outlines did not route (Brent-VDE Specification, section
-       11.1, and Brent-VDE Design Review, row 20).
-   * - hand-off views
-     - no GDS, final DEF or SPEF, and views from placement
-     - The full pass has not run at any level (section 2.1), and the top has
-       not been routed.
