@@ -1,0 +1,33 @@
+name,figure,value
+vde_lane,bench_alarm_latency_bound,101
+vde_lane,bench_cycles,13355
+vde_lane,bench_setup_bound_rate,755
+vde_lane,bench_uverts_per_kcycle,2000
+vde_lane,cell_area_um2,14605.7
+vde_lane,core_area_um2,26126.1
+vde_lane,die_area_um2,26126.1
+vde_lane,excepted_endpoints,0
+vde_lane,exceptions,2
+vde_lane,hold_slack_ns,0.000634
+vde_lane,period_ns,0.714
+vde_lane,power_mw,75.4445
+vde_lane,setup_slack_ns,0.000742
+vde_lane,synth_cells,74389
+vde_lane,timed_endpoints,96284
+vde_lane,wire_length_um,381512
+vde_setup,bench_alarm_latency_bound,101
+vde_setup,bench_cycles,13355
+vde_setup,bench_setup_bound_rate,755
+vde_setup,bench_uverts_per_kcycle,2000
+vde_setup,cell_area_um2,6788.3
+vde_setup,core_area_um2,25292.2
+vde_setup,die_area_um2,25299.4
+vde_setup,excepted_endpoints,0
+vde_setup,exceptions,2
+vde_setup,hold_slack_ns,0.004809
+vde_setup,period_ns,0.714
+vde_setup,power_mw,74.6828
+vde_setup,setup_slack_ns,0.005887
+vde_setup,synth_cells,28906
+vde_setup,timed_endpoints,43126
+vde_setup,wire_length_um,567331
