@@ -618,7 +618,7 @@ def check_sensor(top, library, partitions, places, misses):
           f"{len({y for _, y in booked | closed})} hold a signal shape over the sensor, "
           f"{len({net for net, _ in closed})} nets have vias or wires inside it")
     if share > SENSOR_TRACK_LIMIT:
-        misses.append(f"sensor: {len(booked)} {SENSOR_TRACK_LAYER} crossings book {share:.1f}% of the "
+        misses.append(f"sensor_tracks: {len(booked)} {SENSOR_TRACK_LAYER} crossings book {share:.1f}% of the "
                       f"{len(tracks)} tracks over the sensor, above {SENSOR_TRACK_LIMIT:.0f}%")
 
 
