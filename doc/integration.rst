@@ -281,19 +281,22 @@ VDDA, VSSA     2%           all in the top, at the sensor's 1 mW
 
 For IR analysis each ``fakeram7_64x256`` draws 3.0 mW and each
 ``fakeram_256x64`` 2.0 mW. The drops of the final layouts (run r11) are listed
-below. The sum is the top's drop plus the larger partition's.
+below.
 
-============== ============ ============ ============ ============
+============== ============ ============ ============= ============
 Supply         Top          ``vde_lane`` ``vde_setup`` Sum
-============== ============ ============ ============ ============
-VDD            1.70%        0.46%        0.75%        2.45%
-VSS            1.96%        0.46%        0.75%        2.71%
-VDDA           1.87%        none         none         1.87%
-VSSA           1.17%        none         none         1.17%
-============== ============ ============ ============ ============
+============== ============ ============ ============= ============
+VDD            1.70%        0.46% or     0.72%         2.42%
+                            less
+VSS            1.96%        0.46% or     0.76%         2.72%
+                            less
+VDDA           1.87%        none         none          1.87%
+VSSA           1.17%        none         none          1.17%
+============== ============ ============ ============= ============
 
-A partition's sign-off gives one figure for VDD and VSS together, its worse
-net, so the sums are bounds.
+The lane's sign-off report gives its worse net, 0.46%. The sums are the
+project's design check (``make check-design``), which adds the top's drop and
+the larger partition's on each net.
 
 9. Sensor
 =========
@@ -388,7 +391,7 @@ passed in run r11.
 =====================
 
 Every level has passed the full sign-off once (run r11). The items below are
-open. The first two are listed in ``signoff/pending`` with their figures,
+open. The first three are listed in ``signoff/pending`` with their figures,
 and the others come from analysis of the design and its flow.
 
 .. list-table::
@@ -402,6 +405,12 @@ and the others come from analysis of the design and its flow.
      - 40.5% after placement and 47.7% after routing, against a start of 62%
      - The narrower outlines did not route (Brent-VDE Specification, section
        11.1, and Brent-VDE Design Review, row 20).
+   * - M6 tracks over the sensor
+     - 226 crossings by 173 nets on the 187 tracks (120.9%), against the
+       plan's 80%
+     - The top's router crosses the sensor with more nets than the 138 planned
+       wires and splits some of them. The data sheet's rules (no cells within
+       4 um, no signals on M1 to M4) are met.
    * - unread AXI4-Lite inputs in the router's own check
      - 22 input bits counted as unconstrained endpoints
      - ``axi_wdata[31:16]``, ``axi_wstrb[3:2]`` and the two low address bits

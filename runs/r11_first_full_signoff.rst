@@ -81,7 +81,7 @@ Power, workload at TT (mW)                  75.4          74.7          passed
 Verdict                                     PASS          PASS          open (drc)
 ==========================================  ============  ============  ============
 
-The top's full run (commit ``bfc42b5``) passed 24 checks and was stopped while
+The top's full run (commit ``bfc42b5``) passed 26 checks and was stopped while
 its DRC had checked 104 of the merged GDS's 324 windows, so it wrote no
 report. Its slack, clock and size figures above come from a run of
 ``size,placement,slack,electrical,clocks,parasitics,corners`` with its own
@@ -121,6 +121,20 @@ byte-identical, so the layout was not rebuilt, and the top's second run
 
 What failed or went unchecked
 -----------------------------
+
+The design-wide layout check (``make check-design``, with the top's IR
+figures from a run of ``ir`` alone with its own ``--out``, since the full run
+left no report) passed the SLVT share (10.6% of 422,422 cells), the keep-out
+around the sensor (nearest cell 4.006 um, no signal shape on M1 to M4) and
+the summed IR drop, and missed the booking of the M6 tracks over the
+sensor::
+
+    sensor_tracks: 226 M6 crossings book 120.9% of the 187 tracks over the sensor, above 80%
+
+The plan books 138 feed, credit and ``record_done`` wires there, and the
+top's router takes the tracks for 173 nets and splits some of them. The
+miss is listed as ``layout-design-sensor_tracks``; its key was split from
+the keep-out's so that listing it does not hide a keep-out miss.
 
 The router's own ``check_setup`` at the top still counts the 22 unread AXI4-Lite
 bits as unconstrained endpoints (``flow.brent_vde.constraints``), and the
