@@ -31,8 +31,8 @@ message.
 ## Targets and results
 
 The figures come from the full sign-off of each level (run r11 in
-[runs/](runs/runs.rst)) on layouts built from commit `e3d947f`, whose layout
-inputs are the same at `1280ae6`, unless the row names another run. The
+[runs/](runs/runs.rst)) on layouts built from commit `e3d947f`, which the later
+commits leave unchanged, unless the row names another run. The
 flat timing and the design-wide checks ran on the same layouts. Paths that
 touch an SRAM are estimates, because the SRAM timing views are typical only.
 
