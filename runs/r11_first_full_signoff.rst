@@ -74,22 +74,17 @@ Synthesis / placed cells                    74,389 /      28,906 /      10,945 /
 Utilization, sign-off's definition (%)      74.1          67.9          84.5
 SLVT share, layout check (%)                10.7          9.7           10.1
 Static IR drop, worst net (%)               0.46          0.75          1.96 (VSS)
-DRC violations / LVS                        0 / pass      0 / pass      open / pass
+DRC violations / LVS                        0 / pass      0 / pass      0 / pass
 Lines / branches covered (%)                100 / 100     100 / 99.5    100 / 99.8
 Mutants caught, all / control (%)           93.3 / 95     93.3 / 95     100 / 95
-Power, workload at TT (mW)                  75.4          74.7          passed
-Verdict                                     PASS          PASS          open (drc)
+Power, workload at TT (mW)                  75.4          74.7          388.8
+Verdict                                     PASS          PASS          PASS
 ==========================================  ============  ============  ============
 
-The top's full run (commit ``bfc42b5``) passed 26 checks and was stopped while
-its DRC had checked 104 of the merged GDS's 324 windows, so it wrote no
-report. Its slack, clock and size figures above come from a run of
-``size,placement,slack,electrical,clocks,parasitics,corners`` with its own
-``--out`` on the same layout, its IR drop from the full run's logs, and its
-mutant figures from the function checks of a CI run on commit ``1280ae6``,
-which has the same RTL and testbench. Its power check passed, but the figure
-was not kept. The top's latency counts only its own registers; the flat
-measure of the whole tree is below.
+The top's full run (commit ``bfc42b5``) gave SIGNOFF PASS (29 passed). Its
+DRC checks the merged GDS in 324 windows and took two of the run's two and a
+quarter hours. Its latency counts only its own registers; the flat measure
+of the whole tree is below.
 
 The flat timing across the levels (``make flat-timing FLAT_SOURCE=final``,
 each level's final netlist and SPEF, one session a corner and mode) and the
@@ -123,8 +118,8 @@ What failed or went unchecked
 -----------------------------
 
 The design-wide layout check (``make check-design``, with the top's IR
-figures from a run of ``ir`` alone with its own ``--out``, since the full run
-left no report) passed the SLVT share (10.6% of 422,422 cells), the keep-out
+figures from a run of ``ir`` alone with its own ``--out``, made before the full run
+had written its report) passed the SLVT share (10.6% of 422,422 cells), the keep-out
 around the sensor (nearest cell 4.006 um, no signal shape on M1 to M4) and
 the summed IR drop, and missed the booking of the M6 tracks over the
 sensor::

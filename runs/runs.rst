@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something, with its record beside this file.
 Slacks are at SS; placement figures use ideal clocks, routing figures the
 layout tool's own extraction. ``signoff.csv`` holds the main figures of the
-last full sign-off of each partition, written by ``signoff run --record``.
+last full sign-off of each level, written by ``signoff run --record``.
 
 =====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
 Run    Level and purpose            Stage       WNS (ps)    TNS (ps)   Hold (ps)    Overflow    DRC         Area (um2)
@@ -28,7 +28,7 @@ r10    vde_lane, repair, sign-off   final       -16.3       -1,540     +1.9 (FF)
 r10    vde_setup, repair, sign-off  final       +3.7        0          +5.0 (FF)    n/a         0           42,496 cells
 r11    vde_lane, full sign-off      final       +0.7        0          +0.6 (FF)    0           0           89,391 cells
 r11    vde_setup, full sign-off     final       +5.9        0          +4.8 (FF)    0           0           43,588 cells
-r11    brent_vde, full sign-off     final       +3.0        0          +12.1 (FF)   0           DRC open    21,270 cells
+r11    brent_vde, full sign-off     final       +3.0        0          +12.1 (FF)   0           0           21,270 cells
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
