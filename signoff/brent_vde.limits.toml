@@ -87,6 +87,13 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
+name      = "clk_axi_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.321]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
 name    = "*"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_R"
@@ -111,3 +118,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_uverts_per_kcycle"
 min    = 2000
+
+#---- Outline from the partitions at their starting utilization and 12 um channels (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max    = 152700

@@ -76,16 +76,8 @@ gds  = "$lane_gds"
 lib  = { slow = "$lane_views/vde_lane_ss.lib", typical = "$lane_views/vde_lane_tt.lib", fast = "$lane_views/vde_lane_ff.lib" }
 
 #---- Port budgets that the locked limits leave open
-# The divided clock's phase output is timed like the output streams; scan
-# ports get the output streams' budget in func; the functional ports keep their budgets in
-# shift, where the tester drives them on the same clocks.
-[[timing.port]]
-name      = "clk_axi_phase"
-modes     = ["func"]
-output_ns = [0.0, 0.321]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
+# Scan ports get the output streams' budget in func. The functional ports
+# keep their budgets in shift, where the tester drives them on the same clocks.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]

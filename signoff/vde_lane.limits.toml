@@ -28,3 +28,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+#---- Outline at 64% starting utilization (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max    = 26130
