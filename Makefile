@@ -234,7 +234,8 @@ run-final:
 # routing, each failing unless signoff/pending lists it (flow.LEVEL.CHECK).
 flow-check: repair
 	python3 flow/common/flow_check.py --level $(LEVEL) --reports $(BUILD)/reports \
-	  --runs $(addprefix repair_,$(REPAIR_RUNS)) --drc $(BUILD)/reports/repair_drc.rpt
+	  --runs $(addprefix repair_,$(REPAIR_RUNS)) --drc $(BUILD)/reports/repair_drc.rpt \
+	  --config signoff/$(LEVEL).toml
 
 #==============================================================================
 # Views for the top

@@ -6,6 +6,7 @@ import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 
 def pending_keys(path):
@@ -16,6 +17,37 @@ def pending_keys(path):
             if words and not line.startswith("#"):
                 keys.add(words[0])
     return keys
+
+
+def unread_inputs(path):
+    names = set()
+    if path:
+        config = tomllib.loads(pathlib.Path(path).read_text())
+        for entry in config.get("allow", []):
+            if entry.get("what") == "unread_input":
+                names.update(entry.get("names", []))
+    return names
+
+
+# The router's timer takes an input port that nothing reads as a path end of
+# its own. Such a block of check_setup is accepted only when it lists exactly
+# the unread inputs that the level's sign-off configuration names.
+def unchecked_lines(path, unread):
+    lines = [line.rstrip() for line in path.read_text().splitlines() if line.strip()]
+    left = []
+    index = 0
+    while index < len(lines):
+        match = re.match(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$", lines[index])
+        if match:
+            count = int(match.group(1))
+            names = [line.strip() for line in lines[index + 1:index + 1 + count]]
+            if len(names) == count and all(line.startswith("  ") for line in lines[index + 1:index + 1 + count]) \
+                    and set(names) <= unread:
+                index += 1 + count
+                continue
+        left.append(lines[index].strip())
+        index += 1
+    return left
 
 
 def read_summary(path):
@@ -34,6 +66,7 @@ def main():
                         help="timing runs, each with RUN_summary.txt and RUN_check_setup.txt")
     parser.add_argument("--drc", required=True, help="the router's violation report")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--config", help="the level's sign-off configuration, for its unread inputs")
     options = parser.parse_args()
 
     reports = pathlib.Path(options.reports)
@@ -49,11 +82,10 @@ def main():
     hold, hold_run = worst("hold_wns_ps")
     unrouted, _ = max((summary["unrouted_nets"], run) for run, summary in summaries.items())
     supplies, _ = max((summary["unconnected_supplies"], run) for run, summary in summaries.items())
+    unread = unread_inputs(options.config)
     unchecked = []
     for run in options.runs:
-        unchecked += [f"{run}: {line.strip()}"
-                      for line in (reports / f"{run}_check_setup.txt").read_text().splitlines()
-                      if line.strip()]
+        unchecked += [f"{run}: {line}" for line in unchecked_lines(reports / f"{run}_check_setup.txt", unread)]
 
     # Keys carry no colon: they are the project's own, not sign-off's checks.
     misses = {
