@@ -242,8 +242,13 @@ flow-check: repair
 #==============================================================================
 # One session per corner on the routed database, from the SDC without
 # driving cells, so that each view carries its own corner's clock-to-output.
+# The hand-off writes the top's views elsewhere through VIEW_DIR, VIEW_LOGS
+# and VIEW_SDC.
 VIEW_CORNERS := SS TT FF
 VIEW_SOURCE  := $(BUILD)/final.odb
+VIEW_DIR     ?= $(BUILD)/views
+VIEW_LOGS    ?= $(BUILD)/logs
+VIEW_SDC     ?= $(LEVEL_SDC_FUNC)
 
 views: $(STAMPS)/views.stamp
 $(STAMPS)/views.stamp: $(STAMPS)/final.stamp FORCE
@@ -252,12 +257,12 @@ $(STAMPS)/views.stamp: $(STAMPS)/final.stamp FORCE
 
 .PHONY: run-views
 run-views:
-	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
 	$(foreach corner,$(VIEW_CORNERS), \
-	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(LEVEL_SDC_FUNC) ODB_FILE=$(VIEW_SOURCE) \
-	  VIEW_DIR=$(BUILD)/views VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
+	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(VIEW_SDC) ODB_FILE=$(VIEW_SOURCE) \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
 	  LIB_FILES='$(call std_libs,$(corner)) $(call macro_libs,$(corner))' \
-	  $(PNR_CMD) flow/common/views.tcl > $(BUILD)/logs/views_$(corner).log &&) true
+	  $(PNR_CMD) flow/common/views.tcl > $(VIEW_LOGS)/views_$(corner).log &&) true
 
 #==============================================================================
 # Picture
@@ -535,3 +540,88 @@ flat-timing-case:
 	@PNR_CMD='$(PNR_CMD)' LIB_FILES='$(call flat_libs,SS)' PHYSICAL_CELLS='$(FLAT_PHYSICAL)' \
 	  CASE_DIR=$(FLAT_REPORTS)/cases \
 	  tests/cases/timing/run.sh
+
+#==============================================================================
+# Hand-off
+#==============================================================================
+# Each level's GDS, netlists, views, parasitics and constraints, and the
+# sensor's views, gathered in build/handoff with a manifest. Every level's
+# stages are brought up to date first. The partitions' views stages run
+# before the top's final stage, which also brings their GDS up to date.
+.PHONY: handoff handoff-files handoff-check handoff-case
+
+HANDOFF            := build/handoff
+HANDOFF_WORK       := $(HANDOFF)/work
+HANDOFF_LEVELS     := vde_setup vde_lane brent_vde
+HANDOFF_PARTITIONS := vde_setup vde_lane
+
+# The hand-off's own sessions run at HANDOFF_THREADS. THREADS is part of the
+# synthesis stage's key, so setting it here would rebuild every level.
+HANDOFF_THREADS ?= $(THREADS)
+
+handoff:
+	$(MAKE) --no-print-directory LEVEL=vde_setup views
+	$(MAKE) --no-print-directory LEVEL=vde_lane views
+	$(MAKE) --no-print-directory LEVEL=brent_vde final
+	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) handoff-files
+	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) handoff-check
+
+#---- Files
+# The top's views are written here, one corner a session as for the
+# partitions, from its functional SDC without the driving cell, which the
+# timing model would otherwise count into every input arc.
+HANDOFF_TOP_SDC := $(HANDOFF_WORK)/brent_vde_func_views.sdc
+SENSOR_FILES    := $(addprefix macros/sensor/thermal_droop_sensor,.lef _ss.lib _tt.lib _ff.lib .sv) \
+                   macros/sensor/pin_order.rst tb/sensor_stimulus_pkg.sv
+
+handoff-files:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) thermal_droop_sensor)
+	$(foreach level,$(HANDOFF_LEVELS), \
+	  cp build/$(level)/final/$(level).gds build/$(level)/final/$(level).v \
+	    $(foreach corner,ss tt ff,build/$(level)/final/$(level)_$(corner).spef) \
+	    constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
+	  ODB_FILE=build/$(level)/final.odb VERILOG_FILE=$(HANDOFF)/$(level)/$(level)_power.v \
+	    $(PNR_CMD) flow/common/power_netlist.tcl > $(HANDOFF_WORK)/power_netlist_$(level).log &&) true
+	$(foreach level,$(HANDOFF_PARTITIONS), \
+	  cp $(addprefix build/$(level)/views/$(level),.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/$(level)/ &&) true
+	sed '/set_driving_cell/d' constraints/brent_vde_func.sdc > $(HANDOFF_TOP_SDC)
+	$(MAKE) --no-print-directory LEVEL=brent_vde VIEW_DIR=$(HANDOFF)/brent_vde \
+	  VIEW_LOGS=$(HANDOFF_WORK) VIEW_SDC=$(HANDOFF_TOP_SDC) run-views
+	cp build/brent_vde/power_sources.toml $(HANDOFF)/brent_vde/
+	cp $(SENSOR_FILES) $(HANDOFF)/thermal_droop_sensor/
+
+#---- Checks and manifest
+# Every listed file must be present and not empty, each LEF and Liberty file
+# must read back in OpenROAD, and each GDS must define every cell that it
+# references. The manifest is written only when all of them pass. The
+# platform's SRAMs have no layout, and the sensor's comes from its owners,
+# so these cells alone may stay empty. HANDOFF_LOCAL_CHANGES=allow lets the
+# check pass on a working tree that differs from its commit.
+HANDOFF_BLACK_BOXES   := fakeram7_64x256 fakeram_256x64 thermal_droop_sensor
+HANDOFF_LOCAL_CHANGES ?= refuse
+HANDOFF_ARGS           = --folder $(HANDOFF) --local-changes $(HANDOFF_LOCAL_CHANGES) \
+                         $(addprefix --black-box ,$(HANDOFF_BLACK_BOXES))
+
+handoff-check:
+	@rm -f $(HANDOFF)/MANIFEST.rst
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	python3 scripts/handoff.py check $(HANDOFF_ARGS) || status=1; \
+	HANDOFF_DIR=$(HANDOFF) TECH_LEF=$(TECH_LEF) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
+	  > $(HANDOFF_WORK)/read.log 2>&1; \
+	read_status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) read' $(HANDOFF_WORK)/read.log); \
+	if [ $$read_status -ne 0 ] || [ -z "$$verdict" ]; then status=1; fi; \
+	echo "$${verdict:-FAIL read: no verdict (exit $$read_status), see $(HANDOFF_WORK)/read.log}"; \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL"; exit 1; fi
+	@python3 scripts/handoff.py manifest $(HANDOFF_ARGS)
+	@echo "handoff: PASS, files and manifest in $(HANDOFF)"
+
+# Copies of the hand-off with a SPEF missing, a Liberty view cut short, an
+# empty abstract and a top GDS with an empty partition must each fail.
+HANDOFF_CASE ?= build/checks/handoff
+
+handoff-case:
+	tests/cases/handoff/run.sh $(HANDOFF) $(HANDOFF_CASE)

@@ -127,6 +127,17 @@ a partition's abstract and timing views for the top. Each stage reruns only
 when the content of its inputs changes. The layout is repeatable at a fixed
 thread count, which the tool layer sets to eight.
 
+`make handoff` brings every level's stages up to date and gathers the files
+for chip integration in `build/handoff`, one folder per level and one for
+the sensor, with a manifest of sizes, checksums and origins
+(`MANIFEST.rst`). It fails unless every file is present and not empty, every
+LEF and Liberty file reads back in OpenROAD and every GDS defines each cell
+that it references, the SRAMs and the sensor aside. It also refuses a working
+tree that differs from its commit, unless given `HANDOFF_LOCAL_CHANGES=allow`.
+Its own sessions run at `HANDOFF_THREADS`, because setting `THREADS` would
+rebuild every level. `make handoff-case` runs the check on a broken copy,
+where it must fail. Both need the final layouts and run outside CI.
+
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator
 and Python 3. The synthesis, layout, simulation and equivalence tools and
