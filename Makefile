@@ -420,6 +420,34 @@ scan-shift-case:
 	SCAN_LIBS='$(SCAN_LIBS)' tests/cases/scan/run.sh build/vde_setup/$(SCAN_STAGE).v $(SCAN_DIR)/case
 
 #==============================================================================
+# Clock-domain edges and alarm stop at issue
+#==============================================================================
+# One bench runs on the RTL and on the final netlists of all levels linked
+# together, prints the clk edge of every AXI4-Lite access after a reset, of
+# STATUS reads, axi_irq and each lane's last issue after an alarm, and the two
+# runs are compared. The netlist run is repeated only when its inputs change.
+# edges-case runs scratch RTL copies that must fail.
+.PHONY: edges edges-case
+EDGES_DIR         ?= build/edges
+EDGES_THREADS     ?= 4
+EDGES_NETLISTS    := build/brent_vde/final/brent_vde.v build/vde_setup/final/vde_setup.v \
+                     build/vde_lane/final/vde_lane.v
+EDGES_BENCH       := tests/edges/edges_tb.sv tests/edges/run.sh tests/edges/probes.py tests/edges/cell_models.py \
+                     $(wildcard tb/tb_*.sv tb/models/*.sv macros/*/*.sv)
+EDGES_NETLIST_LOG  = $(EDGES_DIR)/netlist/sim.log
+
+edges: $(EDGES_NETLIST_LOG)
+	EDGES_THREADS=$(EDGES_THREADS) tests/edges/run.sh rtl $(EDGES_DIR)/rtl rtl
+	python3 tests/edges/compare.py $(EDGES_DIR)/rtl/sim.log $(EDGES_NETLIST_LOG)
+
+$(EDGES_NETLIST_LOG): $(EDGES_NETLISTS) $(EDGES_BENCH)
+	EDGES_THREADS=$(EDGES_THREADS) EDGES_LIBS='$(SCAN_LIBS)' \
+	  tests/edges/run.sh netlist $(EDGES_DIR)/netlist $(EDGES_NETLISTS)
+
+edges-case: $(EDGES_NETLIST_LOG)
+	EDGES_THREADS=$(EDGES_THREADS) tests/cases/edges/run.sh $(EDGES_DIR)/case $(EDGES_NETLIST_LOG)
+
+#==============================================================================
 # Flat checks across levels
 #==============================================================================
 # The top's sign-off times each partition by its Liberty view, so paths
