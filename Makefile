@@ -570,6 +570,65 @@ flat-timing-case:
 	  tests/cases/timing/run.sh
 
 #==============================================================================
+# Integration tables
+#==============================================================================
+# Tables of the integration notes, written from the final layouts: the top's
+# pin order, the sensor's pins and bump pair, the port and partition budgets
+# beside their flat slack, and the IR-drop shares beside each level's drop
+# from the sign-off reports that check-design reads. The tables are written
+# to INTEGRATION_DIR and compared with the copies in the notes, and
+# INTEGRATION_UPDATE=yes writes changed ones into the notes.
+.PHONY: integration-tables integration-tables-case
+INTEGRATION_DIR    ?= build/checks/integration
+INTEGRATION_SLACK  := $(INTEGRATION_DIR)/timing
+INTEGRATION_DOC    := doc/integration.rst
+INTEGRATION_UPDATE ?= no
+
+final_def = build/$(1)/final/$(1).def
+
+#---- Slack by port and partition boundary
+# One session per mode and corner on the final netlists and parasitics, as
+# flat-timing runs them. A session is repeated only when its inputs change.
+INTEGRATION_SLACK_REPORTS := $(foreach run,$(FLAT_TIMING_RUNS),$(INTEGRATION_SLACK)/budget_slack_$(run).txt)
+INTEGRATION_SLACK_INPUTS  := $(foreach level,$(LEVELS),build/$(level)/final/$(level).v \
+                               $(foreach corner,ss ff,build/$(level)/final/$(level)_$(corner).spef)) \
+                             $(foreach mode,func shift,constraints/$(FLAT_TOP)_$(mode).sdc) \
+                             $(foreach corner,ss ff,macros/sensor/thermal_droop_sensor_$(corner).lib) \
+                             scripts/budget_slack.tcl scripts/flat_load.tcl
+
+$(INTEGRATION_SLACK)/budget_slack_%.txt: $(INTEGRATION_SLACK_INPUTS)
+	@mkdir -p $(INTEGRATION_SLACK)
+	$(MAKE) --no-print-directory FLAT_SOURCE=final integration-slack-$*
+
+# FLAT_SOURCE=final, given by the rule above, points flat_env at the flow's
+# final stage of every level.
+integration-slack-%:
+	@rm -f $(INTEGRATION_SLACK)/budget_slack_$*.txt
+	$(call flat_env,$(lastword $(subst _, ,$*))) MODE=$(firstword $(subst _, ,$*)) \
+	  SDC_FILE=constraints/$(FLAT_TOP)_$(firstword $(subst _, ,$*)).sdc \
+	  CHECKS='$(flat_checks_$(lastword $(subst _, ,$*)))' REPORT=$(INTEGRATION_SLACK)/budget_slack_$*.txt \
+	  timeout $(FLAT_TIMEOUT) $(PNR_CMD) scripts/budget_slack.tcl > $(INTEGRATION_SLACK)/budget_slack_$*.log 2>&1
+
+#---- Tables
+integration-tables: $(INTEGRATION_SLACK_REPORTS)
+	python3 scripts/integration_tables.py --def $(call final_def,$(FLAT_TOP)) --rtl rtl/$(FLAT_TOP).sv \
+	  --sensor-lef macros/sensor/thermal_droop_sensor.lef \
+	  --power-sources build/$(FLAT_TOP)/power_sources.toml --committed-power signoff/$(FLAT_TOP)_power.toml \
+	  --config signoff/$(FLAT_TOP).toml \
+	  $(foreach level,vde_lane vde_setup,--partition-config $(level)=signoff/$(level).toml \
+	    --partition-def $(level)=$(call final_def,$(level))) \
+	  $(addprefix --slack ,$(INTEGRATION_SLACK_REPORTS)) \
+	  $(foreach level,$(LEVELS),--report $(level)=$(LAYOUT_REPORTS)/$(level)/report.json) \
+	  --out $(INTEGRATION_DIR)/tables.rst --document $(INTEGRATION_DOC) \
+	  $(if $(filter yes,$(INTEGRATION_UPDATE)),--update)
+
+# Copies of a small top's pins with a descriptor pin on the east edge, a
+# stream in the wrong half, a missing bit, a missing supply, a pin that is
+# no port, a pin off the edge and the pins cut short must each fail.
+integration-tables-case:
+	CASE_DIR=$(INTEGRATION_DIR)/case tests/cases/integration/run.sh
+
+#==============================================================================
 # Hand-off
 #==============================================================================
 # Each level's GDS, netlists, views, parasitics and constraints, and the

@@ -87,6 +87,23 @@ derates the sensor's cells by 10% early and late, as for a typical-only view.
 The model takes its alarm from the testbench's stimulus package
 (``tb/sensor_stimulus_pkg.sv``), which must be compiled with it.
 
+2.3 Tables from the layouts
+---------------------------
+
+The pin order (section 3), the budgets with their slack and the IR-drop shares
+(section 7) and the sensor's pins and bump pair (section 9.1) are written by
+``make integration-tables`` from the final layouts of sign-off run r11, their
+sign-off reports and the sign-off configurations. Each table's first sentence
+names the files that it was read from. The target times every port and every
+partition boundary on the final netlists and parasitics of all levels, one
+session per mode and corner, writes the tables to
+``build/checks/integration/tables.rst`` and fails unless this document carries
+the same tables. It also fails on a port that is missing or on an edge other
+than the requirements give, and on any input that it cannot read. When the
+layouts change, ``make integration-tables INTEGRATION_UPDATE=yes`` writes the
+new tables into this document. ``make integration-tables-case`` runs the pin
+check on broken copies of a small top, each of which must fail.
+
 3. Outline and pins
 ===================
 
@@ -97,21 +114,56 @@ the final layout's die is 356.292 x 443.070 um (Brent-VDE Specification,
 sections 11.1 and 11.2). Partitions route up to M6 and the top
 up to M7, and M8 and M9 carry the power grid.
 
-The ports are placed on three edges as below, and the north edge has none.
+The ports are placed on the west, east and south edges, and the north edge
+has none. The west ports reach ``vde_setup`` through port buffers in a 5 um
+strip on the west edge. The port list and the behaviour at each port are given
+in the Brent-VDE Interface (sections 1 to 3).
 
-=============== ======================================================================
-Edge            Ports
-=============== ======================================================================
-west            ``desc_*``, ``l1_req_*``, ``l1_rsp_*``
-east            ``out0_*`` in the north half, ``out1_*`` in the south half
-south           ``clk``, ``clk_ref``, ``rst_n``, ``axi_rst_n``, ``ref_rst_n``,
-                ``axi_*``, ``clk_axi_phase``, ``test_mode``, ``scan_en``,
-                ``scan_in``, ``scan_out``
-=============== ======================================================================
+.. integration-table: pins
 
-The west ports reach ``vde_setup`` through port buffers in a 5 um strip on the
-west edge. The port list and the behaviour at each port are given in the
-Brent-VDE Interface (sections 1 to 3).
+The top's ports are placed as below, as read from
+``build/brent_vde/final/brent_vde.def`` and checked against the port list of
+``rtl/brent_vde.sv``. Positions are pin centres in um from the die's
+lower-left corner, counted from south to north on the west and east edges and
+from west to east on the south and north edges, and the order of the pins runs
+the same way. A run of bits is written [first:last], and pins of one interface
+more than 5 um apart are given as separate groups.
+
+=================== ==== ================= ===== ========= ======= ============================================
+Interface           Pins Edge              Layer From (um) To (um) Order along the edge
+=================== ==== ================= ===== ========= ======= ============================================
+descriptors         259  west              M4    295.500   320.268 desc_valid, desc_last, desc_ready,
+                                                                   desc_data[0:255]
+L1 request          44   west              M4    16.908    24.012  l1_req_valid, l1_req_ready,
+                                                                   l1_req_addr[0:33], l1_req_tag[0:7]
+L1 return           522  west              M4    24.108    101.868 l1_rsp_valid, l1_rsp_ready, l1_rsp_tag[0:7],
+                                                                   l1_rsp_data[0:511]
+output stream 0     518  east (north half) M4    224.700   423.228 out0_data[0:255], out0_valid, out0_ready,
+                                                                   out0_keep[0:3], out0_data[256:511]
+output stream 1     518  east (south half) M4    14.028    212.556 out1_data[0:255], out1_valid, out1_ready,
+                                                                   out1_keep[0:3], out1_data[256:511]
+AXI4-Lite           107  south             M5    0.780     355.212 0.780 to 1.740: axi_araddr[0:1],
+                                                                   axi_awaddr[0:1], axi_wdata[16:22]; 206.508
+                                                                   to 214.668: 85 pins mixed, axi_awaddr[10]
+                                                                   first and axi_rdata[20] last; 354.252 to
+                                                                   355.212: axi_wdata[23:31], axi_wstrb[2:3]
+divided clock phase 1    south             M5    206.412   206.412 clk_axi_phase
+clocks and resets   3    south             M5    205.836   210.684 axi_rst_n, rst_n, clk
+sensor reference    2    south             M5    205.644   206.028 clk_ref, ref_rst_n
+scan and test       18   south             M5    64.908    355.500 64.908 to 65.004: scan_in[3], scan_out[3];
+                                                                   183.852 to 184.140: scan_out[6],
+                                                                   scan_out[4], scan_in[6], scan_in[4]; 205.740
+                                                                   to 206.316: test_mode, scan_out[0:2];
+                                                                   237.132 to 237.420: scan_in[7], scan_in[5],
+                                                                   scan_out[7], scan_out[5]; 296.364: scan_en;
+                                                                   355.308 to 355.500: scan_in[0:2]
+=================== ==== ================= ===== ========= ======= ============================================
+
+The supply pins are not listed. ``VDD`` and ``VSS`` have 3,480 shapes each on
+M1, M2, M6 and M8 at the east and west edges, and ``VDDA`` and ``VSSA`` are M9
+pins inside the die at the sensor's bump pair.
+
+.. end of integration-table
 
 4. Clocks
 =========
@@ -208,47 +260,151 @@ line is dropped and counted in DROP_COUNT. The rule is exercised by
 7.1 Port budgets
 ----------------
 
-The top's port budgets are the external delays below, counted from the mean
-clock arrival at the registers, with a ``BUFx2_ASAP7_75t_R`` driver on each
-input, a 5 fF load on each output and a minimum of 0.
+Every port budget is an external delay with a ``BUFx2_ASAP7_75t_R`` driver on
+each input, a 5 fF load on each output and a minimum of 0. The AXI4-Lite
+budgets are counted on ``clk_axi`` and the others on ``clk``, except that each
+scan chain's ports are timed on that chain's own clock (chain 1 on
+``clk_axi``, chain 2 on ``clk_ref`` and the rest on ``clk``).
 
-========================== ============= =========== ===========
-Ports                      Clock         ``func``    ``shift``
-========================== ============= =========== ===========
-``desc_*``                 ``clk``       286 ps      286 ps
-``l1_*``                   ``clk``       357 ps      357 ps
-``out0_*``, ``out1_*``     ``clk``       321 ps      321 ps
-``clk_axi_phase``          ``clk``       321 ps      321 ps
-``axi_*``                  ``clk_axi``   786 ps      786 ps
-``scan_in``, ``scan_out``  chain clock   321 ps      1.0 ns
-========================== ============= =========== ===========
+.. integration-table: port-budgets
 
-In ``shift`` each chain's scan ports are timed on that chain's own clock
-(chain 1 on ``clk_axi``, chain 2 on ``clk_ref`` and the rest on ``clk``). The
-reset ports and the sensor's alarm are bounded by one core period without
-hold checks.
+The top's port budgets below are the external delays of its sign-off
+configuration (``signoff/brent_vde.limits.toml`` and
+``signoff/brent_vde.toml``), counted from the mean clock arrival at the
+registers. Each is given beside the worst flat slack of the paths through its
+ports, timed on the final netlists and parasitics of all levels in one session
+per mode and corner (``budget_slack_func_FF.txt``,
+``budget_slack_func_SS.txt``, ``budget_slack_shift_FF.txt`` and
+``budget_slack_shift_SS.txt`` in ``build/checks/integration/timing``). Setup
+is timed at SS, and hold is the worse of SS and FF.
+
+=================== === ========================== ====== ======== ====== ====== ======== ======
+                                                   ``func`` (ps)          ``shift`` (ps)
+                                                   ---------------------- ----------------------
+Interface           Dir Ports                      Budget Setup SS Hold   Budget Setup SS Hold
+=================== === ========================== ====== ======== ====== ====== ======== ======
+descriptors         in  desc_valid, desc_last,     286    +23.9    +18.0  286    +4,309.9 +18.0
+                        desc_data
+descriptors         out desc_ready                 286    +137.0   +65.9  286    +4,423.0 +65.9
+L1 request          in  l1_req_ready               357    +31.8    +19.9  357    +4,317.8 +19.9
+L1 request          out l1_req_valid, l1_req_addr, 357    +27.8    +63.6  357    +4,313.8 +63.6
+                        l1_req_tag
+L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +23.0    +17.1  357    +4,309.0 +17.1
+                        l1_rsp_data
+L1 return           out l1_rsp_ready               357    +35.3    +101.9 357    +4,321.3 +101.9
+output stream 0     in  out0_ready                 321    +26.8    +18.8  321    +4,312.8 +18.8
+output stream 0     out out0_valid, out0_keep,     321    +12.7    +17.5  321    +4,298.7 +17.5
+                        out0_data
+output stream 1     in  out1_ready                 321    +17.2    +22.9  321    +4,303.2 +22.9
+output stream 1     out out1_valid, out1_keep,     321    +37.1    +26.0  321    +4,323.1 +26.0
+                        out1_data
+AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +69.4    +10.5  786    +8,641.4 +10.5
+                        axi_wvalid, axi_wdata,
+                        axi_wstrb, axi_bready,
+                        axi_arvalid, axi_araddr,
+                        axi_rready
+AXI4-Lite           out axi_awready, axi_wready,   786    +320.5   +53.3  786    +8,892.5 +53.3
+                        axi_bvalid, axi_bresp,
+                        axi_arready, axi_rvalid,
+                        axi_rresp, axi_rdata,
+                        axi_irq
+divided clock phase out clk_axi_phase              321    +119.6   +46.2  321    +4,405.6 +46.2
+scan and test       in  scan_en, scan_in           321    +33.4    +24.5  1,000  +3,640.4 +24.5
+scan and test       out scan_out                   321    +55.0    +76.5  1,000  +3,662.0 +76.5
+=================== === ========================== ====== ======== ====== ====== ======== ======
+
+No path is timed from ``desc_last``, ``axi_awaddr[0:1]``,
+``axi_wdata[16:31]``, ``axi_wstrb[2:3]``, ``axi_araddr[0:1]`` and ``scan_en``,
+so these ports are not counted.
+
+.. end of integration-table
+
+The ports without a timed path are the AXI4-Lite bits that the 16-bit,
+word-aligned register map does not read (Brent-VDE Interface, section 3.5),
+``desc_last``, which only an assertion checks, and ``scan_en``, which the
+constraints hold constant in each mode. The reset ports and the sensor's alarm
+are bounded by one core period without hold checks, so they have no budget.
 
 7.2 Partition budgets
 ---------------------
 
 A registered path between levels gives the launching partition 25% of the
-period, the top 50% and the capturing partition 25%. Each partition therefore
-sets an external delay of 75% of the period on its ports, as below
-(Brent-VDE Specification, section 13).
+period, the top 50% and the capturing partition 25% (Brent-VDE Specification,
+section 13). Every partition output comes from a register and every partition
+input goes to one, so a path between a partition and one of the top's
+registers leaves the top 75%.
 
-=================================== ============ ============
-Ports                               ``func``     ``shift``
-=================================== ============ ============
-``vde_setup`` ``desc_*``            326 ps       3,750 ps
-``vde_setup`` ``l1_*``              397 ps       3,750 ps
-``scan_in``, ``scan_out``           535.5 ps     1,000 ps
-every other port on ``clk``         535.5 ps     3,750 ps
-=================================== ============ ============
+.. integration-table: partition-budgets
 
-The descriptor and L1 budgets of ``vde_setup`` are the top's plus 40 ps for
-the port buffer and its wire. The lane's ``hold`` input is the one port that
-reaches a register through gates, and it takes the same budget. Inside each
-partition the limits are a 180 ps transition and a fanout of 32.
+A path between levels is shared between the launching partition, the top and
+the capturing partition. A partition's share is the period less the external
+delay of its port in its sign-off configuration (``signoff/vde_lane.toml`` and
+``signoff/vde_setup.toml``), and the top takes the rest. The budgets are
+listed below by the levels at the two ends of each path, with the ports it
+crosses (``K`` is the lane number), and beside them the worst flat slack over
+all copies of the partition, from the same sessions as the port budgets.
+
+================ ========= ============================ ========= ===== ========= ======== =====
+                                                        Budget (ps)               Slack (ps)
+                                                        ------------------------- --------------
+Path             Mode      Ports                        Launching Top   Capturing Setup SS Hold
+                                                        partition       partition
+================ ========= ============================ ========= ===== ========= ======== =====
+vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +102.2   +51.5
+                           feedK_last, feedK_valid,
+                           sched_uverts, sched_valid,
+                           stale_drop
+vde_setup to top ``shift``                              1,250     3,750 none      +4,388.2 +51.5
+top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +282.6   +46.0
+                           sched_grant, sched_lane
+top to vde_setup ``shift``                              none      3,750 1,250     +4,568.6 +46.0
+vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +58.8    +63.6
+                           vtx_data, vtx_valid
+vde_lane to top  ``shift``                              1,250     3,750 none      +4,344.8 +63.6
+top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +227.3   +47.6
+                           feed_last, feed_valid, hold,
+                           rst_n, vtx_ready
+top to vde_lane  ``shift``                              none      3,750 1,250     +4,513.3 +47.6
+================ ========= ============================ ========= ===== ========= ======== =====
+
+.. end of integration-table
+
+The descriptor and L1 ports of ``vde_setup`` and the partitions' scan ports
+are wired to the top's ports, so their paths are port paths and are listed in
+section 7.1. The descriptor and L1 budgets of ``vde_setup`` are the top's plus
+40 ps for the port buffer and its wire. The lane's ``hold`` input is the one
+port that reaches a register through gates, and it takes the same budget.
+Inside each partition the limits are a 180 ps transition and a fanout of 32.
+
+7.3 IR-drop budget
+------------------
+
+The static IR-drop limits are shared between the levels, because their drops
+add. The sensor's VDDA and VSSA are fed in the top alone, at the sensor's
+1 mW. For IR analysis each ``fakeram7_64x256`` draws 3.0 mW and each
+``fakeram_256x64`` 2.0 mW.
+
+.. integration-table: ir-budget
+
+The static IR drop of each level is listed below beside its share of the
+limit, from the sign-off reports ``build/signoff/brent_vde/report.json``,
+``build/signoff/vde_lane/report.json`` and
+``build/signoff/vde_setup/report.json``. Each report was checked to be made on
+the final DEF of its level. A partition's drop applies to every copy, so the
+sum adds the top's drop and the larger partition's on each net, as the
+design's layout check does. The sensor's supplies are in the top alone.
+
+====== ============= ============ ============= ===== =====
+Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
+       share 2%      share 1%     share 1%
+====== ============= ============ ============= ===== =====
+VDD    1.70%         0.46%        0.72%         2.42% 3%
+VSS    1.96%         0.43%        0.75%         2.72% 3%
+VDDA   1.87%         none         none          1.87% 2%
+VSSA   1.17%         none         none          1.17% 2%
+====== ============= ============ ============= ===== =====
+
+.. end of integration-table
 
 8. Power
 ========
@@ -261,42 +417,14 @@ columns, in a checkerboard, so each net is on a 50 um pitch. The bump
 positions used for IR analysis are written by the floorplan stage (section
 2.1).
 
-The sensor's VDDA and VSSA come from a dedicated bump pair at core voltage,
-on two neighbouring bump sites of that channel, VDDA north of the sensor and
-VSSA south of it (210.664, 235.160 um and 210.664, 210.160 um on the trial
-die). An M8 and M9 corridor along the channel takes each down to the sensor's
-M5 pin as a 3.6 um M9 strap and a via stack on the middle 0.4 um of the pin.
-The VDD and VSS straps of that bump column are cut around the corridor, and
-the VDD and VSS grid is kept 4 um clear of the sensor on every layer.
-
-The static IR-drop limits are shared between the levels, because their drops
-add, as below.
-
-============== ============ ============================================
-Supply         Limit        Share
-============== ============ ============================================
-VDD, VSS       3%           2% in the top and 1% in each partition
-VDDA, VSSA     2%           all in the top, at the sensor's 1 mW
-============== ============ ============================================
-
-For IR analysis each ``fakeram7_64x256`` draws 3.0 mW and each
-``fakeram_256x64`` 2.0 mW. The drops of the final layouts (run r11) are listed
-below.
-
-============== ============ ============ ============= ============
-Supply         Top          ``vde_lane`` ``vde_setup`` Sum
-============== ============ ============ ============= ============
-VDD            1.70%        0.46% or     0.72%         2.42%
-                            less
-VSS            1.96%        0.46% or     0.76%         2.72%
-                            less
-VDDA           1.87%        none         none          1.87%
-VSSA           1.17%        none         none          1.17%
-============== ============ ============ ============= ============
-
-The lane's sign-off report gives its worse net, 0.46%. The sums are the
-project's design check (``make check-design``), which adds the top's drop and
-the larger partition's on each net.
+The sensor's VDDA and VSSA come from a dedicated bump pair at core voltage, on
+two neighbouring bump sites of that channel, VDDA north of the sensor and VSSA
+south of it (section 9.1). An M8 and M9 corridor along the channel takes each
+down to the sensor's M5 pin as a 3.6 um M9 strap and a via stack on the middle
+0.4 um of the pin. The VDD and VSS straps of that bump column are cut around
+the corridor, and the VDD and VSS grid is kept 4 um clear of the sensor on
+every layer. The shares of the static IR-drop limits and the drops of the
+final layouts are given in section 7.3.
 
 9. Sensor
 =========
@@ -310,8 +438,52 @@ every pin lies on a track. Its signal pins are on M5 on the north and south
 edges, within the middle 12 um that faces the vertical channel. The register
 outputs, the alarm and the request controls are on the north edge, and the
 clock and the write data on the south edge. VDDA and VSSA are M5 rectangles
-inside the outline in one east-west row. The full pin order is the sensor's
-deliverable listed in section 2.2.
+inside the outline in one east-west row. The pin order below is the one
+delivered with the sensor's views (section 2.2).
+
+.. integration-table: sensor-pins
+
+The sensor's pins are listed below from
+``macros/sensor/thermal_droop_sensor.lef``. Offsets are pin centres in um
+along the edge from the macro's lower-left corner, and bits of one bus that
+are evenly spaced are given as one row, written [first:last].
+
+=============== ========= ===== ====== =============================
+Pin             Direction Layer Edge   Offset (um)
+=============== ========= ===== ====== =============================
+alarm           output    M5    north  2.796
+reg_rdata[0:15] output    M5    north  3.180 to 8.940, pitch 0.384
+reg_req         input     M5    north  9.324
+reg_write       input     M5    north  9.708
+reg_addr[0:3]   input     M5    north  10.092 to 11.244, pitch 0.384
+clk             input     M5    south  3.948
+reg_wdata[0:15] input     M5    south  4.332 to 10.092, pitch 0.384
+VDDA            power     M5    inside centre 5.004, 6.000
+VSSA            ground    M5    inside centre 8.988, 6.000
+=============== ========= ===== ====== =============================
+
+.. end of integration-table
+
+.. integration-table: sensor-bumps
+
+The sensor (``u_sensor``) is placed in orientation N with its origin at
+(203.664, 216.660) um in ``build/brent_vde/final/brent_vde.def``. Its supplies
+come from the bump pair below, with the top's pin of each net from the same
+DEF, and the points at which IR analysis feeds each net from
+``build/brent_vde/power_sources.toml``, which equals
+``signoff/brent_vde_power.toml``. Positions are in um from the die's
+lower-left corner.
+
+==== ========= ================ ============== =========================== ======================
+Net  Pin layer Centre (um)      Size (um)      Feed points (um)            Sensor pin (um)
+==== ========= ================ ============== =========================== ======================
+VDDA M9        208.364, 235.160 3.600 x 16.000 M9 at x 208.364, y 229.160, M5 at 208.668, 222.660
+                                               235.160, 241.160
+VSSA M9        212.964, 210.160 3.600 x 16.000 M9 at x 212.964, y 204.160, M5 at 212.652, 222.660
+                                               210.160, 216.160
+==== ========= ================ ============== =========================== ======================
+
+.. end of integration-table
 
 9.2 Data-sheet rules
 --------------------

@@ -138,6 +138,16 @@ Its own sessions run at `HANDOFF_THREADS`, because setting `THREADS` would
 rebuild every level. `make handoff-case` runs the check on a broken copy,
 where it must fail. Both need the final layouts and run outside CI.
 
+`make integration-tables` writes the tables of the integration notes from the
+final layouts: the top's pin order, checked against the edges that the
+requirements give, the sensor's pins and bump pair, the port and partition
+budgets beside their flat slack, and the IR-drop shares beside each level's
+drop. It fails unless the notes carry the same tables, and
+`INTEGRATION_UPDATE=yes` writes changed ones into them. It needs the final
+layouts and the sign-off reports and runs outside CI.
+`make integration-tables-case` runs its pin check on broken copies of a small
+top, where it must fail.
+
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator
 and Python 3. The synthesis, layout, simulation and equivalence tools and
@@ -150,6 +160,6 @@ the steps they run are described in [tools/README.rst](tools/README.rst).
 - [Interface](doc/interface.rst): ports and registers of every level.
 - [Design review](doc/design_review.rst): faults found in the plan and their
   fixes.
-- [Integration notes](doc/integration.rst): hand-off views, clocks, power,
-  the sensor and known limitations.
+- [Integration notes](doc/integration.rst): hand-off views, pin order,
+  clocks, budgets, power, the sensor and known limitations.
 - [Runs](runs/runs.rst): the runs that decided something, with their records.
