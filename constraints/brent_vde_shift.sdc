@@ -12,20 +12,13 @@ set clk_ref_period 10000
 #----------------------------------------------------------------------
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# The divided clock is declared on the buffer after the divider's toggle
-# flop, because the tree builder fails on a clock defined at a register
-# output. It shares the tree of clk and is timed together with it. The
-# buffer's name is matched with either separator, since synthesis joins
-# flattened levels with a dot.
-create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 \
+# clk_axi is clk with every second pulse gated off, so it is high for the
+# high phase of clk (edges 1, 2 and 5). It is declared on the buffer after
+# the gate, so that the tree builder gets a net of its own below the gate,
+# and it is timed together with clk. The buffer's name is matched with
+# either separator, since synthesis joins flattened levels with a dot.
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_clock_divider?u_clock_buffer/Y]
-
-# clk reaches the divided clock through the divider's reset gate only while
-# the toggle flop is held in a reset of both domains, when every register on
-# clk_axi takes its reset and nothing else. clk is stopped at that gate, so
-# that clk_axi is traced through the toggle flop alone.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
-    [get_pins u_clock_divider?u_reset_gate?u_icg/GCLK]
 
 create_clock -name clk_ref -period $clk_ref_period [get_ports clk_ref]
 

@@ -11,7 +11,11 @@ and reported only faults that they could show. Rows 1 to 15 are their
 findings. Rows 16 to 19 are faults found later in the same way while the
 interfaces between the units were settled, row 20 is a change of the
 floorplan that the trial layouts forced, and row 21 is a fault that the
-four-state check found in the RTL, whose fix changes the clocking. Every fix is in the Brent-VDE
+four-state check found in the RTL, whose fix changes the clocking. Row 22
+replaces the divider of row 21. A reviewer who had no part in the change read
+it against the requirements and the specification before the RTL changed,
+and its findings on the flow and the documents went into the same change.
+Every fix is in the Brent-VDE
 Specification and the Brent-VDE Interface. No requirement was eased, and the
 one that row 20 misses stays listed as open.
 
@@ -245,4 +249,24 @@ below.
        domains, so row 6 stands. An enable on the outputs, cleared
        asynchronously, was tried first and failed timing (run r08).
      - ``tb/check_x.sh``, ``test=reset_core`` and ``test=reset_axi``, and
-       run r40
+       run r40. The divider was replaced by that of row 22, which keeps the
+       hold at the ``clk`` rate.
+   * - 22
+     - Any path from ``clk`` to ``clk_axi`` in zero-delay simulation. The
+       toggle flop's output rises a delta cycle after ``clk``, so at an edge
+       where both clocks rise a ``clk_axi`` register takes the new value of a
+       ``clk`` register, where the layout gives it the old one. The first
+       AXI4-Lite request after a reset was taken at the sixth ``clk`` edge in
+       simulation and at the seventh in the layout, and no other function was
+       checked for the difference.
+     - high
+     - ``clk_axi`` is ``clk`` passed through a clock gate whose enable
+       register alternates every cycle and is held at 1 in a reset of both
+       domains, so both clocks rise in the same simulation step.
+       ``clk_axi_phase`` is the enable register. The generated clock is
+       declared with the edges 1, 2 and 5 of ``clk`` on the buffer after the
+       gate, and the gate's test enable is tied low so that ``clk_axi`` stays
+       divided in ``shift``.
+     - the edge check of the first access after each reset, a status read
+       and ``axi_irq`` in RTL and on the final netlists (``make edges``),
+       ``test=reset_axi``, ``tb/check_x.sh`` and the scan shift of the top

@@ -178,19 +178,20 @@ Clock             Source                              ``func``   ``shift``  Logi
 ``clk_ref``       port ``clk_ref``                    10 ns      10 ns      sensor interface and sensor
 ================= =================================== ========== ========== ===================================
 
-``clk_axi`` never appears at a port. It is declared on the output of the
-divider's clock buffer (``u_clock_divider/u_clock_buffer/Y``) and shares the
-tree of ``clk``, so paths between the two are ordinary synchronous paths. Its
-phase is seen at the boundary only through ``clk_axi_phase``, a registered
-output on ``clk`` that is high in each ``clk`` cycle ending on a rising edge
-of ``clk_axi``. An AXI4-Lite master on ``clk`` must launch and sample on the
+``clk_axi`` never appears at a port. It is ``clk`` passed through a clock
+gate whose enable register alternates every cycle, and it is declared on the
+output of the clock buffer after the gate
+(``u_clock_divider/u_clock_buffer/Y``) with the edges 1, 2 and 5 of ``clk``,
+high for the high phase of ``clk``. It shares the tree of ``clk``, so paths
+between the two are ordinary synchronous paths, and both rise in the same
+step of a zero-delay simulation. Its phase is seen at the boundary only
+through ``clk_axi_phase``, the gate's enable register on ``clk``, which is high
+in each ``clk`` cycle ending on a rising edge of ``clk_axi``. An AXI4-Lite master on ``clk`` must launch and sample on the
 ``clk`` edges that end such a cycle, because on the other edges it would have
 714 ps against a port budget of 786 ps. The phase keeps running through a
 reset of ``rst_n`` or ``axi_rst_n`` alone. While both are asserted the divider
-may be held, and ``clk_axi`` then follows ``clk`` through a clock gate, so the
-phase is high in every cycle. The constraints stop ``clk`` at that gate's
-output (``u_clock_divider/u_reset_gate``), because the gated path carries only
-the AXI4-Lite registers' reset.
+may be held, and the gate is then held open, so ``clk_axi`` follows ``clk`` and
+the phase is high in every cycle.
 
 ``clk_ref`` is asynchronous to ``clk``. It crosses to ``clk_axi`` only through
 the sensor window's request and acknowledge handshake with two-flop
@@ -593,11 +594,3 @@ and the others come from analysis of the design and its flow.
      - The lane's vertex port keeps a window of about 18 ps between the two
        checks. Paths through an SRAM are estimates, since the SRAM timing
        views are typical only.
-   * - ``clk_axi`` in zero-delay simulation
-     - first AXI4-Lite request after a reset taken at the sixth or seventh
-       ``clk`` edge after the release in simulation, against the seventh or
-       eighth in the layout
-     - ``clk_axi`` rises a delta cycle after ``clk``, so at an edge where both
-       rise the ``clk_axi`` registers take the new value of ``clk`` registers,
-       where the layout gives them the old one. No other function has been
-       checked for this difference.

@@ -84,7 +84,7 @@ launches and samples on the ``clk`` edges that end a cycle in which
 ``rst_n`` or ``axi_rst_n`` alone. While both are asserted the divider may be
 held, and ``clk_axi`` then follows ``clk``, so ``clk_axi_phase`` is high in
 every cycle. The AXI4-Lite outputs are low from the ninth ``clk`` edge of the
-power-on reset on.
+power-on reset on, and ``clk_axi_phase`` is defined from then on.
 
 3.2 Descriptor port
 -------------------
@@ -215,15 +215,6 @@ leaves reset later, because it first takes the reset on two rising edges of
 the divided ``clk_axi``. A request that waits at the port is then taken at the second
 rising edge of ``clk_axi`` after the edge at which the logic leaves reset,
 which is the seventh or eighth ``clk`` edge after the release.
-
-Note that in a zero-delay simulation ``clk_axi`` rises a delta cycle after
-``clk``, so at an edge where both rise the ``clk_axi`` registers take the new
-values of ``clk`` registers, where the layout (and timing analysis) gives them
-the old ones. When the AXI logic leaves reset at such an edge, a simulation
-therefore takes the first request one ``clk_axi`` cycle earlier, at the sixth
-or seventh ``clk`` edge after the release, and it reads the ``clk``-domain
-counters and status one cycle earlier too. Checks of these paths must allow
-that cycle.
 
 Addresses are word aligned, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``
 are ignored. A read of an address outside the register map answers SLVERR with

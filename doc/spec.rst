@@ -569,28 +569,31 @@ bounded by a maximum delay of one ``clk_axi`` period (1,428 ps in ``func`` and
 bounded by 714 ps into the catch flop. The reset ports are bounded by one core
 period in the same way.
 
-The divider is a toggle flop on ``clk`` followed by an OR gate and a buffer,
-on whose output ``clk_axi`` is declared. The registered output
+The divider is a clock gate on ``clk`` followed by a buffer, on whose output
+``clk_axi`` is declared as a clock generated from ``clk`` with its edges 1, 2
+and 5. It rises with every second rising edge of ``clk`` and is high for the
+high phase of ``clk``, a 25% duty cycle. The gate's enable register on ``clk``
+alternates every cycle and drives ``clk_axi_phase`` directly, so
 ``clk_axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of
-``clk_axi``, which is the only view of the divided clock's phase at the ports.
-The toggle flop is held low only while both ``rst_n`` and ``axi_rst_n`` are
-asserted, and only after the AXI logic has had its synchronous reset for at
-least two ``clk_axi`` edges. A reset of either domain alone therefore leaves
-``clk_axi`` and its phase running.
+``clk_axi``. It is the only view of the divided clock's phase at the ports.
+Because ``clk_axi`` is ``clk`` passed through a gate, both clocks rise in the
+same simulation step, and a register on ``clk_axi`` takes the value that a
+``clk`` register held before the common edge, in zero-delay simulation as in
+the layout.
 
-While the toggle flop is held, a clock gate feeds ``clk`` into the OR gate, so
-``clk_axi`` runs at the ``clk`` rate and ``clk_axi_phase`` is high in every
-cycle. The gate opens one cycle after the toggle flop is loaded low, and its
-last pulse comes one cycle before the toggle flop's first rising edge, so the
-two sources never overlap. The gated path is not timed, and ``clk`` is stopped
-at the gate's output in the constraints of both modes. Paths between ``clk``
-and ``clk_axi`` are timed at one ``clk`` period in any case, so only paths from
-``clk_axi`` to ``clk_axi`` run faster than they are timed. They carry constant
+The enable is held at 1 while both ``rst_n`` and ``axi_rst_n`` are asserted,
+and only after the AXI logic has had its synchronous reset for at least two
+``clk_axi`` edges. ``clk_axi`` then runs at the ``clk`` rate and
+``clk_axi_phase`` is high in every cycle. The hold ends at the sixth ``clk``
+edge after the first of the two resets is released, and the phase alternates
+from the seventh. A reset of either domain alone therefore leaves ``clk_axi``
+and its phase running. Paths between ``clk`` and ``clk_axi`` are timed at one
+``clk`` period in any case, so only paths from ``clk_axi`` to ``clk_axi`` run
+faster than they are timed while the enable is held. They carry constant
 values, because the hold needs the AXI logic in reset and the AXI logic leaves
-reset only after two divided edges. Every ``clk_axi`` register is therefore
-held in its synchronous reset while the gate is open. The registers without
-a reset sit behind clock gates whose enables come from reset registers, and
-the synchronizers on ``clk_axi`` take asynchronous inputs in any case.
+reset only after two divided edges. The registers without a reset sit behind
+clock gates whose enables come from reset registers, and the synchronizers on
+``clk_axi`` take asynchronous inputs in any case.
 
 8. Resets
 =========
@@ -610,11 +613,14 @@ top register as their ``rst_n`` port, which is timed like any other port.
 At power-up all three resets are asserted together, with ``rst_n`` and
 ``axi_rst_n`` held for at least 8 ``clk`` cycles. The registers that time the
 divider's hold power up in any state, but ``clk_axi`` runs through the whole
-reset, divided before the hold and at the ``clk`` rate during it. The AXI
-registers therefore take their reset a few ``clk`` edges in. In a four-state
-simulation, where the toggle flop is unknown until the hold, the AXI outputs
-are low from the ninth ``clk`` edge of the power-on reset. After a reset of
-the minimum length the AXI logic leaves reset at about the seventeenth, so no
+reset, since from any state the enable is high at least every second cycle,
+and at the ``clk`` rate during the hold. The AXI registers therefore take
+their reset a few ``clk`` edges in. In a four-state simulation the enable is
+unknown until the hold, so ``clk_axi`` pulses to an unknown value on every
+``clk`` edge and the simulator takes each pulse as a rising edge. The AXI
+outputs are then low from the fourth ``clk`` edge of the power-on reset, and
+``clk_axi_phase`` is known after the ninth. After a reset of the minimum
+length the AXI logic leaves reset at about the seventeenth edge, so no
 transfer can be taken before its outputs are defined.
 
 After a release, the logic leaves reset with the delays below.
@@ -678,7 +684,9 @@ Every flop is on a scan chain except the synchronizers' first stages, the
 reset synchronizers, the alarm's catch flop and the divider. ASAP7 scan flops
 have no asynchronous reset, so all registers outside the reset synchronizers
 and the catch flop have synchronous resets. Clock gates are ICG cells behind
-``clock_gate``, with the test enable on ``scan_en``. Chains never mix clocks,
+``clock_gate``, with the test enable on ``scan_en``, except the divider's
+gate, whose test enable is tied low. With ``scan_en`` on it, ``clk_axi`` would
+shift at the 200 MHz of ``clk`` against the 10 ns that ``shift`` gives it. Chains never mix clocks,
 and each chain's ports are timed on its own clock in ``shift``. The chains are
 listed below.
 

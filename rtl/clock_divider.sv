@@ -1,5 +1,5 @@
 //------------------------------------------------------------------------------
-// clock_divider.sv  Divide-by-two clock with phase output
+// clock_divider.sv  Divide-by-two clock gate with phase output
 //------------------------------------------------------------------------------
 module clock_divider (
   input  logic clk,
@@ -10,57 +10,35 @@ module clock_divider (
 );
 
   logic stop_q;
-  logic pass_q;
-  logic divided_q;
-  logic divided_d;
-  logic phase_q;
-  logic passed_clk;
-  logic merged_clk;
+  logic enable_q;
+  logic gated_clk;
 
-  // Toggle flop
-  assign divided_d = stop_q ? 1'b0 : ~divided_q;
-
-  // The gate that passes clk opens one cycle after the toggle flop is loaded
-  // low and closes as soon as stop_q falls, so its pulses never overlap a high
-  // phase of the toggle flop.
+  // Gate enable
+  // The enable alternates every cycle, so the gate passes every second rising
+  // edge of clk. While both domains are in reset it is held open, so that the
+  // registers on clk_div take their synchronous reset on every clk edge.
   always_ff @(posedge clk) begin
-    stop_q    <= stop;
-    pass_q    <= stop & stop_q;
-    divided_q <= divided_d;
+    stop_q   <= stop;
+    enable_q <= stop_q | ~enable_q;
   end
 
-  // Phase of the next cycle
-  // The cycle after this edge ends on a rising edge of clk_div when the toggle
-  // flop is loaded low now and stop_q is loaded low now, or when the gate is
-  // opened now.
-  always_ff @(posedge clk) begin
-    phase_q <= (~divided_d & ~stop) | (stop & stop_q);
-  end
-
-  assign phase   = phase_q;
+  assign phase   = enable_q;
   assign stopped = stop_q;
 
-  // Clock while stopped
-  // While the toggle flop is held, clk itself drives clk_div, so that the
-  // registers on clk_div take their synchronous reset in a reset of both
-  // domains, power-up included.
-  clock_gate u_reset_gate (
+  // clk_div rises on the same edge of clk as the registers on clk, so the
+  // registers on both clocks see the same values at every common edge, in
+  // zero-delay simulation as in the layout.
+  clock_gate u_gate (
     .clk         (clk),
-    .enable      (pass_q),
+    .enable      (enable_q),
     .test_enable (1'b0),
-    .gated_clk   (passed_clk)
-  );
-
-  OR2x2_ASAP7_75t_R u_clock_merge (
-    .A (divided_q),
-    .B (passed_clk),
-    .Y (merged_clk)
+    .gated_clk   (gated_clk)
   );
 
   // Clock buffer
   // The divided clock is declared on this buffer's output pin.
   BUFx4_ASAP7_75t_R u_clock_buffer (
-    .A (merged_clk),
+    .A (gated_clk),
     .Y (clk_div)
   );
 

@@ -1,5 +1,5 @@
 //------------------------------------------------------------------------------
-// top_reset.sv  Reset synchronizers and divider stop control
+// top_reset.sv  Reset synchronizers and divider hold control
 //------------------------------------------------------------------------------
 module top_reset (
   input  logic       clk,
@@ -55,9 +55,8 @@ module top_reset (
   logic       axi_q;
   logic [1:0] axi_edges_q;
 
-  // The synchronizer and its pair run on clk, which is clk_axi's source and
-  // never stops. On clk_axi the release of axi_rst_n could not be seen while
-  // the divider is stopped, so clk_axi would stay stopped until rst_n ends.
+  // The synchronizer and its pair run on clk, because they time the
+  // divider's hold, which must follow the release whatever clk_axi is doing.
   reset_synchronizer u_axi_reset_sync (
     .clk        (clk),
     .rst_n      (axi_rst_n),
@@ -66,9 +65,9 @@ module top_reset (
   );
 
   // The AXI logic leaves reset only after it has taken the reset on two
-  // rising edges of clk_axi, counted afresh whenever the divider stops.
-  // This also covers power-up, when the divider may stop before clk_axi has
-  // ever run.
+  // rising edges of clk_axi, counted afresh whenever the divider is held.
+  // This also covers power-up, when the divider may be held before clk_axi
+  // has ever run.
   always_ff @(posedge clk) begin
     axi_stage_q <= axi_sync_n;
     axi_q       <= axi_stage_q && (axi_q || axi_edges_q == 2'd2);
@@ -103,11 +102,11 @@ module top_reset (
   assign ref_logic_rst_n = ref_q;
 
   //----------------------------------------------------------------------------
-  // Divider stop
+  // Divider hold
   //----------------------------------------------------------------------------
   // Five clk cycles with the AXI reset asserted give the AXI registers their
   // reset on at least four clk edges, two of them rising edges of clk_axi,
-  // before the divider stops. The divider never stops in test mode.
+  // before the divider's gate is held open. It is never held in test mode.
   logic [4:0] axi_reset_age_q;
 
   always_ff @(posedge clk) begin

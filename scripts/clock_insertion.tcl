@@ -47,10 +47,9 @@ proc rise_arrivals {pin} {
   return $found
 }
 
-# The register that drives a generated clock (the divider's toggle flop) is
-# tapped early on purpose, so that the divided clock's sinks land with the
-# others. It is the root of that clock and not a sink, so it is held to its
-# clock's latency limit but left out of the skew.
+# A register that drives a generated clock is the root of that clock and not
+# a sink, so it is held to its clock's latency limit but left out of the
+# skew. The divider is a clock gate, so this design has none.
 set roots {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue

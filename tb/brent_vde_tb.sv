@@ -729,16 +729,14 @@ module brent_vde_tb;
   end
 
   // The AXI logic leaves reset at the fourth clk edge that sees axi_rst_n high
-  // (C4), and a waiting request is taken at the second rising clk_axi edge after
-  // it (C7 or C8). A zero-delay simulation may take it one clk_axi cycle earlier,
-  // because its clk_axi registers see clk registers' new values at a shared edge.
-  // C6 and C7 are seen there, so C6 to C8 pass.
+  // (C4). A waiting request is taken at the second rising clk_axi edge after
+  // that, which is C8 when C4 is a clk_axi edge and C7 otherwise.
   task automatic check_first_accept(longint unsigned release_edge);
     longint unsigned edges;
     edges = u_axi.read_accept_edge - release_edge;
     $display("first read after axi_rst_n release taken at C%0d", edges + 1);
-    if (edges < 5 || edges > 7) begin
-      fail($sformatf("first read after axi_rst_n release taken at C%0d, not C6 to C8", edges + 1));
+    if (edges < 6 || edges > 7) begin
+      fail($sformatf("first read after axi_rst_n release taken at C%0d, not C7 or C8", edges + 1));
     end
   endtask
 

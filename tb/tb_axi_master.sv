@@ -30,8 +30,8 @@ module tb_axi_master (
 
   // The divided clock is not a port. Every clk_axi rising edge is a clk rising
   // edge whose preceding cycle has clk_axi_phase high, so the master samples at
-  // the clk falling edge before such an edge and drives at the falling edge after
-  // it, which keeps the bench clear of the divider's delta-cycle delay.
+  // the clk falling edge before such an edge and drives at the falling edge
+  // after it.
 
   bit              checks_enabled     = 0;
   int unsigned     response_ready_pct = 100;

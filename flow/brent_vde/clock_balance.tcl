@@ -6,9 +6,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set ::delay_cell BUFx4f_ASAP7_75t_SL
-set ::hold_cell  BUFx2_ASAP7_75t_R
 set tolerance    8.0
-set hold_margin  15.0
 
 source $::env(PROJECT_ROOT)/flow/brent_vde/clock_measure.tcl
 
@@ -70,63 +68,6 @@ for {set round 0} {$round < 40} {incr round} {
     add_delay clock_divider
     estimate_parasitics -placement
 }
-
-#----------------------------------------------------------------------
-# Divider data
-#----------------------------------------------------------------------
-# The toggle flop is clocked about 300 ps ahead of the clk flops, so its
-# path into the phase flop misses hold by far. Its data loads are split
-# off the cells that form clk_axi and delayed here. Left to the timing
-# repair, the hold buffers went behind the gate that the phase shares
-# with the reset path, whose setup slack then ran out.
-set divider_buffer ""
-foreach inst [$block getInsts] {
-    if {[string match *u_clock_divider?u_clock_buffer [$inst getName]]} {
-        set divider_buffer $inst
-    }
-}
-set clock_cells [list $divider_buffer]
-set inst [driver_of [$divider_buffer findITerm A]]
-while {$inst ne "" && [$inst findITerm CLK] eq "NULL"} {
-    lappend clock_cells $inst
-    set inst [driver_of [$inst findITerm A]]
-}
-set divider_flop $inst
-
-# Data loads on each net of the clock path, by net
-set data_loads {}
-foreach net [concat [list [[$divider_flop findITerm QN] getNet]] \
-        [lmap inst [lrange $clock_cells 1 end] { [$inst findITerm Y] getNet }]] {
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal] && [$pin getInst] ni $clock_cells} {
-            dict lappend data_loads [$net getName] [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-        }
-    }
-}
-
-proc divider_hold {flop} {
-    set paths [find_timing_paths -from [sta::find_pin [$flop getName]/CLK] -path_delay min -group_path_count 10]
-    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
-}
-
-set data_nets {}
-dict for {net loads} $data_loads {
-    set buffer [insert_buffer -buffer_cell $::hold_cell -load_pins $loads \
-        -buffer_name clock_divider_data -net_name clock_divider_data_net]
-    lappend ::clock_trunk_delays $buffer
-    lappend data_nets [[[$buffer findITerm Y] getNet] getName]
-}
-estimate_parasitics -placement
-set data_delays 0
-while {[llength $data_nets] && [divider_hold $divider_flop] < $hold_margin && $data_delays < 30} {
-    foreach net $data_nets {
-        lappend ::clock_trunk_delays [insert_buffer -buffer_cell $::hold_cell -net $net \
-            -buffer_name clock_divider_data -net_name clock_divider_data_net]
-    }
-    incr data_delays
-    estimate_parasitics -placement
-}
-puts "clock balance: $data_delays delay stages on the divider's data loads, hold [format %.1f [divider_hold $divider_flop]] ps"
 
 detailed_placement
 foreach inst [concat $::clock_trunk_cells $::clock_trunk_delays] {

@@ -94,23 +94,19 @@ set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 lassign [centre [$clock_port getBBox]] trunk_x port_y
 
-# The toggle flop is found back through the inverters ahead of the
-# divider's clock buffer.
+# The divider's clock gate is the only divider cell on the clk branch of
+# its own; its enable register sits on the top taps like any other.
+set divider_gate   ""
 set divider_buffer ""
 foreach inst [$block getInsts] {
-    if {[string match *u_clock_divider?u_clock_buffer [$inst getName]]} {
+    if {[string match *u_clock_divider?u_gate?u_icg [$inst getName]]} {
+        set divider_gate $inst
+    } elseif {[string match *u_clock_divider?u_clock_buffer [$inst getName]]} {
         set divider_buffer $inst
     }
 }
-if {$divider_buffer eq ""} {
-    utl::error FLW 940 "clock trunk: no divider clock buffer"
-}
-set divider_flop [driver_of [$divider_buffer findITerm A]]
-while {$divider_flop ne "" && [$divider_flop findITerm CLK] eq "NULL"} {
-    set divider_flop [driver_of [$divider_flop findITerm A]]
-}
-if {$divider_flop eq ""} {
-    utl::error FLW 941 "clock trunk: no toggle flop behind the divider clock buffer"
+if {$divider_gate eq "" || $divider_buffer eq ""} {
+    utl::error FLW 941 "clock trunk: no divider clock gate or clock buffer"
 }
 
 set lane_pins    {}
@@ -124,14 +120,14 @@ foreach pin [$clock_net getITerms] {
         lappend lane_pins $pin
     } elseif {$master eq "vde_setup"} {
         lappend setup_pins $pin
-    } elseif {$inst eq $divider_flop} {
+    } elseif {$inst eq $divider_gate} {
         lappend divider_pins $pin
     } else {
         lappend top_pins $pin
     }
 }
 if {[llength $lane_pins] != 4 || [llength $setup_pins] != 1 || [llength $divider_pins] != 1} {
-    utl::error FLW 942 "clock trunk: expected four lane pins, one setup pin and the divider flop on clk"
+    utl::error FLW 942 "clock trunk: expected four lane pins, one setup pin and the divider gate on clk"
 }
 
 #----------------------------------------------------------------------
@@ -220,9 +216,9 @@ move_loads $setup_pins $net
 #----------------------------------------------------------------------
 # Divider branch
 #----------------------------------------------------------------------
-# The divider flop is clocked off the foot of the trunk, ahead of the
+# The divider gate is clocked off the foot of the trunk, ahead of the
 # hub, so that clk_axi and its tree can arrive with the clk registers.
-lassign [$divider_flop getLocation] divider_x divider_y
+lassign [$divider_gate getLocation] divider_x divider_y
 set net [add_branch clock_divider $root_net [list [list [um $divider_x] [um $divider_y]]]]
 move_loads $divider_pins $net
 

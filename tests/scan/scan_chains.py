@@ -17,6 +17,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+# clk_axi is clk gated on every second pulse; its buffer is the root of its own chain.
+DIVIDED_CLOCK = re.compile(r"u_clock_divider.u_clock_buffer$")
 FIRST_STAGE = re.compile(r"_sync[./]stage1_q")
 
 KEYWORDS_SKIPPED = {"logic", "wire", "reg", "signed", "unsigned", "var", "tri"}
@@ -396,6 +398,9 @@ class Walker:
                 continue
             instance, pin = driver
             master = level.module.instances[instance][0]
+            if DIVIDED_CLOCK.search(plain(instance)):
+                root = ("net", (net,), f"{plain(instance)}/{pin}")
+                break
             if BUFFER.match(master) and pin == "Y":
                 net = level.pin_net(instance, "A")
             elif INVERTER.match(master) and pin == "Y":
