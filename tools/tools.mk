@@ -24,6 +24,9 @@ PNR_CMD           = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # Repair rounds of the layout tool's own, sourced by the repair stage
 PNR_ROUTE_REPAIR := tools/hooks/route_repair.tcl
 
+# Abstract of a routed block, sourced by the views stage
+PNR_ABSTRACT     := tools/hooks/abstract.tcl
+
 # Variables of the layout tool's own, passed to every layout stage. The top
 # meets its port paths into the merges only at the higher effort.
 PNR_EFFORT_brent_vde := high
