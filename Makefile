@@ -252,7 +252,7 @@ VIEW_SDC     ?= $(LEVEL_SDC_FUNC)
 
 views: $(STAMPS)/views.stamp
 $(STAMPS)/views.stamp: $(STAMPS)/final.stamp FORCE
-	flow/common/stage.sh $@ $(VIEW_SOURCE) $(LEVEL_SDC_FUNC) flow/common/views.tcl -- \
+	flow/common/stage.sh $@ $(VIEW_SOURCE) $(LEVEL_SDC_FUNC) flow/common/views.tcl $(PNR_ABSTRACT) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-views
 
 .PHONY: run-views
@@ -260,7 +260,7 @@ run-views:
 	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
 	$(foreach corner,$(VIEW_CORNERS), \
 	  SDC_FOR_VIEWS=1 LEVEL_SDC=$(VIEW_SDC) ODB_FILE=$(VIEW_SOURCE) \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) LEVEL_TOP=$(LEVEL_TOP) ABSTRACT_HOOK=$(PNR_ABSTRACT) \
 	  LIB_FILES='$(call std_libs,$(corner)) $(call macro_libs,$(corner))' \
 	  $(PNR_CMD) flow/common/views.tcl > $(VIEW_LOGS)/views_$(corner).log &&) true
 

@@ -31,10 +31,9 @@ write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
 #==============================================================================
 # Abstract
 #==============================================================================
-# The abstract is the same at every corner, so it is written once. Shapes
-# within 1 um of the edge are kept as drawn and the inside is closed. A
-# blanket obstruction of every used layer covers the M5 pins, and the top's
-# router then finds no access to them.
+# The abstract is the same at every corner, so it is written once, by the
+# router's own hook, which keeps the pins open at the edge.
 if {$corner eq "tt"} {
-  write_abstract_lef -edge_detail 1 $folder/$name.lef
+  set ::abstract_file $folder/$name.lef
+  source $::env(ABSTRACT_HOOK)
 }
