@@ -804,28 +804,45 @@ SRAM stack fits. The lane's three SRAMs stand flush on its right edge, centered
 in height, with their pins facing west.
 
 The setup partition is exactly as tall as the lane array, 421.32 um with the
-trial lanes. At that height the planned bank position leaves logic south of
-the banks, and its nets must cross the bank band, where only the crossbar
-channel and M5 and M6 over the SRAMs are free. The trial layouts measured
-this at global route, as below.
+trial lanes. At the requirement's 62% it would be 48.2 um wide. The queue stack
+(142.6 um) and the two bank columns (171.2 um) then leave only 107 um of the
+height free across the whole width, about 5,200 um² against the 6,000 um² of
+placed cells, and the rest of the free area lies in the 14 um strips beside
+the queue and between the bank columns. The logic that must go into the strip
+beside the queue runs north and south there, across the pin edges of the
+queue SRAMs, and the global route overflowed in that strip in every
+arrangement tried. The trial layouts measured the arrangements at global
+route, as below (overflow in tracks where the route gave up, edges in run
+r04).
 
-========== ===================== ================ =========================
-Width      Line buffer           Overflow         Result
-========== ===================== ================ =========================
-48.2 um    35 um south of C      201,505 edges    fails
-60.0 um    35 um south of C      60,437 edges     fails
-64.2 um    35 um south of C      19,034 edges     fails
-48.2 um    south end             28,560 edges     fails
-60.0 um    south end             172 edges        routes
-========== ===================== ================ =========================
+========== ====================================================== ================ =========================
+Width      Arrangement                                            Overflow         Result
+========== ====================================================== ================ =========================
+48.2 um    banks 35 um south of C                                 201,505 edges    fails
+60.0 um    banks 35 um south of C                                 60,437 edges     fails
+64.2 um    banks 35 um south of C                                 19,034 edges     fails
+48.2 um    banks at the south end, queue at the north end         18,216 tracks    fails
+48.2 um    as above, 19 um gaps between the queue SRAMs           41,296 tracks    fails
+48.2 um    as above, read pins of two queue SRAMs facing a gap    36,384 tracks    fails
+48.2 um    south end, strip beside the queue held to 40 to 50%    37,515 tracks    fails
+48.2 um    south end, east port region 6 um wide                  28,381 tracks    fails
+48.2 um    as above, strip beside the queue held to 60%           38,830 tracks    fails
+52.0 um    south end, east port region 6 um wide                  9 edges short    fails in detailed routing
+55.0 um    south end, east port region 6 um wide                  none             routes, setup -1.4 ps
+56.0 um    south end, east port region 6 um wide                  none             routes, setup +0.1 ps
+========== ====================================================== ================ =========================
 
-The banks therefore stand at the south end, and the partition is at least
-60 um wide. The queue SRAMs stay at the north end on the east edge. The bank
-read of cycle 1 now spans up to about 210 um, from the farthest bank to the
-east pins at channel C, and placement meets timing on it with about 24 ps to
-spare. The 289 east port registers are held within 20 um of their pins. The
-width of 60 um gives about 43% utilization after placement, which misses the
-requirement's 62% start (48 um), because that outline does not route.
+The banks therefore stand at the south end and the queue SRAMs at the north
+end on the east edge, and the partition is 56.16 um wide (at least 56 um,
+snapped to four sites), the narrowest outline that routed and met timing
+(run r12). The bank read of cycle 1 spans up to
+about 210 um, from the farthest bank to the east pins at channel C. The east
+port registers are held within 6 um of their pins. The placer keeps a region
+that holds cells closed to all others, so the 20 um region of the earlier
+layouts lay mostly empty and took an eighth of the free area at 48.2 um. The
+partition's utilization is 44.8% at the floorplan, which misses the
+requirement's 62% start, and its outline (23,661 um²) misses the die-area
+goal of 20,310 um² by 16.5%.
 
 The top's width is the sum of strip G, the setup partition, channel A, two
 lanes, channel B and strip F (5 + 60 + 12 + 115 + 12 + 115 + 12 = 331 um).

@@ -15,14 +15,17 @@ LEVEL_MACROS    := fakeram7_64x256 fakeram_256x64
 LEVEL_BLACKBOX  :=
 
 # The block spans the top's west column: two lanes and channel C (12 um). Its
-# width comes from the cell area at 62%, but at least 60 um: narrower blocks
-# overflowed in global routing in the 26 um channels in front of the queue
-# and between the bank columns, which carry all SRAM pins. The lane outline
-# is read when the floorplan stage runs, and made first if it is missing.
+# width comes from the cell area at 62%, but at least 56 um. At 62% (48.2 um)
+# only 107 um of the height is free across the whole width, the rest lies in
+# the 14 um strips beside the queue and between the bank columns, and the
+# logic that must go there overflowed in global routing beside the queue in
+# every arrangement tried (runs r04 and r12). 55 um routed and missed setup
+# by 1.4 ps. The lane outline is read when the floorplan stage runs, and made
+# first if it is missing.
 LANE_OUTLINE  := build/vde_lane/outline.mk
 LANE_HEIGHT    = $(shell awk '/^export DIE_AREA/ {print $$7}' $(LANE_OUTLINE))
 LEVEL_OUTLINE  = --utilization 0.62 --height $(shell echo "2 * $(LANE_HEIGHT) + 12" | bc) \
-                 --min-width 60.0
+                 --min-width 56.0
 
 $(STAMPS)/floorplan.stamp: $(LANE_OUTLINE)
 $(LANE_OUTLINE):
@@ -38,3 +41,7 @@ LEVEL_CTS_INPUTS       := flow/vde_setup/cts.mk
 # The scan enable's tree came 3 ps over the 180 ps slew limit at one clock
 # gate at sign-off after routing, so its repair keeps 10% in hand.
 REPAIR_SLEW_MARGIN := 10
+
+# At 56 um the feed outputs ended 1.1 ps short of their budget with the
+# usual 2 ps of setup margin in the repair, and +0.1 ps with 6 ps.
+REPAIR_SETUP_MARGIN := 6

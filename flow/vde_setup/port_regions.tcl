@@ -11,7 +11,10 @@ set east      [expr {double([$core xMax]) / $dbu}]
 
 # The feed, credit and scheduler registers have a quarter of the period to
 # their pins at channel C, and their other loads would draw them far along
-# this tall block. They are held within 20 um of the pins.
+# this tall block. They are held within 6 um of the pins. The placer keeps a
+# region that holds cells closed to all others, so a wider one lay mostly
+# empty: at 20 um it held 234 flops (82 um2) in 1,200 um2, an eighth of the
+# free area of a 48 um block.
 port_register_region east_ports \
   {feed* credit*_valid sched_* stale_drop} \
-  [list [list [expr {$east - 20.0}] [expr {$channel_c - 30.0}] $east [expr {$channel_c + 30.0}]]]
+  [list [list [expr {$east - 6.0}] [expr {$channel_c - 30.0}] $east [expr {$channel_c + 30.0}]]]
