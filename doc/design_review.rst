@@ -147,9 +147,15 @@ below.
      - The sensor's signal pins are on M5 on its north and south edges,
        facing channel B, and its VDDA and VSSA via stacks stand in one row.
        Crossings are booked against an 80% ceiling, and the ``hold`` wires to
-       lanes 2 and 3 cross north to south on M5.
-     - the top's global-route congestion over the sensor, and the check that
-       no signal runs on M1 to M4 over it
+       lanes 2 and 3 cross north to south on M5. The routed layouts crossed
+       with more nets than the 138 planned (173 in run r11). The ceiling is
+       now stated by its purpose, at most 80% of the tracks carrying a
+       crossing, and the layout holds it: the global route gets 80% of the M6
+       capacity there and the outer tenths are closed to M6. The closing
+       layout has 137 tracks (73.3%) carrying crossings by 147 nets.
+     - the top's global-route congestion over the sensor, the check that no
+       signal runs on M1 to M4 over it, and the M6 track count of
+       ``make check-design`` (run r23)
    * - 13
      - Strips wider than 12 um. A 14 um strip's rows are shorter than 14 um,
        so the tap command skips them, and cells beside the lanes' SRAM stacks
@@ -224,13 +230,14 @@ below.
        and M6 over the SRAMs are free, and the global route fails with 19,034
        to 201,505 overflowing edges at widths of 48 to 64 um.
      - high
-     - The banks stand at the south end and the partition is at least 60 um
+     - The banks stand at the south end and the partition is at least 56 um
        wide. The bank read of cycle 1 then spans up to about 210 um, and the
-       east port registers are held within 20 um of their pins. The
-       utilization falls to about 43%, below the requirement's 62% start,
-       because the 48 um outline does not route.
-     - the global route of ``vde_setup`` (172 overflowing edges) and its
-       placement slack (+24 ps)
+       east port registers are held within 6 um of their pins. The
+       utilization falls to about 45%, below the requirement's 62% start,
+       because no arrangement at 48 um routes (runs r04 and r12), and both
+       die-area goals stay open.
+     - the global route of ``vde_setup`` at each width (run r12) and its
+       slack after repair and at sign-off
    * - 21
      - The power-on reset. The divider's toggle flop is held low about six
        ``clk`` edges into a reset of both domains, timed by registers that

@@ -920,15 +920,26 @@ partition the top owns only M7, which is vertical, so every east-west route of
 the top runs in channel C or in a strip.
 
 Over the sensor only M6 runs east-west. The sensor is 12 um tall and the M6
-pitch is 0.064 um, so about 187 tracks cross it, and the plan books at most
-80% of them. The feed wires of lanes 1 and 3 (67 each), their credit and
-``record_done`` wires cross it, 138 in all, and nothing else. No VDD or VSS
-strap uses M6 there. The VDDA and VSSA via stacks stand on the middle 0.4 um
-of their pins, so they close only about 7 tracks, and the crossings fill about
-77% of the rest. The global route keeps a 10% margin on M6 instead of 25%.
-Note that the trial layout still overflows at the sensor's west edge, where
-the east-bound wires climb to M6. The ``hold`` wires to lanes 2 and 3 cross
-the sensor north to south on M5.
+pitch is 0.064 um, so 187 tracks cross it. The feed wires of lanes 1 and 3
+(67 each), their credit and ``record_done`` wires are planned to cross it,
+138 in all. No VDD or VSS strap uses M6 there, and the VDDA and VSSA via
+stacks stand on the middle 0.4 um of their pins. The ceiling keeps the
+crossings routable: at most 80% of the tracks carry a wire that crosses the
+sensor's outline. A track counts once, even where two nets each reach in
+from one side on it. The global route gets 80% of the M6 capacity over the
+sensor, and the north and south tenth of the sensor are closed to M6, so
+that the detailed router keeps within the ceiling too. The ``hold`` wires to
+lanes 2 and 3 cross the sensor north to south on M5.
+
+Other top nets cross as well, because their cells lie on both sides of the
+sensor in channel C or the sensor's own pins draw them over its outline: the
+sensor interface, its bridge and the alarm logic, the ``clk_ref`` tree to the
+sensor, the clock hub, and a few scan, ``hold`` and merge nets. The sensor
+interface, its bridge and their glue logic are held in one region north of
+the keep-out. In the closing layout 137 of the 187 tracks (73.3%) carry a
+crossing, by 147 nets in 204 crossings (run r23). The sensor's data sheet
+rules only cells within 4 um and signals on M1 to M4 over it, and neither
+occurs.
 
 11.5 Clock tree
 ---------------

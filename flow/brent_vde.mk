@@ -83,7 +83,7 @@ LEVEL_PLACE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/regions.tcl \
 LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG) flow/brent_vde/clock_trunk.tcl \
                           flow/brent_vde/clock_balance.tcl flow/brent_vde/clock_post.tcl \
                           $(call partition_libs,ss)
-LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl
+LEVEL_ROUTE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/fastroute.tcl flow/brent_vde/sensor_route.tcl
 LEVEL_FINAL_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/final_report_pre.tcl $(LANE_GDS) $(SETUP_GDS)
 
 # Bump positions for the sign-off's static IR drop, written by the grid step.

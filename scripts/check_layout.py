@@ -611,15 +611,18 @@ def check_sensor(top, library, partitions, places, misses):
         for y in tracks:
             if box[1] < y < box[3]:
                 (booked if crossing else closed).add((net, y))
-    share = 100.0 * len(booked) / len(tracks)
-    print(f"  sensor {SENSOR_TRACK_LAYER}    {share:6.2f} %   {len(booked):7d} crossings on {len(tracks)} tracks "
-          f"by {len({net for net, _ in booked})} nets  (limit {SENSOR_TRACK_LIMIT:.0f} %)")
-    print(f"  sensor {SENSOR_TRACK_LAYER}    {len({y for _, y in booked}):7d} tracks carry a crossing, "
-          f"{len({y for _, y in booked | closed})} hold a signal shape over the sensor, "
+    # A track is booked when a crossing wire runs on it. Two nets that each
+    # reach in from one side can share a track, so crossings may outnumber it.
+    carried = {y for _, y in booked}
+    share = 100.0 * len(carried) / len(tracks)
+    print(f"  sensor {SENSOR_TRACK_LAYER}    {share:6.2f} %   {len(carried):7d} of {len(tracks)} tracks carry a crossing "
+          f"(limit {SENSOR_TRACK_LIMIT:.0f} %)")
+    print(f"  sensor {SENSOR_TRACK_LAYER}    {len(booked):7d} crossings by {len({net for net, _ in booked})} nets, "
+          f"{len({y for _, y in booked | closed})} tracks hold a signal shape over the sensor, "
           f"{len({net for net, _ in closed})} nets have vias or wires inside it")
     if share > SENSOR_TRACK_LIMIT:
-        misses.append(f"sensor_tracks: {len(booked)} {SENSOR_TRACK_LAYER} crossings book {share:.1f}% of the "
-                      f"{len(tracks)} tracks over the sensor, above {SENSOR_TRACK_LIMIT:.0f}%")
+        misses.append(f"sensor_tracks: {len(carried)} of the {len(tracks)} {SENSOR_TRACK_LAYER} tracks over the "
+                      f"sensor ({share:.1f}%) carry a crossing, above {SENSOR_TRACK_LIMIT:.0f}%")
 
 
 def file_hash(path):

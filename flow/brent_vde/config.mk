@@ -54,6 +54,7 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/brent_vde/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/brent_vde/sensor_route.tcl
 
 #==============================================================================
 # Placement

@@ -53,7 +53,7 @@ for lane in 0 1 2 3; do
   expect design.log $design_status "sensor: 1 cells of u_lane$lane within 4 um .*u_lane$lane/corner_buffer"
 done
 expect design.log $design_status "sensor: 1 signal shapes on M1 to M4 .*across_m3 on M3"
-expect design.log $design_status "sensor_tracks: 5 M6 crossings book 83.3% of the 6 tracks"
+expect design.log $design_status "sensor_tracks: 5 of the 6 M6 tracks over the sensor \(83.3%\) carry a crossing"
 expect design.log $design_status "ir: VDD drops 2.100% in the top and 1.000% in vde_lane"
 expect design.log $design_status "ir: no drop figure for VSS at vde_setup"
 expect design.log $design_status "ir: VDDA drops 2.300%"
