@@ -29,8 +29,16 @@ r10    vde_setup, repair, sign-off  final       +3.7        0          +5.0 (FF)
 r11    vde_lane, full sign-off      final       +0.7        0          +0.6 (FF)    0           0           89,391 cells
 r11    vde_setup, full sign-off     final       +5.9        0          +4.8 (FF)    0           0           43,588 cells
 r11    brent_vde, full sign-off     final       +3.0        0          +12.1 (FF)   0           0           21,270 cells
+r12    vde_setup, 48.2 um, 6 ways   global rt   n/a         n/a        n/a          18,216+     n/a         n/a
+r12    vde_setup, 56.16 um          final       +0.1 (rep)  0          +5.2 (FF)    converges   0           23,661 um2
+r12    vde_setup, 56.16 um          sign-off    +3.6        0          +3.1 (FF)    n/a         n/a         timing only
+r13    all levels, closing layouts  final       +7.1 (flat) 0          +0.5 (flat)  converges   0           n/a
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
+r23    brent_vde, sensor M6         repair      +5.7        0          +12.6 (FF)   converges   0           129 tracks
+r23    brent_vde, closing layout    final       +9.6 (rep)  0          +9.5 (FF)    converges   0           156,139 um2
+r23    brent_vde, closing layout    sign-off    +10.0       0          +7.9 (FF)    n/a         n/a         timing only
 r40    brent_vde, AXI reset gate    placement   +15.7       0          +25.9        not run     not run     2,294 cells
+r41    brent_vde, divider gate      repair      +3.5        0          +12.6 (FF)   converges   0           r11 views
 =====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
