@@ -5,58 +5,142 @@
 set -u
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-levels=(vde_lane vde_setup brent_vde)
 STEP_LOGS=build/ci
 . scripts/steps.sh
 
-# Function checks run beside the flow, one level at a time, since the
-# coverage and mutant builds of three levels at once can exhaust memory.
+# Some groups wait on another group's log, so an earlier run's logs go first.
+mkdir -p "$STEP_LOGS"
+rm -f "$STEP_LOGS"/*
+
+#==============================================================================
+# Groups of steps
+#==============================================================================
+make_step() {
+  local name=$1
+  shift
+  step "$name" make --no-print-directory "$@"
+}
+
+#---- Sign-off function checks
+# A level's function checks take up to 22 GB while they build their benches,
+# which is over when the bench check ends. The levels therefore start in turn,
+# each once the one before has ended its bench check and 24 GB are free, or
+# has ended. Above eight jobs, sign-off compiles a third bench at once.
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants,coverage}
-(
-  for level in "${levels[@]}"; do
-    signoff run "signoff/$level.toml" --only "$signoff_checks" -j 5 \
-      --out "build/signoff/$level.function" > "build/ci/signoff_$level.log" 2>&1
-    echo $? > "build/ci/signoff_$level.status"
+
+function_checks() {
+  local level=$1
+  local previous=${2:-}
+  local free_gb
+  while [ -n "$previous" ] && kill -0 "${group_pids[functions_$previous]}" 2> /dev/null; do
+    free_gb=$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)
+    if grep -qE '^[A-Z]+ +bench ' "$STEP_LOGS/function_$previous.log" 2> /dev/null && [ "$free_gb" -ge 24 ]; then
+      break
+    fi
+    sleep 10
   done
-) &
+  step "function_$level" signoff run "signoff/$level.toml" --only "$signoff_checks" -j 8 \
+    --out "build/signoff/$level.function"
+  grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "$STEP_LOGS/function_$level.log" | sed 's/^/      /'
+}
 
-# Reference model and floating-point units
-step model_selftest python3 -m model.selftest tests/cases/unit/*.hex
-step unit_benches tests/unit/run.sh
+#---- Reference model, unit benches and four-state check
+benches() {
+  step model_selftest python3 -m model.selftest tests/cases/unit/*.hex
+  step unit_benches tests/unit/run.sh
+  step four_state tb/check_x.sh
+}
 
-# Layout of every level through detailed routing with its router and slack
-# check, its floorplan, layout and scan checks, and the equivalence of its
-# routed netlist. The partitions go first, since the top is built with their
-# views.
-for level in "${levels[@]}"; do
-  step "flow_$level" make --no-print-directory LEVEL="$level" flow-check
-  step "floorplan_$level" make --no-print-directory LEVEL="$level" check-floorplan
-  step "layout_checks_$level" make --no-print-directory LEVEL="$level" check-layout
-  step "scan_shift_$level" make --no-print-directory LEVEL="$level" scan-shift
-  step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=repaired
-done
-step scan_shift_design make --no-print-directory scan-shift-design
+#---- Flow and checks of one level
+level_checks() {
+  local level=$1
+  make_step "floorplan_$level" LEVEL="$level" check-floorplan
+  make_step "layout_checks_$level" LEVEL="$level" check-layout
+  make_step "scan_shift_$level" LEVEL="$level" scan-shift
+  make_step "equivalence_$level" LEVEL="$level" equiv EQUIV_NETLIST=repaired
+}
 
-# Each of the project's own checks fails on its broken case
-step floorplan_check_fails_on_bad_input make --no-print-directory check-floorplan-case
-step layout_checks_fail_on_bad_input make --no-print-directory check-layout-case
-step scan_shift_fails_on_bad_input make --no-print-directory scan-shift-case
-step flat_checks_fail_on_bad_input make --no-print-directory flat-timing-case
+lane_level() {
+  make_step flow_vde_lane LEVEL=vde_lane flow-check
+  level_checks vde_lane
+}
 
-# Constraints and taps on each placed level
-for level in "${levels[@]}"; do
-  step "early_$level" make --no-print-directory LEVEL="$level" early
-done
+# The setup partition's outline is derived from the lane's, and its make
+# builds the lane's floorplan itself when the lane's outline is missing. Its
+# flow therefore starts once the lane's make has gone on to placement, or
+# has ended, so that two makes never work in the lane's folder at once.
+setup_level() {
+  while ! grep -q 'stamps/place\.stamp' "$STEP_LOGS/flow_vde_lane.log" 2> /dev/null &&
+        kill -0 "${group_pids[lane]}" 2> /dev/null; do
+    sleep 5
+  done
+  make_step flow_vde_setup LEVEL=vde_setup flow-check
+  level_checks vde_setup
+}
 
-# Four-state check of the control outputs after reset
-step four_state tb/check_x.sh
+top_level() {
+  make_step flow_brent_vde LEVEL=brent_vde flow-check
+  level_checks brent_vde
+  make_step early_brent_vde LEVEL=brent_vde early
+}
 
-# Function checks
-wait
-for level in "${levels[@]}"; do
-  step "function_$level" test "$(cat "build/ci/signoff_$level.status" 2>/dev/null)" = 0
-  grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING) |^SIGNOFF|figures:' "build/ci/signoff_$level.log" | sed 's/^/      /'
-done
+#---- Broken cases, which must fail
+broken_cases() {
+  make_step floorplan_check_fails_on_bad_input check-floorplan-case
+  make_step layout_checks_fail_on_bad_input check-layout-case
+  make_step scan_shift_fails_on_bad_input scan-shift-case
+  make_step flat_checks_fail_on_bad_input flat-timing-case
+  step flow_check_fails_on_bad_input tests/cases/flow_check/run.sh
+  make_step integration_tables_fail_on_bad_input integration-tables-case
+}
+
+#---- Clock-domain edges and alarm stop at issue, on the routed netlists
+edge_checks() {
+  local netlists="build/brent_vde/repaired.v build/vde_setup/repaired.v build/vde_lane/repaired.v"
+  make_step edges edges EDGES_NETLISTS="$netlists"
+  make_step edges_fail_on_bad_input edges-case EDGES_NETLISTS="$netlists"
+}
+
+#==============================================================================
+# Schedule
+#==============================================================================
+#---- Function checks, top first
+group functions_brent_vde function_checks brent_vde
+group functions_vde_setup function_checks vde_setup brent_vde
+group functions_vde_lane function_checks vde_lane vde_setup
+
+#---- Benches
+group benches benches
+
+#---- Partitions
+group lane lane_level
+group setup setup_level
+collect benches
+collect lane
+collect setup
+
+#---- Top level and broken cases
+# The top's flow and checks bring the partitions' views up to date with a
+# make of each partition, so no partition step runs beside them. The scan
+# case copies the setup partition's netlist.
+group top top_level
+group broken_cases broken_cases
+collect broken_cases
+collect top
+
+#---- Early sign-off of the partitions, scan shift of the design
+group lane_early make_step early_vde_lane LEVEL=vde_lane early
+group setup_early make_step early_vde_setup LEVEL=vde_setup early
+group design make_step scan_shift_design scan-shift-design
+group edges edge_checks
+collect lane_early
+collect setup_early
+collect design
+collect edges
+
+#---- Function checks
+collect functions_vde_lane
+collect functions_vde_setup
+collect functions_brent_vde
 
 summary

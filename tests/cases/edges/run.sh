@@ -45,19 +45,20 @@ run_case() {
   fi
 }
 
-mkdir -p "$out/old-divider" "$out/gated-divider" "$out/late-hold-1" "$out/late-hold-3"
+mkdir -p "$out/old-divider" "$out/present" "$out/late-hold-1" "$out/late-hold-3"
 run_case old-divider "$netlist_log" "RTL netlist" \
   '^  miss +axi_reset_even\.first_read_status taken at C6'
-run_case gated-divider "$out/old-divider/run/sim.log" "gated-divider old-divider" \
+run_case present "$out/old-divider/run/sim.log" "present old-divider" \
   '^  differs +axi_reset_even\.first_read_status'
 run_case late-hold-1 "$netlist_log" "RTL netlist" \
   '^  miss +alarm_1\.lane_0_issue last issue 3 edges'
 run_case late-hold-3 "$netlist_log" "RTL netlist" \
   '^FAIL alarm 1 lane 0: last issue 5 edges from E1 in the RTL run, above 4'
 
-# A divider whose clk_axi rises with clk must meet every edge of the specification
-if ! grep -q '^Specification: 0 misses in the gated-divider run' "$out/gated-divider/compare.txt" 2>/dev/null; then
-  echo "gated-divider  FAIL  its run missed the specification, see $out/gated-divider/compare.txt"
+# The present RTL, whose clk_axi rises with clk, must meet every edge of the
+# specification while the old divider's run differs from it
+if ! grep -q '^Specification: 0 misses in the present run' "$out/present/compare.txt" 2>/dev/null; then
+  echo "present        FAIL  its run missed the specification, see $out/present/compare.txt"
   failed=1
 fi
 

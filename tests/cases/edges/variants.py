@@ -26,12 +26,9 @@ def old_divider(rtl):
     (rtl / "clock_divider.sv").write_text(text)
 
 
-def gated_divider(rtl):
-    # Every clk_axi pulse comes through the reset gate, which is opened by the
-    # toggle flop's next state, so clk_axi rises in the same delta as clk.
-    path = rtl / "clock_divider.sv"
-    replace(path, "    .enable      (pass_q),\n", "    .enable      (pass_q | divided_d),\n")
-    replace(path, "    .A (divided_q),\n", "    .A (1'b0),\n")
+def present(rtl):
+    # The RTL as it stands, whose clk_axi is a clock gate on clk
+    pass
 
 
 def late_hold(rtl, cycles):
@@ -49,7 +46,7 @@ def late_hold(rtl, cycles):
 
 VARIANTS = {
     "old-divider": old_divider,
-    "gated-divider": gated_divider,
+    "present": present,
     "late-hold-1": lambda rtl: late_hold(rtl, 1),
     "late-hold-3": lambda rtl: late_hold(rtl, 3),
 }
