@@ -609,6 +609,23 @@ integration-slack-%:
 	  CHECKS='$(flat_checks_$(lastword $(subst _, ,$*)))' REPORT=$(INTEGRATION_SLACK)/budget_slack_$*.txt \
 	  timeout $(FLAT_TIMEOUT) $(PNR_CMD) scripts/budget_slack.tcl > $(INTEGRATION_SLACK)/budget_slack_$*.log 2>&1
 
+#---- Droop alarm's paths
+# The alarm into the catch flop and each lane's hold input, for the notes'
+# alarm result, on the final layouts of every level.
+alarm-paths:
+	@mkdir -p $(INTEGRATION_SLACK)
+	$(foreach run,func_SS func_FF, \
+	  $(MAKE) --no-print-directory FLAT_SOURCE=final alarm-paths-$(run) &&) true
+	@cat $(INTEGRATION_SLACK)/alarm_paths_func_SS.txt $(INTEGRATION_SLACK)/alarm_paths_func_FF.txt
+
+alarm-paths-%:
+	@rm -f $(INTEGRATION_SLACK)/alarm_paths_$*.txt
+	$(call flat_env,$(lastword $(subst _, ,$*))) MODE=$(firstword $(subst _, ,$*)) \
+	  SDC_FILE=constraints/$(FLAT_TOP)_$(firstword $(subst _, ,$*)).sdc \
+	  CHECKS='$(flat_checks_$(lastword $(subst _, ,$*)))' REPORT=$(INTEGRATION_SLACK)/alarm_paths_$*.txt \
+	  timeout $(FLAT_TIMEOUT) $(PNR_CMD) scripts/alarm_paths.tcl > $(INTEGRATION_SLACK)/alarm_paths_$*.log 2>&1
+	@grep -q '^END alarm paths' $(INTEGRATION_SLACK)/alarm_paths_$*.txt
+
 #---- Tables
 integration-tables: $(INTEGRATION_SLACK_REPORTS)
 	python3 scripts/integration_tables.py --def $(call final_def,$(FLAT_TOP)) --rtl rtl/$(FLAT_TOP).sv \

@@ -554,18 +554,58 @@ less to six edges more than expected), because issue slots come every other
 edge and a lane may lack an offset word at either end of the hold. The run
 ended with ``BENCH PASS`` and all 25,740
 records matching the reference model. The run is a zero-delay simulation of
-the RTL. In the layout the same bound rests on the alarm path into the catch
-flop (at most 714 ps) and on the ``hold`` paths meeting their port budgets,
-which sign-off timing checks. Sign-off's gate-level simulation also runs
-``test=alarm`` on the final netlist of every level, and it
-passed in run r11.
+the RTL. Sign-off's gate-level simulation also runs ``test=alarm`` on the
+final netlist of every level, and it passed in run r11.
+
+The stop is also measured where it happens, at each lane's issue register
+(``u_issue.slot_valid``), by the edge bench of ``make edges`` (run r13). For
+every pulse of ``test=alarm`` it counts the ``clk`` edges from E, counted as
+1, to the last issue of each lane, on the RTL and on the final netlists of
+all levels linked together. Every lane issued in the 16 edges before each
+alarm, so no figure rests on an idle lane. The figures below were the same
+in all four lanes and in both runs.
+
+===== ============================ ========== ======== ===============================
+Pulse Alarm rises after the edge   HOLD_OFF   E        Last issue, edges from E
+===== ============================ ========== ======== ===============================
+0     1 ps                         256        1504     2
+1     100 ps                       256        1943     1
+2     250 ps                       256        2384     2
+3     357 ps                       256        2823     1
+4     500 ps                       256        3264     2
+5     650 ps                       256        3703     1
+6     712 ps                       256        4144     2
+7     214 ps                       150        4583     1
+8     214 ps, long                 150        5024     2
+===== ============================ ========== ======== ===============================
+
+Issue therefore stops within 2 edges against the limit of 4 in the RTL and on
+the netlists. The layout adds the alarm's path into the catch flop and the
+``hold`` paths to the lanes, whose flat slacks on the final layouts of every
+level (``make alarm-paths``, run r13) are listed below. The alarm's path is
+bounded by 714 ps, and the ``hold`` paths are timed like any register path.
+
+=============================== ============ ============ ============
+Path                            Setup at SS  Hold at SS   Hold at FF
+=============================== ============ ============ ============
+``u_sensor/alarm`` to the catch +659.2 ps    not timed    not timed
+flop (``SETN``)
+``hold`` of ``u_lane0``         +376.1 ps    +153.4 ps    +72.9 ps
+``hold`` of ``u_lane1``         +375.9 ps    +153.9 ps    +73.3 ps
+``hold`` of ``u_lane2``         +343.3 ps    +181.1 ps    +88.5 ps
+``hold`` of ``u_lane3``         +382.4 ps    +146.5 ps    +70.9 ps
+=============================== ============ ============ ============
 
 10. Known limitations
 =====================
 
-Every level has passed the full sign-off once (run r11). The items below are
-open. The first three are listed in ``signoff/pending`` with their figures,
-and the others come from analysis of the design and its flow.
+The closing layouts carry the divider's clock gate, the 56 um setup
+partition and the sensor routing (runs r41, r12 and r23), and their timing,
+flat timing, insertion delay and edge checks pass (run r13). The full
+sign-off of every level passed once on the layouts before these changes (run
+r11). The items below are open. The first three are listed in
+``signoff/pending`` with their figures, and the others come from analysis of
+the design and its flow.
 
 .. list-table::
    :header-rows: 1
@@ -575,22 +615,26 @@ and the others come from analysis of the design and its flow.
      - Figure
      - Effect
    * - utilization of ``vde_setup``
-     - 40.5% after placement and 47.7% after routing, against a start of 62%
-     - The narrower outlines did not route (Brent-VDE Specification, section
-       11.1, and Brent-VDE Design Review, row 20).
-   * - M6 tracks over the sensor
-     - 226 crossings by 173 nets on the 187 tracks (120.9%), against the
-       plan's 80%
-     - The top's router crosses the sensor with more nets than the 138 planned
-       wires and splits some of them. The data sheet's rules (no cells within
-       4 um, no signals on M1 to M4) are met.
-   * - unread AXI4-Lite inputs in the router's own check
-     - 22 input bits counted as unconstrained endpoints
-     - ``axi_wdata[31:16]``, ``axi_wstrb[3:2]`` and the two low address bits
-       of each channel are not read by the 16-bit, word-aligned register map.
-       Sign-off's constrained check passes them.
+     - 45.2% after placement and 54.1% after routing, against a start of 62%
+     - No arrangement at 62% (48.2 um) routed (Brent-VDE Specification,
+       section 11.1, and Brent-VDE Design Review, row 20). The partition is
+       56.16 um wide, the narrowest outline that routed and met timing.
+   * - die area of ``vde_setup``
+     - 23,661 um², against the goal of 20,310 um²
+     - As above.
+   * - die area of ``brent_vde``
+     - 156,139 um², against the goal of 152,700 um²
+     - The top's width follows the setup partition's.
    * - timing margins
-     - lane +0.7 ps setup at SS and +0.6 ps hold at FF; flat hold +0.5 ps
+     - lane +0.7 ps setup at SS and +0.6 ps hold at FF; setup partition
+       +3.6 ps and +3.1 ps; flat hold +0.5 ps
      - The lane's vertex port keeps a window of about 18 ps between the two
        checks. Paths through an SRAM are estimates, since the SRAM timing
        views are typical only.
+   * - M6 crossings over the sensor
+     - 137 of the 187 tracks carry a crossing (73.3%), by 147 nets where the
+       plan has 138 wires
+     - The sensor's own pins, the clock hub, the ``clk_ref`` tree and some of
+       the sensor logic cross as well (run r23). The ceiling of 80% and the
+       data sheet's rules (no cells within 4 um, no signals on M1 to M4) are
+       met.

@@ -51,5 +51,11 @@ step scan_shift_design make --no-print-directory scan-shift-design
 step flat_timing make --no-print-directory flat-timing
 step clock_insertion make --no-print-directory clock-insertion
 step four_state tb/check_x.sh
+step edges make --no-print-directory edges
+step alarm_paths make --no-print-directory alarm-paths
+
+#---- Hand-off files and the integration notes' tables
+step handoff make --no-print-directory handoff
+step integration_tables make --no-print-directory integration-tables
 
 summary
