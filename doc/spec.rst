@@ -848,8 +848,8 @@ The top's width is the sum of strip G, the setup partition, channel A, two
 lanes, channel B and strip F (5 + 60 + 12 + 115 + 12 + 115 + 12 = 331 um).
 Its height is the sum of strip E, two lanes, channel C and strip D
 (12 + 184 + 12 + 184 + 10 = 402 um). That gives an aspect ratio of 0.82, as
-near square as lanes of 1:1.6 allow. With the trial views the same sums give
-356.3 x 443.1 um (0.80). The top's own 30,000 cells take about 17%
+near square as lanes of 1:1.6 allow. With the closing views (setup partition
+56.16 um wide) the same sums give 352.4 x 443.1 um (0.80). The top's own 30,000 cells take about 17%
 of the 25,400 um² between the partitions.
 
 11.2 Channels and strips
@@ -874,7 +874,7 @@ strip F     12 um   east edge, merges and output ports
 =========== ======= ============================================================
 
 The floorplan script takes every size from the partitions' LEF views, and the
-views of the trial layouts (lane 127.656 x 204.66 um, setup 60.048 x
+views of the closing layouts (lane 127.656 x 204.66 um, setup 56.16 x
 421.32 um) give the die and block positions below, in um from the die's
 lower-left corner. The core is the die less one row at the bottom and the top,
 so that the outer rails and the straps ending on them stay inside the die.
@@ -882,13 +882,13 @@ so that the outer rails and the straps ending on them stay inside the die.
 =============== ===================== ===================== ===========
 Block           x                     y                     Orientation
 =============== ===================== ===================== ===========
-die             0 to 356.292          0 to 443.070
-``u_setup``     5.000 to 65.048       11.904 to 433.224     R0
-``u_lane0``     77.040 to 204.696     228.672 to 433.332    FN
-``u_lane1``     216.672 to 344.328    228.672 to 433.332    N
-``u_lane2``     77.040 to 204.696     11.988 to 216.648     S
-``u_lane3``     216.672 to 344.328    11.988 to 216.648     FS
-``u_sensor``    203.664 to 217.664    216.660 to 228.660    R0
+die             0 to 352.404          0 to 443.070
+``u_setup``     5.000 to 61.160       11.904 to 433.224     R0
+``u_lane0``     73.152 to 200.808     228.672 to 433.332    FN
+``u_lane1``     212.784 to 340.440    228.672 to 433.332    N
+``u_lane2``     73.152 to 200.808     11.988 to 216.648     S
+``u_lane3``     212.784 to 340.440    11.988 to 216.648     FS
+``u_sensor``    199.776 to 213.776    216.660 to 228.660    R0
 =============== ===================== ===================== ===========
 
 The blocks are snapped so that their pins lie on tracks, which moves them by a

@@ -12,86 +12,89 @@ delivers 2 micro-vertices per cycle.
 ![The routed top with its partitions' views](doc/images/brent_vde_final.png)
 
 The design is **not signed off** yet as the project defines it (one
-`make signoff` run from a clean checkout). Each level has passed the full
-sign-off: `signoff run` gave SIGNOFF PASS on `vde_lane`, `vde_setup` and
-`brent_vde`, each run on its own (run r11). The project's own
-checks passed on the same layouts: flat timing across the levels, insertion
-delay and skew, the design-wide SLVT, keep-out and IR checks, scan shift
-through every chain and the four-state check. The design check misses the
-plan's booking of M6 tracks over the sensor. The design counts as signed off
-once that miss is mended and `make signoff` gives these results on a clean
-checkout in one run, which has not been done yet. Three of the project's own items stay listed in
-[signoff/pending](signoff/pending) (below).
+`make signoff` run from a clean checkout). The closing layouts of every level
+are built from the sources at commit `94ae6d9`, whose layout inputs the later
+commits leave unchanged: the divider is a clock gate
+on `clk` (run r41), the setup partition is 56 um wide (run r12), and the
+top's M6 crossings over the sensor are held to the plan's ceiling (run r23).
+On them the flow's repair, the sign-off command's timing checks, flat timing
+across the levels, insertion delay, the layout and scan checks, equivalence
+and the clock-domain edge check pass (run r13). The last full sign-off of
+every level (run r11, each level on its own) was on the layouts before these
+changes, so the sign-off figures below that carry r11 are those of the
+previous setup partition and top. The next step is one `make signoff` run,
+which rebuilds everything and gives every figure anew.
 
-The RTL is frozen at commit `c5167ee`. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit
-message.
+The RTL was frozen at commit `c5167ee`. The one change since is the
+divider's clock gate (commit `002d94d`, design review row 22), which the
+clock-domain edge check asked for. Any further RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-The figures come from the full sign-off of each level (run r11 in
-[runs/](runs/runs.rst)) on layouts built from commit `e3d947f`, which the later
-commits leave unchanged, unless the row names another run. The
-flat timing and the design-wide checks ran on the same layouts. Paths that
-touch an SRAM are estimates, because the SRAM timing views are typical only.
+Each row names the run that gave its figure (records in [runs/](runs/runs.rst)).
+Runs r12, r13 and r23 are on the closing layouts; the lane's layout is that of
+run r11, whose inputs have not changed. Paths that touch an SRAM are
+estimates, because the SRAM timing views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | r11, `bench` |
-| Droop alarm stops lane issue | within 4 core cycles | met in RTL and in the gate-level run of every level | r07, r11 `gatesim` |
+| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | CI `function` checks, r11 `bench` |
+| Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | r13 `make edges`, r11 `gatesim` |
+| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | r13 `make edges` |
 | Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | r11 |
-| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,588 placed) | r11 |
-| Top cells | 60,000 | 10,945 (21,270 placed); 337,407 synthesized over all levels | r11 |
-| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +5.9, top +3.0 ps; flat +7.2 ps | r11, `flat-timing` |
-| Hold at FF and SS | slack at least 0 | lane +0.6, setup +4.8, top +12.1 ps (FF); flat +0.5 ps | r11, `flat-timing` |
-| Scan shift at 200 MHz | slack at least 0 | lane +1,072, setup +892, top +3,636 ps setup at SS; hold as above; flat passes | r11, `flat-timing` |
-| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r11, `slack` |
-| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 424.7 ps (`clk_axi` 413.4 ps) at SS, flat | r11, `clock-insertion` |
-| Clock skew | 120 ps | 63.2 ps at SS, flat | r11, `clock-insertion` |
-| SLVT share | at most 32% | lane 10.7%, setup 9.7%, top 10.1%, design 10.6% | r11, `check-layout`, `check-design` |
+| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 after routing) | r11, r13 |
+| Top cells | 60,000 | 10,945 synthesized, 20,759 after routing | r11, r13 |
+| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +10.0 ps; flat +7.1 ps | r11, r13 (`--only timing`), `flat-timing` |
+| Hold at FF and SS | slack at least 0 | lane +0.6, setup +3.1, top +7.9 ps (FF); flat +0.5 ps | r11, r13, `flat-timing` |
+| Scan shift at 200 MHz | slack at least 0 | flat +3,631 ps setup at SS, hold as above | r13, `flat-timing` |
+| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r13 (`--only timing`), r11 |
+| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 412.6 ps (`clk_axi` 394.7 ps) at SS, flat | r13, `clock-insertion` |
+| Clock skew | 120 ps | 50.7 ps at SS, flat | r13, `clock-insertion` |
+| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 9.9% | r11, r13 `check-layout` |
 | Lane utilization | 64% start | 63.4% of the free area at the outline's start, 69.0% routed | r11, `check-layout` |
-| Setup-and-fetch utilization | 62% start | 40.5% placed, 47.7% routed (missed, listed) | r04, r11 |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.70% / 1.96%, lane 0.46%, setup 0.75%; summed 2.42% / 2.72% | r11, `ir`, `check-design` |
-| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r11, `ir` |
+| Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 45.2% placed, 54.1% routed (missed, listed) | r12, r13 |
+| Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | r12 |
+| Die area, top | at most 152,700 um² | 156,139 um² (352.404 x 443.07 um; missed, listed) | r13 |
+| M6 tracks over the sensor | at most 80% carry a crossing | 137 of 187 (73.3%), by 147 nets | r23 |
 | Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r11, `check-design` |
-| M6 tracks over the sensor | at most 80% booked | 120.9% (226 crossings on 187 tracks; missed, listed) | r11, `check-design` |
-| DRC, LVS | clean | 0 violations and LVS passes at every level | r11, `drc`, `lvs` |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.70% / 1.96%, lane 0.46%, setup 0.75%; summed 2.42% / 2.72% | r11 (previous layouts), `ir`, `check-design` |
+| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r11 (previous layouts), `ir` |
+| DRC, LVS | clean | 0 violations and LVS passes at every level; router DRC 0 on the closing layouts | r11 (previous layouts), r13 |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r11, `coverage` |
 | Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r11, `mutants` |
-| Four-state check after reset | no unknown control output | passes | `tb/check_x.sh` |
-| Power, workload at TT | no limit | lane 75.4 mW, setup 74.7 mW, top 388.8 mW (whole block) | r11, `power` |
+| Four-state check after reset | no unknown control output | passes | CI, `tb/check_x.sh` |
+| Power, workload at TT | no limit | lane 75.4 mW, setup 74.7 mW, top 388.8 mW (whole block) | r11 (previous layouts), `power` |
 
 ## Closed and open
 
 Closed: the specification and reference model, the full RTL at the planned
-size (frozen), the testbench with its runs at every level, constraints by
-mode, and the flow from synthesis to GDS and hand-off views at every level,
-with scan swapped and stitched by location, the top's own clock trunk, the
+size, the testbench with its runs at every level, constraints by mode, and
+the flow from synthesis to GDS and hand-off files at every level, with scan
+swapped and stitched by location, the top's own clock trunk, the
 partitions' views written one corner a session, and the router's repair on
-extracted wires. Every level's routed netlist is proved equal to the RTL.
-The full sign-off of every level, flat timing and
-insertion delay across the levels, the design-wide SLVT, keep-out and IR
-checks, scan shift and the four-state check have run and pass, as listed
-above.
+extracted wires. Every level's routed netlist is proved equal to the RTL. In
+zero-delay simulation `clk` and `clk_axi` now rise in the same step, and the
+RTL and the final netlists land every clock-domain event on the same edge.
+The router's constraint check passes at every level, the M6 crossings over
+the sensor keep to the ceiling, and CI runs its levels and checks side by
+side (about 40 minutes).
 
 Open:
 
-- The setup partition's utilization (40.5% placed against the 62% start),
-  because the narrower outlines did not route (run r04). Listed as
-  `floorplan-vde_setup-utilization`.
-- The top's router books 120.9% of the 187 M6 tracks over the sensor
-  (226 crossings by 173 nets) where the plan allows 80% for its 138 wires.
-  Listed as `layout-design-sensor_tracks`.
-- The router's `check_setup` at the top counts the 22 AXI4-Lite input bits
-  that the register map does not read as unconstrained endpoints. Sign-off's
-  constrained check passes them and its structure check lists them as
-  allowed. Listed as `flow.brent_vde.constraints`.
+- `make signoff` has not yet run in one piece from a clean checkout, and the
+  closing layouts have had only the sign-off command's timing checks, so the
+  design is not yet signed off.
+- The setup partition's utilization (45.2% placed against the 62% start) and
+  the die-area goals of the setup partition (23,661 against 20,310 um²) and
+  the top (156,139 against 152,700 um²), because no arrangement at 62%
+  (48.2 um) routed (runs r04 and r12). Listed in
+  [signoff/pending](signoff/pending).
 - The margins are thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
   and flat hold is +0.5 ps. Paths that touch an SRAM are estimates.
-- `make signoff` has not yet run in one piece from a clean checkout; run r11
-  ran its steps one at a time, so the design is not yet signed off.
-- The race between `clk` and `clk_axi` registers in zero-delay simulation
-  ([integration notes](doc/integration.rst), section 10).
+- The integration notes' generated tables (pins, budgets, IR) are those of
+  the r11 layouts until the sign-off reports of the closing layouts exist;
+  `make signoff` regenerates and checks them.
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
@@ -108,18 +111,22 @@ then gets the floorplan and layout checks (SLVT share, utilization, sensor
 keep-out and tracks, pin sides, macro orientation, routing layers and scan
 chains), the scan shift simulation of its routed netlist, and equivalence of
 that netlist with the RTL, and the whole design gets a scan shift across the
-levels. Each of the project's own checks is also run on a broken case, where
-it must fail. CI ends with the early sign-off of every placed level, the
-four-state check and the sign-off command's function checks (lock, design,
-bench, mutants and coverage) at every level. It prints a pass and fail count,
-and fails on any miss that `signoff/pending` does not list.
+levels. The clock-domain edge check runs the edge bench on the RTL and on
+the routed netlists of all levels. Each of the project's own checks is also
+run on a broken case, where it must fail. CI also runs the early sign-off of
+every placed level, the four-state check and the sign-off command's function
+checks (lock, design, bench, mutants and coverage) at every level. Levels and
+checks run side by side where the machine's memory allows, and each group's
+lines are printed when it ends. CI prints a pass and fail count, and fails on
+any miss that `signoff/pending` does not list.
 
 `make signoff` rebuilds every level from its sources to GDS, runs the full
 sign-off of each level one at a time (partitions first), and then the
 project's own checks: layout checks per level and over the design, scan shift,
-flat timing and insertion delay across the levels, and the four-state check.
-It takes about five hours and runs outside CI. Its failures are the next
-work.
+flat timing and insertion delay across the levels, the four-state check, the
+edge bench on the final netlists and the alarm's paths. It ends with the
+hand-off files and the integration notes' tables. It takes about five hours
+and runs outside CI. Its failures are the next work.
 
 `make LEVEL=vde_lane final` (or `vde_setup`, `brent_vde`) builds one level to
 GDS under `build/`, which may be a link to a cache folder, and `views` writes
@@ -137,6 +144,11 @@ tree that differs from its commit, unless given `HANDOFF_LOCAL_CHANGES=allow`.
 Its own sessions run at `HANDOFF_THREADS`, because setting `THREADS` would
 rebuild every level. `make handoff-case` runs the check on a broken copy,
 where it must fail. Both need the final layouts and run outside CI.
+
+`make edges` runs the edge bench on the RTL and on the final netlists (or
+those named by `EDGES_NETLISTS`) and compares the two, and `make edges-case`
+runs its broken RTL copies, which must fail. `make alarm-paths` reports the
+flat slack of the alarm's paths on the final layouts.
 
 `make integration-tables` writes the tables of the integration notes from the
 final layouts: the top's pin order, checked against the edges that the
