@@ -23,47 +23,71 @@ of each level and the open items are given in section 10.
 2.1 Deliverables
 ----------------
 
-Every level is built by ``make LEVEL=<level> <target>``, with ``<level>`` one
-of ``vde_lane``, ``vde_setup`` and ``brent_vde``, and its files are written
-below ``build/<level>/``. The top's synthesis first brings both partitions'
-views up to date. The deliverables and the target that makes each are listed below. Every
-level has produced all of them.
+``make handoff`` gathers the deliverables of all three levels in
+``build/handoff``, in one folder for each level and one for the sensor. It
+first brings every level's stages up to date, so on a clean checkout it builds
+every level to GDS. The manifest ``build/handoff/MANIFEST.rst`` lists each file
+with its size, its SHA-256 checksum and the database or committed file that it
+was taken from. It also names the commit of the checkout and marks the files
+that hold estimates.
 
-================== ======================================== ==================
-Deliverable        Path                                     Made by
-================== ======================================== ==================
-GDS                ``build/<level>/final/<level>.gds``      ``final``
-final DEF          ``build/<level>/final/<level>.def``      ``final``
-SPEF               ``build/<level>/final/<level>_ss.spef``, ``final``
-                   ``_tt.spef`` and ``_ff.spef``
-layout netlist     ``build/<level>/final/<level>.v``        ``final``
-synthesized        ``build/<level>/synth/<level>.v``        ``synth``
-netlist
-LEF abstract       ``build/<level>/views/<level>.lef``      ``views``
-Liberty            ``build/<level>/views/<level>_ss.lib``,  ``views``
-                   ``_tt.lib`` and ``_ff.lib``
-SDC, ``func``      ``constraints/<level>_func.sdc``         written by hand
-SDC, ``shift``     ``constraints/<level>_shift.sdc``        written by hand
-bump positions     ``build/brent_vde/power_sources.toml``   ``floorplan``
-================== ======================================== ==================
+The files of each level are listed below, with ``<level>`` one of
+``vde_lane``, ``vde_setup`` and ``brent_vde``.
 
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-the sign-off command and the project's own checks on the result. The SPEF is
-extracted once from the routed database with the platform's rules, which
-serve every corner, so the three files are equal. The GDS of the top holds the
-partitions' layouts, merged from their own GDS.
+===================== =================================================== ===========================
+Deliverable           File in ``build/handoff/<level>/``                  Made by
+===================== =================================================== ===========================
+GDS                   ``<level>.gds``                                     ``final``
+netlist               ``<level>.v``                                       ``final``
+netlist with supplies ``<level>_power.v``                                 ``handoff``, from the final
+                                                                          database
+LEF abstract          ``<level>.lef``                                     ``views``, the top's by
+                                                                          ``handoff``
+Liberty               ``<level>_ss.lib``, ``_tt.lib`` and ``_ff.lib``     ``views``, the top's by
+                                                                          ``handoff``
+SPEF                  ``<level>_ss.spef``, ``_tt.spef`` and ``_ff.spef``  ``final``
+SDC, ``func``         ``<level>_func.sdc``                                written by hand
+SDC, ``shift``        ``<level>_shift.sdc``                               written by hand
+bump positions        ``power_sources.toml``, top only                    the top's ``floorplan``
+===================== =================================================== ===========================
 
-The ``views`` target writes the abstract and the timing views of a partition
-from its final database and extracted wires. Each corner is written in its
-own session from the ``func`` constraints without a driving cell, so each
-view carries its own corner's clock-to-output. The abstract is written once,
-at TT. The top is built with these views. Layout netlists are written without
-tap, filler and decap cells.
+The GDS of the top holds the partitions' layouts, merged from their own GDS,
+and the hand-off checks that each partition's cell in it equals that GDS. The
+SRAM cells are empty in every GDS, because the platform's SRAMs have no
+layout, and so is the sensor's cell in the top's GDS, since its layout comes
+from its owners. The SPEF is extracted once from the routed database with the
+platform's rules, which serve every corner, so the three files of a level are
+equal. The netlist ``<level>.v`` is written without tap, filler and decap
+cells, and ``<level>_power.v`` holds every cell with its supply connections,
+for LVS.
+
+The abstract and the timing views of every level are written from its final
+database and extracted wires, one corner a session, from the ``func``
+constraints without the driving cell, so each view carries its own corner's
+clock-to-output. The abstract is written once, at TT. The partitions' views
+are the ones that the top was built with (``make LEVEL=<level> views``, in
+``build/<level>/views``). The top's views are written by the hand-off with the
+partitions' and the sensor's Liberty views read in, so they hold the timing at
+the top's ports. Paths that touch an SRAM are estimates, because the SRAM
+timing views are typical only.
+
+The folder ``build/handoff/thermal_droop_sensor`` holds the sensor's views of
+section 2.2, its pin order and the testbench's stimulus package, which its
+model must be compiled with.
+
+``make handoff`` fails unless every file is present and not empty, every LEF
+and Liberty file reads back in OpenROAD, and every GDS defines each cell that
+it references, the SRAMs and the sensor aside. It also fails on a working tree
+that differs from its commit, and it writes the manifest only when every check
+passes.
 
 Note that every SDC file sources the SDC procedures of the sign-off
 installation (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the
 port budgets are counted from, so the constraints must be read where that file
 is present.
+
+On the closing layouts (commit ``43cfc16``) ``make handoff`` passed every
+check and wrote the manifest.
 
 2.2 Sensor views
 ----------------
