@@ -40,3 +40,14 @@ The M6 track count over the sensor is 137 of 187 (73.3%), by the counting of
 run r23. Not run here: the sign-off command's full checks (DRC, LVS, IR,
 power, function), the design-wide layout check, which needs the sign-off IR
 reports, and the hand-off target.
+
+The lane keeps the thinnest margins (+0.7 ps setup, +0.6 ps hold), both on
+its vertex port, where ``vtx_ready`` enters with the top's 75% budget and
+selects the 128 output bits through one AO22 each (run r11). No hand repair
+was needed in this run, since the lane was not rebuilt. A registered
+``vtx_ready`` at the lane boundary would give that port a full cycle, at the
+cost of a skid register of the 128-bit vertex and its valid bit in each lane
+(about 130 flops, some 60 um² with scan), and one more cycle of latency for
+the top's merges to stop a lane, so each merge would need one more entry of
+room before it lowers ``vtx_ready``.
+
