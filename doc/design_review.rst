@@ -273,7 +273,16 @@ below.
        ``clk_axi_phase`` is the enable register. The generated clock is
        declared with the edges 1, 2 and 5 of ``clk`` on the buffer after the
        gate, and the gate's test enable is tied low so that ``clk_axi`` stays
-       divided in ``shift``.
+       divided in ``shift``. The review of the change found two faults, both
+       mended in it: the scan chain walk traced ``clk_axi`` through the gate
+       to ``clk`` and would have sampled chain 1 at the wrong rate (it now
+       stops at the divider's buffer), and the top's clock balancing looked
+       for the toggle flop (it now takes the gate by name, and the toggle
+       flop's hold buffers go). Its points on the specification, interface,
+       integration notes and constraint comments went into the same change.
+       It found no fault in the phase's meaning, the reset sequencing, glitch
+       freedom, the 25% duty cycle, scan, static timing of the generated
+       clock or the simulation order, each tried in simulation or timing.
      - the edge check of the first access after each reset, a status read
        and ``axi_irq`` in RTL and on the final netlists (``make edges``),
        ``test=reset_axi``, ``tb/check_x.sh`` and the scan shift of the top
