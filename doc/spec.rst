@@ -775,6 +775,19 @@ Level           Cell area     Utilization  Placeable area    Macros          Out
 ``brent_vde``   4,200 um²                                                    331 x 402 um
 =============== ============= ============ ================= =============== ===============
 
+The closing layouts, with the cell areas of the frozen RTL's synthesis,
+came out as below (runs r11 and r13). Utilization here is at the floorplan,
+by the outline step's measure, and the die-area goals are those of the
+locked limits.
+
+=============== ============= ============ ====================== =============== ===============
+Level           Cell area     Utilization  Outline                Die area        Goal
+=============== ============= ============ ====================== =============== ===============
+``vde_lane``    13,365 um²    63.4%        127.656 x 204.66 um    26,126 um²      26,130 um²
+``vde_setup``   5,527 um²     44.8%        56.16 x 421.32 um      23,661 um²      20,310 um²
+``brent_vde``                              352.404 x 443.07 um    156,139 um²     152,700 um²
+=============== ============= ============ ====================== =============== ===============
+
 A ``fakeram7_64x256`` is 33.25 x 46.8 um and a ``fakeram_256x64`` 16.72 x
 42.0 um, and each has all its pins on one M4 edge. Each SRAM needs room for
 about five hold buffers, so a channel of at least 8 um lies in front of every
