@@ -116,8 +116,10 @@ The model takes its alarm from the testbench's stimulus package
 
 The pin order (section 3), the budgets with their slack and the IR-drop shares
 (section 7) and the sensor's pins and bump pair (section 9.1) are written by
-``make integration-tables`` from the final layouts of sign-off run r11, their
-sign-off reports and the sign-off configurations. Each table's first sentence
+``make integration-tables`` from the closing layouts (run r13), the sign-off
+reports of run r14 (the top's full run, the setup partition's power and IR
+checks, and the lane's run r11, whose layout is unchanged) and the sign-off
+configurations. Each table's first sentence
 names the files that it was read from. The target times every port and every
 partition boundary on the final netlists and parasitics of all levels, one
 session per mode and corner, writes the tables to
@@ -166,21 +168,21 @@ output stream 0     518  east (north half) M4    224.700   423.228 out0_data[0:2
                                                                    out0_keep[0:3], out0_data[256:511]
 output stream 1     518  east (south half) M4    14.028    212.556 out1_data[0:255], out1_valid, out1_ready,
                                                                    out1_keep[0:3], out1_data[256:511]
-AXI4-Lite           107  south             M5    0.780     355.212 0.780 to 1.740: axi_araddr[0:1],
-                                                                   axi_awaddr[0:1], axi_wdata[16:22]; 206.508
-                                                                   to 214.668: 85 pins mixed, axi_awaddr[10]
-                                                                   first and axi_rdata[20] last; 354.252 to
-                                                                   355.212: axi_wdata[23:31], axi_wstrb[2:3]
-divided clock phase 1    south             M5    206.412   206.412 clk_axi_phase
-clocks and resets   3    south             M5    205.836   210.684 axi_rst_n, rst_n, clk
-sensor reference    2    south             M5    205.644   206.028 clk_ref, ref_rst_n
-scan and test       18   south             M5    64.908    355.500 64.908 to 65.004: scan_in[3], scan_out[3];
-                                                                   183.852 to 184.140: scan_out[6],
-                                                                   scan_out[4], scan_in[6], scan_in[4]; 205.740
-                                                                   to 206.316: test_mode, scan_out[0:2];
-                                                                   237.132 to 237.420: scan_in[7], scan_in[5],
-                                                                   scan_out[7], scan_out[5]; 296.364: scan_en;
-                                                                   355.308 to 355.500: scan_in[0:2]
+AXI4-Lite           107  south             M5    0.780     351.180 0.780 to 2.124: axi_araddr[0:1],
+                                                                   axi_awaddr[0:1], axi_wdata[16:26]; 201.420
+                                                                   to 210.444: 85 pins mixed, axi_awready first
+                                                                   and axi_rdata[31] last; 350.604 to 351.180:
+                                                                   axi_wdata[27:31], axi_wstrb[2:3]
+divided clock phase 1    south             M5    202.668   202.668 clk_axi_phase
+clocks and resets   3    south             M5    201.804   206.796 axi_rst_n, rst_n, clk
+sensor reference    2    south             M5    201.324   201.708 clk_ref, ref_rst_n
+scan and test       18   south             M5    60.972    351.564 60.972 to 61.068: scan_out[3], scan_in[3];
+                                                                   180.012 to 180.300: scan_out[4],
+                                                                   scan_out[6], scan_in[4], scan_in[6]; 201.612
+                                                                   to 203.052: test_mode, scan_out[0:2];
+                                                                   233.292 to 233.580: scan_in[5], scan_in[7],
+                                                                   scan_out[5], scan_out[7]; 293.580: scan_en;
+                                                                   351.276 to 351.564: scan_in[0:2]
 =================== ==== ================= ===== ========= ======= ============================================
 
 The supply pins are not listed. ``VDD`` and ``VSS`` have 3,480 shapes each on
@@ -308,34 +310,34 @@ is timed at SS, and hold is the worse of SS and FF.
                                                    ---------------------- ----------------------
 Interface           Dir Ports                      Budget Setup SS Hold   Budget Setup SS Hold
 =================== === ========================== ====== ======== ====== ====== ======== ======
-descriptors         in  desc_valid, desc_last,     286    +23.9    +18.0  286    +4,309.9 +18.0
+descriptors         in  desc_valid, desc_last,     286    +33.9    +17.8  286    +4,319.9 +17.8
                         desc_data
-descriptors         out desc_ready                 286    +137.0   +65.9  286    +4,423.0 +65.9
-L1 request          in  l1_req_ready               357    +31.8    +19.9  357    +4,317.8 +19.9
-L1 request          out l1_req_valid, l1_req_addr, 357    +27.8    +63.6  357    +4,313.8 +63.6
+descriptors         out desc_ready                 286    +106.3   +94.0  286    +4,392.3 +94.0
+L1 request          in  l1_req_ready               357    +37.6    +18.0  357    +4,323.6 +18.0
+L1 request          out l1_req_valid, l1_req_addr, 357    +20.3    +65.6  357    +4,306.3 +65.6
                         l1_req_tag
-L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +23.0    +17.1  357    +4,309.0 +17.1
+L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +12.1    +14.7  357    +4,298.1 +14.7
                         l1_rsp_data
-L1 return           out l1_rsp_ready               357    +35.3    +101.9 357    +4,321.3 +101.9
-output stream 0     in  out0_ready                 321    +26.8    +18.8  321    +4,312.8 +18.8
-output stream 0     out out0_valid, out0_keep,     321    +12.7    +17.5  321    +4,298.7 +17.5
+L1 return           out l1_rsp_ready               357    +29.0    +101.6 357    +4,315.0 +101.6
+output stream 0     in  out0_ready                 321    +19.2    +29.0  321    +4,305.2 +29.0
+output stream 0     out out0_valid, out0_keep,     321    +16.8    +21.1  321    +4,302.8 +21.1
                         out0_data
-output stream 1     in  out1_ready                 321    +17.2    +22.9  321    +4,303.2 +22.9
-output stream 1     out out1_valid, out1_keep,     321    +37.1    +26.0  321    +4,323.1 +26.0
+output stream 1     in  out1_ready                 321    +25.2    +34.5  321    +4,311.2 +34.5
+output stream 1     out out1_valid, out1_keep,     321    +59.1    +30.1  321    +4,345.1 +30.1
                         out1_data
-AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +69.4    +10.5  786    +8,641.4 +10.5
+AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +96.0    +9.5   786    +8,668.0 +9.5
                         axi_wvalid, axi_wdata,
                         axi_wstrb, axi_bready,
                         axi_arvalid, axi_araddr,
                         axi_rready
-AXI4-Lite           out axi_awready, axi_wready,   786    +320.5   +53.3  786    +8,892.5 +53.3
+AXI4-Lite           out axi_awready, axi_wready,   786    +328.6   +60.5  786    +8,900.6 +60.5
                         axi_bvalid, axi_bresp,
                         axi_arready, axi_rvalid,
                         axi_rresp, axi_rdata,
                         axi_irq
-divided clock phase out clk_axi_phase              321    +119.6   +46.2  321    +4,405.6 +46.2
-scan and test       in  scan_en, scan_in           321    +33.4    +24.5  1,000  +3,640.4 +24.5
-scan and test       out scan_out                   321    +55.0    +76.5  1,000  +3,662.0 +76.5
+divided clock phase out clk_axi_phase              321    +132.5   +41.0  321    +4,418.5 +41.0
+scan and test       in  scan_en, scan_in           321    +24.0    +12.9  1,000  +3,631.0 +12.9
+scan and test       out scan_out                   321    +53.8    +78.0  1,000  +3,660.8 +78.0
 =================== === ========================== ====== ======== ====== ====== ======== ======
 
 No path is timed from ``desc_last``, ``axi_awaddr[0:1]``,
@@ -375,21 +377,21 @@ all copies of the partition, from the same sessions as the port budgets.
 Path             Mode      Ports                        Launching Top   Capturing Setup SS Hold
                                                         partition       partition
 ================ ========= ============================ ========= ===== ========= ======== =====
-vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +102.2   +51.5
+vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +125.1   +49.0
                            feedK_last, feedK_valid,
                            sched_uverts, sched_valid,
                            stale_drop
-vde_setup to top ``shift``                              1,250     3,750 none      +4,388.2 +51.5
-top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +282.6   +46.0
+vde_setup to top ``shift``                              1,250     3,750 none      +4,411.1 +49.0
+top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +290.4   +52.8
                            sched_grant, sched_lane
-top to vde_setup ``shift``                              none      3,750 1,250     +4,568.6 +46.0
-vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +58.8    +63.6
+top to vde_setup ``shift``                              none      3,750 1,250     +4,576.4 +52.8
+vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +50.3    +39.5
                            vtx_data, vtx_valid
-vde_lane to top  ``shift``                              1,250     3,750 none      +4,344.8 +63.6
-top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +227.3   +47.6
+vde_lane to top  ``shift``                              1,250     3,750 none      +4,336.3 +39.5
+top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +222.3   +43.1
                            feed_last, feed_valid, hold,
                            rst_n, vtx_ready
-top to vde_lane  ``shift``                              none      3,750 1,250     +4,513.3 +47.6
+top to vde_lane  ``shift``                              none      3,750 1,250     +4,508.3 +43.1
 ================ ========= ============================ ========= ===== ========= ======== =====
 
 .. end of integration-table
@@ -423,8 +425,8 @@ design's layout check does. The sensor's supplies are in the top alone.
 Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
        share 2%      share 1%     share 1%
 ====== ============= ============ ============= ===== =====
-VDD    1.70%         0.46%        0.72%         2.42% 3%
-VSS    1.96%         0.43%        0.75%         2.72% 3%
+VDD    1.84%         0.46%        0.86%         2.70% 3%
+VSS    1.98%         0.43%        0.89%         2.88% 3%
 VDDA   1.87%         none         none          1.87% 2%
 VSSA   1.17%         none         none          1.17% 2%
 ====== ============= ============ ============= ===== =====
@@ -492,7 +494,7 @@ VSSA            ground    M5    inside centre 8.988, 6.000
 .. integration-table: sensor-bumps
 
 The sensor (``u_sensor``) is placed in orientation N with its origin at
-(203.664, 216.660) um in ``build/brent_vde/final/brent_vde.def``. Its supplies
+(199.776, 216.660) um in ``build/brent_vde/final/brent_vde.def``. Its supplies
 come from the bump pair below, with the top's pin of each net from the same
 DEF, and the points at which IR analysis feeds each net from
 ``build/brent_vde/power_sources.toml``, which equals
@@ -502,9 +504,9 @@ lower-left corner.
 ==== ========= ================ ============== =========================== ======================
 Net  Pin layer Centre (um)      Size (um)      Feed points (um)            Sensor pin (um)
 ==== ========= ================ ============== =========================== ======================
-VDDA M9        208.364, 235.160 3.600 x 16.000 M9 at x 208.364, y 229.160, M5 at 208.668, 222.660
+VDDA M9        204.476, 235.160 3.600 x 16.000 M9 at x 204.476, y 229.160, M5 at 204.780, 222.660
                                                235.160, 241.160
-VSSA M9        212.964, 210.160 3.600 x 16.000 M9 at x 212.964, y 204.160, M5 at 212.652, 222.660
+VSSA M9        209.076, 210.160 3.600 x 16.000 M9 at x 209.076, y 204.160, M5 at 208.764, 222.660
                                                210.160, 216.160
 ==== ========= ================ ============== =========================== ======================
 

@@ -17,13 +17,14 @@ are built from the sources at commit `94ae6d9`, whose layout inputs the later
 commits leave unchanged: the divider is a clock gate
 on `clk` (run r41), the setup partition is 56 um wide (run r12), and the
 top's M6 crossings over the sensor are held to the plan's ceiling (run r23).
-On them the flow's repair, the sign-off command's timing checks, flat timing
-across the levels, insertion delay, the layout and scan checks, equivalence
-and the clock-domain edge check pass (run r13). The last full sign-off of
-every level (run r11, each level on its own) was on the layouts before these
-changes, so the sign-off figures below that carry r11 are those of the
-previous setup partition and top. The next step is one `make signoff` run,
-which rebuilds everything and gives every figure anew.
+On them the flow's repair, flat timing across the levels, insertion delay,
+the layout and scan checks, equivalence and the clock-domain edge check pass
+(run r13). The top's full sign-off run on them passed 27 checks and missed
+only those that need the partitions' own runs of the same layouts and the
+listed die-area goal, and the setup partition's timing, IR, DRC and LVS
+checks passed (run r14). The last full sign-off of every level (run r11) was
+on the layouts before these changes. The next step is one `make signoff`
+run, which rebuilds everything and gives every figure anew.
 
 The RTL was frozen at commit `c5167ee`. The one change since is the
 divider's clock gate (commit `002d94d`, design review row 22), which the
@@ -33,8 +34,8 @@ from a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Each row names the run that gave its figure (records in [runs/](runs/runs.rst)).
-Runs r12, r13 and r23 are on the closing layouts; the lane's layout is that of
-run r11, whose inputs have not changed. Paths that touch an SRAM are
+Runs r12, r13, r14 and r23 are on the closing layouts; the lane's layout is
+that of run r11, whose inputs have not changed. Paths that touch an SRAM are
 estimates, because the SRAM timing views are typical only.
 
 | Target | Limit | Measured | Run |
@@ -51,20 +52,20 @@ estimates, because the SRAM timing views are typical only.
 | Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r13 (`--only timing`), r11 |
 | Insertion delay from `clk` | 640 ps (760 ps through the divider) | 412.6 ps (`clk_axi` 394.7 ps) at SS, flat | r13, `clock-insertion` |
 | Clock skew | 120 ps | 50.7 ps at SS, flat | r13, `clock-insertion` |
-| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 9.9% | r11, r13 `check-layout` |
+| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 9.9%, design 10.7% | r13 `check-layout`, r14 `check-design` |
 | Lane utilization | 64% start | 63.4% of the free area at the outline's start, 69.0% routed | r11, `check-layout` |
 | Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 45.2% placed, 54.1% routed (missed, listed) | r12, r13 |
 | Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | r12 |
 | Die area, top | at most 152,700 um² | 156,139 um² (352.404 x 443.07 um; missed, listed) | r13 |
 | M6 tracks over the sensor | at most 80% carry a crossing | 137 of 187 (73.3%), by 147 nets | r23 |
-| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r11, `check-design` |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.70% / 1.96%, lane 0.46%, setup 0.75%; summed 2.42% / 2.72% | r11 (previous layouts), `ir`, `check-design` |
-| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r11 (previous layouts), `ir` |
-| DRC, LVS | clean | 0 violations and LVS passes at every level; router DRC 0 on the closing layouts | r11 (previous layouts), r13 |
-| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r11, `coverage` |
-| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r11, `mutants` |
+| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r14, `check-design` |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.84% / 1.98%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.70% / 2.88% | r14 `ir` (lane r11), `check-design` |
+| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r14 `ir` |
+| DRC, LVS | clean | pass at the top and the setup partition (closing layouts) and the lane | r14, r11 (lane) |
+| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r14 (top), r11, CI `coverage` |
+| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r14 (top), r11, CI `mutants` |
 | Four-state check after reset | no unknown control output | passes | CI, `tb/check_x.sh` |
-| Power, workload at TT | no limit | lane 75.4 mW, setup 74.7 mW, top 388.8 mW (whole block) | r11 (previous layouts), `power` |
+| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW; whole block 388.8 mW on the previous layouts | r11, r14 `power` |
 
 ## Closed and open
 
@@ -82,9 +83,9 @@ side (about 40 minutes).
 
 Open:
 
-- `make signoff` has not yet run in one piece from a clean checkout, and the
-  closing layouts have had only the sign-off command's timing checks, so the
-  design is not yet signed off.
+- `make signoff` has not yet run in one piece from a clean checkout, so the
+  design is not yet signed off. On the closing layouts the top's full run
+  and the setup partition's timing, IR, DRC and LVS checks have run (r14).
 - The setup partition's utilization (45.2% placed against the 62% start) and
   the die-area goals of the setup partition (23,661 against 20,310 um²) and
   the top (156,139 against 152,700 um²), because no arrangement at 62%
@@ -92,9 +93,7 @@ Open:
   [signoff/pending](signoff/pending).
 - The margins are thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
   and flat hold is +0.5 ps. Paths that touch an SRAM are estimates.
-- The integration notes' generated tables (pins, budgets, IR) are those of
-  the r11 layouts until the sign-off reports of the closing layouts exist;
-  `make signoff` regenerates and checks them.
+- The top's VSS drop is 1.98% of its 2.0% share (summed 2.88% of 3%).
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
