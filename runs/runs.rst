@@ -33,6 +33,8 @@ r12    vde_setup, 48.2 um, 6 ways   global rt   n/a         n/a        n/a      
 r12    vde_setup, 56.16 um          final       +0.1 (rep)  0          +5.2 (FF)    converges   0           23,661 um2
 r12    vde_setup, 56.16 um          sign-off    +3.6        0          +3.1 (FF)    n/a         n/a         timing only
 r13    all levels, closing layouts  final       +7.1 (flat) 0          +0.5 (flat)  converges   0           n/a
+r14    brent_vde, closing, full     sign-off    +10.0       0          +7.9 (FF)    n/a         0           156,139 um2
+r14    vde_setup, closing, partial  sign-off    +3.6        0          +3.1 (FF)    n/a         0           23,661 um2
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
