@@ -1,4 +1,21 @@
 name,figure,value
+brent_vde,bench_alarm_latency_bound,101
+brent_vde,bench_cycles,13355
+brent_vde,bench_setup_bound_rate,755
+brent_vde,bench_uverts_per_kcycle,2000
+brent_vde,cell_area_um2,2917.15
+brent_vde,core_area_um2,157670
+brent_vde,die_area_um2,157862
+brent_vde,excepted_endpoints,212
+brent_vde,exceptions,18
+brent_vde,hold_slack_ns,0.01212
+brent_vde,max_delays_ns,17.142
+brent_vde,period_ns,0.714
+brent_vde,power_mw,388.817
+brent_vde,setup_slack_ns,0.003034
+brent_vde,synth_cells,10665
+brent_vde,timed_endpoints,21010
+brent_vde,wire_length_um,302623
 vde_lane,bench_alarm_latency_bound,101
 vde_lane,bench_cycles,13355
 vde_lane,bench_setup_bound_rate,755
@@ -19,9 +36,9 @@ vde_setup,bench_alarm_latency_bound,101
 vde_setup,bench_cycles,13355
 vde_setup,bench_setup_bound_rate,755
 vde_setup,bench_uverts_per_kcycle,2000
-vde_setup,cell_area_um2,6788.3
-vde_setup,core_area_um2,25292.2
-vde_setup,die_area_um2,25299.4
+vde_setup,cell_area_um2,6808.29
+vde_setup,core_area_um2,23654.6
+vde_setup,die_area_um2,23661.3
 vde_setup,excepted_endpoints,0
 vde_setup,exceptions,2
 vde_setup,hold_slack_ns,0.004809
@@ -30,21 +47,4 @@ vde_setup,power_mw,74.6828
 vde_setup,setup_slack_ns,0.005887
 vde_setup,synth_cells,28906
 vde_setup,timed_endpoints,43126
-vde_setup,wire_length_um,567331
-brent_vde,bench_alarm_latency_bound,101
-brent_vde,bench_cycles,13355
-brent_vde,bench_setup_bound_rate,755
-brent_vde,bench_uverts_per_kcycle,2000
-brent_vde,cell_area_um2,2917.15
-brent_vde,core_area_um2,157670
-brent_vde,die_area_um2,157862
-brent_vde,excepted_endpoints,212
-brent_vde,exceptions,20
-brent_vde,hold_slack_ns,0.01212
-brent_vde,max_delays_ns,17.142
-brent_vde,period_ns,0.714
-brent_vde,power_mw,388.817
-brent_vde,setup_slack_ns,0.003034
-brent_vde,synth_cells,10945
-brent_vde,timed_endpoints,21010
-brent_vde,wire_length_um,302623
+vde_setup,wire_length_um,571625
