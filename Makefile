@@ -40,6 +40,11 @@ MACRO_LIBS   := $(LEVEL_MACRO_LIBS) $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$
 macro_libs = $(or $(LEVEL_MACRO_LIBS_$(1)),$(LEVEL_MACRO_LIBS)) \
              $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$(macro).lib)
 
+# Every macro view that a stage reads, the partitions' timing views included.
+# Each stage hashes them, so that a stage is redone when a view's content
+# changes, even where its netlist and database stay the same.
+MACRO_VIEWS = $(sort $(MACRO_LEFS) $(MACRO_LIBS) $(foreach corner,SS TT FF,$(call macro_libs,$(corner))))
+
 # DFFHQx4 has no scan twin, and scan flops and clock gates come from the RTL
 # or the scan swap only. A level may bar more cells (LEVEL_DONT_USE).
 DONT_USE_CELLS := $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(LEVEL_DONT_USE))
@@ -60,7 +65,7 @@ LAYOUT_KEY = PNR_FLOW_VARS="$(PNR_FLOW_VARS)" DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 synth: $(STAMPS)/synth.stamp
 $(STAMPS)/synth.stamp: FORCE
-	flow/common/stage.sh $@ $(LEVEL_RTL) $(LEVEL_SDC_FUNC) $(SYNTHESIS_SCRIPT) -- \
+	flow/common/stage.sh $@ $(LEVEL_RTL) $(LEVEL_SDC_FUNC) $(SYNTHESIS_SCRIPT) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(SYNTH_KEY) run-synth
 
 .PHONY: run-synth
@@ -102,7 +107,7 @@ COMMON_FLOOR := flow/common/outline.py flow/common/pin_rows.tcl flow/common/scan
 floorplan: $(STAMPS)/floorplan.stamp
 $(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp FORCE
 	flow/common/stage.sh $@ $(SYNTH_NETLIST) $(LEVEL_SDC_FUNC) $(COMMON_FLOOR) \
-	  $(LEVEL_FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
+	  $(LEVEL_FLOORPLAN_INPUTS) $(MACRO_VIEWS) -- $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
 	  $(LAYOUT_KEY) LEVEL_OUTLINE='$(LEVEL_OUTLINE)' run-floorplan
 
 .PHONY: run-floorplan
@@ -118,7 +123,7 @@ run-floorplan:
 place: $(STAMPS)/place.stamp
 $(STAMPS)/place.stamp: $(STAMPS)/floorplan.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/floorplan.odb flow/common/scan_stitch.tcl \
-	  flow/common/place_report.tcl $(LEVEL_SDC_SHIFT) $(LEVEL_PLACE_INPUTS) -- \
+	  flow/common/place_report.tcl $(LEVEL_SDC_SHIFT) $(LEVEL_PLACE_INPUTS) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-place
 
 .PHONY: run-place
@@ -136,7 +141,7 @@ run-place:
 cts: $(STAMPS)/cts.stamp
 $(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/placed.odb $(LEVEL_SDC_FUNC) flow/common/pre_cts.tcl \
-	  flow/common/post_cts.tcl flow/common/port_buffers.tcl $(LEVEL_CTS_INPUTS) -- \
+	  flow/common/post_cts.tcl flow/common/port_buffers.tcl $(LEVEL_CTS_INPUTS) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-cts
 
 .PHONY: run-cts
@@ -146,7 +151,7 @@ run-cts:
 
 route: $(STAMPS)/route.stamp
 $(STAMPS)/route.stamp: $(STAMPS)/cts.stamp FORCE
-	flow/common/stage.sh $@ $(BUILD)/cts.odb flow/common/route_report.tcl $(LEVEL_ROUTE_INPUTS) -- \
+	flow/common/stage.sh $@ $(BUILD)/cts.odb flow/common/route_report.tcl $(LEVEL_ROUTE_INPUTS) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-route
 
 .PHONY: run-route
@@ -174,7 +179,7 @@ FILL_CELLS          := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_M
 repair: $(STAMPS)/repair.stamp
 $(STAMPS)/repair.stamp: $(STAMPS)/route.stamp FORCE
 	flow/common/stage.sh $@ $(BUILD)/routed.odb $(LEVEL_SDC_FUNC) $(LEVEL_SDC_SHIFT) \
-	  flow/common/route_repair.tcl flow/common/port_buffers.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) -- \
+	  flow/common/route_repair.tcl flow/common/port_buffers.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) \
 	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
 	  REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
@@ -214,7 +219,7 @@ SPEF_CORNERS := ss tt ff
 
 final: $(STAMPS)/final.stamp
 $(STAMPS)/final.stamp: $(STAMPS)/repair.stamp FORCE
-	flow/common/stage.sh $@ $(BUILD)/repaired.odb $(LEVEL_FINAL_INPUTS) -- \
+	flow/common/stage.sh $@ $(BUILD)/repaired.odb $(LEVEL_FINAL_INPUTS) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) run-final
 
 .PHONY: run-final
