@@ -9,7 +9,14 @@ STEP_LOGS=build/signoff_logs
 mkdir -p "$STEP_LOGS"
 . scripts/steps.sh
 levels=(vde_lane vde_setup brent_vde)
-jobs=${SIGNOFF_JOBS:-4}
+# A partition's run takes up to 36 GB at six jobs or fewer; the top's DRC windows are
+# most of its run and take eight side by side within the machine's memory.
+jobs_for() {
+  case $1 in
+    brent_vde) echo "${SIGNOFF_JOBS:-8}" ;;
+    *)         echo "${SIGNOFF_JOBS:-6}" ;;
+  esac
+}
 
 #---- Layout of every level to GDS
 # The top's synthesis brings the partitions' views up to date first.
@@ -23,7 +30,7 @@ done
 # The top's run reads the partitions' verdicts, so they go first.
 for level in "${levels[@]}"; do
   start=$SECONDS
-  signoff run "signoff/$level.toml" -j "$jobs" > "$STEP_LOGS/signoff_$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "$(jobs_for "$level")" > "$STEP_LOGS/signoff_$level.log" 2>&1
   status=$?
   verdict=$(grep -E '^SIGNOFF ' "$STEP_LOGS/signoff_$level.log" | tail -n 1)
   case "$status:$verdict" in
