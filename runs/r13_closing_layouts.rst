@@ -51,3 +51,17 @@ cost of a skid register of the 128-bit vertex and its valid bit in each lane
 the top's merges to stop a lane, so each merge would need one more entry of
 room before it lowers ``vtx_ready``.
 
+
+Later finding
+-------------
+
+The top of this run was synthesized against the setup partition's timing
+views of an earlier outline. The synthesis stage hashed only the RTL, the
+SDC and the script, not the partitions' views that it reads, so a reused
+build kept it when those views changed. Built from an empty folder, the top
+synthesizes to 10,406 cells, against the 10,671 here, and its layout differs.
+Every stage now hashes every macro view that it reads, and run r15 rebuilt
+every level from an empty build folder; its figures replace this run's top
+figures. The lane's and setup partition's final DEF and netlists of this run
+are byte-identical to run r15's (their GDS files differ only in the date
+that the stream writes).

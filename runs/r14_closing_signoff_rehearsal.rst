@@ -59,3 +59,7 @@ reports (``make integration-tables INTEGRATION_UPDATE=yes``).
 
 Not run: the setup partition's function, gate-level and remaining layout
 checks, and the lane's run, which the closing ``make signoff`` gives.
+
+Later finding: the top that this run judged came from a stale synthesis (see
+the record of run r13). The closing ``make signoff`` (run r15) judged the
+top built from an empty build folder.
