@@ -116,9 +116,8 @@ The model takes its alarm from the testbench's stimulus package
 
 The pin order (section 3), the budgets with their slack and the IR-drop shares
 (section 7) and the sensor's pins and bump pair (section 9.1) are written by
-``make integration-tables`` from the closing layouts (run r13), the sign-off
-reports of run r14 (the top's full run, the setup partition's power and IR
-checks, and the lane's run r11, whose layout is unchanged) and the sign-off
+``make integration-tables`` from the layouts and sign-off reports of the
+closing ``make signoff`` (run r15, commit ``94f658a``) and the sign-off
 configurations. Each table's first sentence
 names the files that it was read from. The target times every port and every
 partition boundary on the final netlists and parasitics of all levels, one
@@ -168,20 +167,20 @@ output stream 0     518  east (north half) M4    224.700   423.228 out0_data[0:2
                                                                    out0_keep[0:3], out0_data[256:511]
 output stream 1     518  east (south half) M4    14.028    212.556 out1_data[0:255], out1_valid, out1_ready,
                                                                    out1_keep[0:3], out1_data[256:511]
-AXI4-Lite           107  south             M5    0.780     351.180 0.780 to 2.124: axi_araddr[0:1],
-                                                                   axi_awaddr[0:1], axi_wdata[16:26]; 201.420
-                                                                   to 210.444: 85 pins mixed, axi_awready first
-                                                                   and axi_rdata[31] last; 350.604 to 351.180:
-                                                                   axi_wdata[27:31], axi_wstrb[2:3]
-divided clock phase 1    south             M5    202.668   202.668 clk_axi_phase
-clocks and resets   3    south             M5    201.804   206.796 axi_rst_n, rst_n, clk
-sensor reference    2    south             M5    201.324   201.708 clk_ref, ref_rst_n
+AXI4-Lite           107  south             M5    0.780     351.180 0.780 to 2.316: axi_araddr[0:1],
+                                                                   axi_awaddr[0:1], axi_wdata[16:28]; 203.628
+                                                                   to 212.748: 85 pins mixed, axi_rdata[20]
+                                                                   first and axi_bresp[0] last; 350.796 to
+                                                                   351.180: axi_wdata[29:31], axi_wstrb[2:3]
+divided clock phase 1    south             M5    206.700   206.700 clk_axi_phase
+clocks and resets   3    south             M5    204.972   206.796 rst_n, axi_rst_n, clk
+sensor reference    2    south             M5    203.724   204.876 clk_ref, ref_rst_n
 scan and test       18   south             M5    60.972    351.564 60.972 to 61.068: scan_out[3], scan_in[3];
                                                                    180.012 to 180.300: scan_out[4],
-                                                                   scan_out[6], scan_in[4], scan_in[6]; 201.612
-                                                                   to 203.052: test_mode, scan_out[0:2];
+                                                                   scan_out[6], scan_in[4], scan_in[6]; 205.260
+                                                                   to 207.180: test_mode, scan_out[0:2];
                                                                    233.292 to 233.580: scan_in[5], scan_in[7],
-                                                                   scan_out[5], scan_out[7]; 293.580: scan_en;
+                                                                   scan_out[5], scan_out[7]; 293.292: scan_en;
                                                                    351.276 to 351.564: scan_in[0:2]
 =================== ==== ================= ===== ========= ======= ============================================
 
@@ -230,6 +229,14 @@ both levels is at most 640 ps, or 760 ps through the divider, with at most
 south edge and is budgeted 330 ps to each partition's clock pin, and each
 partition 270 ps inside. Uncertainty is 20 ps for setup and 8 ps for hold in
 every mode.
+
+As built (run r15, flat timing of every level's final netlist and sign-off
+SPEF at SS), ``clk`` reaches its 107,600 sinks between 362.8 and 418.3 ps
+after the port, a skew of 55.5 ps, and ``clk_axi``, the clock gate on ``clk``
+that the divider's alternating enable opens every other cycle, reaches its
+120 sinks between 394.6 and 405.5 ps (10.9 ps of skew). The sign-off
+command's own latency of the top's registers is 399 ps with 36.5 ps of skew
+at SS.
 
 5. Resets
 =========
@@ -310,34 +317,34 @@ is timed at SS, and hold is the worse of SS and FF.
                                                    ---------------------- ----------------------
 Interface           Dir Ports                      Budget Setup SS Hold   Budget Setup SS Hold
 =================== === ========================== ====== ======== ====== ====== ======== ======
-descriptors         in  desc_valid, desc_last,     286    +33.9    +17.8  286    +4,319.9 +17.8
+descriptors         in  desc_valid, desc_last,     286    +30.3    +17.1  286    +4,316.3 +17.1
                         desc_data
-descriptors         out desc_ready                 286    +106.3   +94.0  286    +4,392.3 +94.0
-L1 request          in  l1_req_ready               357    +37.6    +18.0  357    +4,323.6 +18.0
-L1 request          out l1_req_valid, l1_req_addr, 357    +20.3    +65.6  357    +4,306.3 +65.6
+descriptors         out desc_ready                 286    +104.1   +94.6  286    +4,390.1 +94.6
+L1 request          in  l1_req_ready               357    +36.3    +17.6  357    +4,322.3 +17.6
+L1 request          out l1_req_valid, l1_req_addr, 357    +14.2    +66.1  357    +4,300.2 +66.1
                         l1_req_tag
-L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +12.1    +14.7  357    +4,298.1 +14.7
+L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +11.0    +14.1  357    +4,297.0 +14.1
                         l1_rsp_data
-L1 return           out l1_rsp_ready               357    +29.0    +101.6 357    +4,315.0 +101.6
-output stream 0     in  out0_ready                 321    +19.2    +29.0  321    +4,305.2 +29.0
-output stream 0     out out0_valid, out0_keep,     321    +16.8    +21.1  321    +4,302.8 +21.1
+L1 return           out l1_rsp_ready               357    +27.6    +101.9 357    +4,313.6 +101.9
+output stream 0     in  out0_ready                 321    +11.9    +29.4  321    +4,297.9 +29.4
+output stream 0     out out0_valid, out0_keep,     321    +44.2    +22.4  321    +4,330.2 +22.4
                         out0_data
-output stream 1     in  out1_ready                 321    +25.2    +34.5  321    +4,311.2 +34.5
-output stream 1     out out1_valid, out1_keep,     321    +59.1    +30.1  321    +4,345.1 +30.1
+output stream 1     in  out1_ready                 321    +27.2    +26.4  321    +4,313.2 +26.4
+output stream 1     out out1_valid, out1_keep,     321    +48.6    +28.9  321    +4,334.6 +28.9
                         out1_data
-AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +96.0    +9.5   786    +8,668.0 +9.5
+AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +86.9    +13.8  786    +8,658.9 +13.8
                         axi_wvalid, axi_wdata,
                         axi_wstrb, axi_bready,
                         axi_arvalid, axi_araddr,
                         axi_rready
-AXI4-Lite           out axi_awready, axi_wready,   786    +328.6   +60.5  786    +8,900.6 +60.5
+AXI4-Lite           out axi_awready, axi_wready,   786    +297.7   +57.7  786    +8,869.7 +57.7
                         axi_bvalid, axi_bresp,
                         axi_arready, axi_rvalid,
                         axi_rresp, axi_rdata,
                         axi_irq
-divided clock phase out clk_axi_phase              321    +132.5   +41.0  321    +4,418.5 +41.0
-scan and test       in  scan_en, scan_in           321    +24.0    +12.9  1,000  +3,631.0 +12.9
-scan and test       out scan_out                   321    +53.8    +78.0  1,000  +3,660.8 +78.0
+divided clock phase out clk_axi_phase              321    +137.5   +40.2  321    +4,423.5 +40.2
+scan and test       in  scan_en, scan_in           321    +25.3    +29.8  1,000  +3,632.3 +29.8
+scan and test       out scan_out                   321    +57.1    +89.3  1,000  +3,664.1 +89.3
 =================== === ========================== ====== ======== ====== ====== ======== ======
 
 No path is timed from ``desc_last``, ``axi_awaddr[0:1]``,
@@ -377,21 +384,21 @@ all copies of the partition, from the same sessions as the port budgets.
 Path             Mode      Ports                        Launching Top   Capturing Setup SS Hold
                                                         partition       partition
 ================ ========= ============================ ========= ===== ========= ======== =====
-vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +125.1   +49.0
+vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +156.0   +34.2
                            feedK_last, feedK_valid,
                            sched_uverts, sched_valid,
                            stale_drop
-vde_setup to top ``shift``                              1,250     3,750 none      +4,411.1 +49.0
-top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +290.4   +52.8
+vde_setup to top ``shift``                              1,250     3,750 none      +4,442.0 +34.2
+top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +220.9   +48.9
                            sched_grant, sched_lane
-top to vde_setup ``shift``                              none      3,750 1,250     +4,576.4 +52.8
-vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +50.3    +39.5
+top to vde_setup ``shift``                              none      3,750 1,250     +4,506.9 +48.9
+vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +78.6    +42.0
                            vtx_data, vtx_valid
-vde_lane to top  ``shift``                              1,250     3,750 none      +4,336.3 +39.5
-top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +222.3   +43.1
+vde_lane to top  ``shift``                              1,250     3,750 none      +4,364.6 +42.0
+top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +190.6   +43.1
                            feed_last, feed_valid, hold,
                            rst_n, vtx_ready
-top to vde_lane  ``shift``                              none      3,750 1,250     +4,508.3 +43.1
+top to vde_lane  ``shift``                              none      3,750 1,250     +4,476.6 +43.1
 ================ ========= ============================ ========= ===== ========= ======== =====
 
 .. end of integration-table
@@ -425,8 +432,8 @@ design's layout check does. The sensor's supplies are in the top alone.
 Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
        share 2%      share 1%     share 1%
 ====== ============= ============ ============= ===== =====
-VDD    1.84%         0.46%        0.86%         2.70% 3%
-VSS    1.98%         0.43%        0.89%         2.88% 3%
+VDD    2.09%         0.46%        0.86%         2.94% 3%
+VSS    1.95%         0.43%        0.89%         2.85% 3%
 VDDA   1.87%         none         none          1.87% 2%
 VSSA   1.17%         none         none          1.17% 2%
 ====== ============= ============ ============= ===== =====
@@ -581,10 +588,10 @@ edge and a lane may lack an offset word at either end of the hold. The run
 ended with ``BENCH PASS`` and all 25,740
 records matching the reference model. The run is a zero-delay simulation of
 the RTL. Sign-off's gate-level simulation also runs ``test=alarm`` on the
-final netlist of every level, and it passed in run r11.
+final netlist of every level, and it passed in runs r11 and r15.
 
 The stop is also measured where it happens, at each lane's issue register
-(``u_issue.slot_valid``), by the edge bench of ``make edges`` (run r13). For
+(``u_issue.slot_valid``), by the edge bench of ``make edges`` (run r15). For
 every pulse of ``test=alarm`` it counts the ``clk`` edges from E, counted as
 1, to the last issue of each lane, on the RTL and on the final netlists of
 all levels linked together. Every lane issued in the 16 edges before each
@@ -608,28 +615,29 @@ Pulse Alarm rises after the edge   HOLD_OFF   E        Last issue, edges from E
 Issue therefore stops within 2 edges against the limit of 4 in the RTL and on
 the netlists. The layout adds the alarm's path into the catch flop and the
 ``hold`` paths to the lanes, whose flat slacks on the final layouts of every
-level (``make alarm-paths``, run r13) are listed below. The alarm's path is
+level (``make alarm-paths``, run r15) are listed below. The alarm's path is
 bounded by 714 ps, and the ``hold`` paths are timed like any register path.
 
 =============================== ============ ============ ============
 Path                            Setup at SS  Hold at SS   Hold at FF
 =============================== ============ ============ ============
-``u_sensor/alarm`` to the catch +659.2 ps    not timed    not timed
+``u_sensor/alarm`` to the catch +514.4 ps    not timed    not timed
 flop (``SETN``)
-``hold`` of ``u_lane0``         +376.1 ps    +153.4 ps    +72.9 ps
-``hold`` of ``u_lane1``         +375.9 ps    +153.9 ps    +73.3 ps
-``hold`` of ``u_lane2``         +343.3 ps    +181.1 ps    +88.5 ps
-``hold`` of ``u_lane3``         +382.4 ps    +146.5 ps    +70.9 ps
+``hold`` of ``u_lane0``         +365.1 ps    +140.7 ps    +62.1 ps
+``hold`` of ``u_lane1``         +364.3 ps    +141.5 ps    +62.9 ps
+``hold`` of ``u_lane2``         +338.8 ps    +162.1 ps    +74.9 ps
+``hold`` of ``u_lane3``         +337.1 ps    +163.6 ps    +76.5 ps
 =============================== ============ ============ ============
 
 10. Known limitations
 =====================
 
 The closing layouts carry the divider's clock gate, the 56 um setup
-partition and the sensor routing (runs r41, r12 and r23), and their timing,
-flat timing, insertion delay and edge checks pass (run r13). The full
-sign-off of every level passed once on the layouts before these changes (run
-r11). The items below are open. The first three are listed in
+partition and the sensor routing (runs r41, r12 and r23). The closing
+``make signoff`` (run r15, commit ``94f658a``) signed off the lane, left the
+setup partition open on its listed die-area goal, and failed the top on its
+share of the VDD drop; its timing, flat timing, insertion delay, edge and
+layout checks pass. The items below are open. The first four are listed in
 ``signoff/pending`` with their figures, and the others come from analysis of
 the design and its flow.
 
@@ -640,6 +648,12 @@ the design and its flow.
    * - Item
      - Figure
      - Effect
+   * - VDD drop of ``brent_vde``
+     - 2.088% against the top's 2.0% share; 2.943% summed with the setup
+       partition, against 3%
+     - The worst points are the east clock trunk's buffers in the east output
+       strip, 15 um east of the last column of feed points. The block meets
+       the 3% of the requirement, but the top's share is missed.
    * - utilization of ``vde_setup``
      - 45.2% after placement and 54.1% after routing, against a start of 62%
      - No arrangement at 62% (48.2 um) routed (Brent-VDE Specification,
@@ -649,17 +663,17 @@ the design and its flow.
      - 23,661 um², against the goal of 20,310 um²
      - As above.
    * - die area of ``brent_vde``
-     - 156,139 um², against the goal of 152,700 um²
+     - 156,140 um², against the goal of 152,700 um²
      - The top's width follows the setup partition's.
    * - timing margins
      - lane +0.7 ps setup at SS and +0.6 ps hold at FF; setup partition
-       +3.6 ps and +3.1 ps; flat hold +0.5 ps
+       +3.6 ps and +3.1 ps; top +11.2 ps and +4.3 ps; flat hold +0.6 ps
      - The lane's vertex port keeps a window of about 18 ps between the two
        checks. Paths through an SRAM are estimates, since the SRAM timing
        views are typical only.
    * - M6 crossings over the sensor
-     - 137 of the 187 tracks carry a crossing (73.3%), by 147 nets where the
-       plan has 138 wires
+     - 136 of the 187 tracks carry a crossing (72.7%), by 158 nets where the
+       plan has 138 wires (run r15)
      - The sensor's own pins, the clock hub, the ``clk_ref`` tree and some of
        the sensor logic cross as well (run r23). The ceiling of 80% and the
        data sheet's rules (no cells within 4 um, no signals on M1 to M4) are
