@@ -11,20 +11,32 @@ delivers 2 micro-vertices per cycle.
 
 ![The routed top with its partitions' views](doc/images/brent_vde_final.png)
 
-The design is **not signed off** yet as the project defines it (one
-`make signoff` run from a clean checkout). The closing layouts of every level
-are built from the sources at commit `94ae6d9`, whose layout inputs the later
-commits leave unchanged: the divider is a clock gate
-on `clk` (run r41), the setup partition is 56 um wide (run r12), and the
-top's M6 crossings over the sensor are held to the plan's ceiling (run r23).
-On them the flow's repair, flat timing across the levels, insertion delay,
-the layout and scan checks, equivalence and the clock-domain edge check pass
-(run r13). The top's full sign-off run on them passed 27 checks and missed
-only those that need the partitions' own runs of the same layouts and the
-listed die-area goal, and the setup partition's timing, IR, DRC and LVS
-checks passed (run r14). The last full sign-off of every level (run r11) was
-on the layouts before these changes. The next step is one `make signoff`
-run, which rebuilds everything and gives every figure anew.
+## Release 1.0
+
+Release 1.0 is the design at commit `94f658a`. One `make signoff` run from a
+clean clone of that commit with an empty build folder (run r15,
+[record](runs/r15_closing_signoff.rst)) built every level to GDS and gave:
+
+| Level | Verdict | Misses |
+|---|---|---|
+| `vde_lane` | SIGNOFF PASS | none |
+| `vde_setup` | SIGNOFF OPEN | die-area goal, listed (23,661 against 20,310 um²) |
+| `brent_vde` | SIGNOFF FAIL | static IR drop on VDD 2.088% against the top's 2.0% share (now listed); die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
+
+The project's own checks passed (layout and scan checks at every level and
+over the design, flat timing, insertion delay, four-state, clock-domain
+edges, alarm paths and the hand-off files), except the integration notes'
+tables, which still carried the figures of the earlier top; they were
+written from the run's own layouts and reports and then passed. So release
+1.0 is **not signed off**: the top misses its IR share, and both die-area
+goals are missed after three floorplan attempts. Each miss is listed in
+[signoff/pending](signoff/pending) with its figure and cause.
+
+The commits after `94f658a` change only documents and records: the run's
+record, the pending list, this file, the top's picture and the integration
+notes' tables, which the run wrote from its own layouts and reports. No
+layout input has changed since the run. Every figure below comes from run r15
+unless its row names another run.
 
 The RTL was frozen at commit `c5167ee`. The one change since is the
 divider's clock gate (commit `002d94d`, design review row 22), which the
@@ -33,39 +45,40 @@ from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Each row names the run that gave its figure (records in [runs/](runs/runs.rst)).
-Runs r12, r13, r14 and r23 are on the closing layouts; the lane's layout is
-that of run r11, whose inputs have not changed. Paths that touch an SRAM are
-estimates, because the SRAM timing views are typical only.
+All figures are from run r15 (the closing `make signoff`, commit `94f658a`)
+unless the row names another run; records are in [runs/](runs/runs.rst).
+Paths that touch an SRAM are estimates, because the SRAM timing views are
+typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | CI `function` checks, r11 `bench` |
-| Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | r13 `make edges`, r11 `gatesim` |
-| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | r13 `make edges` |
-| Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | r11 |
-| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 after routing) | r11, r13 |
-| Top cells | 60,000 | 10,945 synthesized, 20,759 after routing | r11, r13 |
-| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +10.0 ps; flat +7.1 ps | r11, r13 (`--only timing`), `flat-timing` |
-| Hold at FF and SS | slack at least 0 | lane +0.6, setup +3.1, top +7.9 ps (FF); flat +0.5 ps | r11, r13, `flat-timing` |
-| Scan shift at 200 MHz | slack at least 0 | flat +3,631 ps setup at SS, hold as above | r13, `flat-timing` |
-| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r13 (`--only timing`), r11 |
-| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 412.6 ps (`clk_axi` 394.7 ps) at SS, flat | r13, `clock-insertion` |
-| Clock skew | 120 ps | 50.7 ps at SS, flat | r13, `clock-insertion` |
-| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 9.9%, design 10.7% | r13 `check-layout`, r14 `check-design` |
-| Lane utilization | 64% start | 63.4% of the free area at the outline's start, 69.0% routed | r11, `check-layout` |
-| Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 45.2% placed, 54.1% routed (missed, listed) | r12, r13 |
-| Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | r12 |
-| Die area, top | at most 152,700 um² | 156,139 um² (352.404 x 443.07 um; missed, listed) | r13 |
-| M6 tracks over the sensor | at most 80% carry a crossing | 137 of 187 (73.3%), by 147 nets | r23 |
-| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r14, `check-design` |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.84% / 1.98%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.70% / 2.88% | r14 `ir` (lane r11), `check-design` |
-| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r14 `ir` |
-| DRC, LVS | clean | pass at the top and the setup partition (closing layouts) and the lane | r14, r11 (lane) |
-| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r14 (top), r11, CI `coverage` |
-| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r14 (top), r11, CI `mutants` |
-| Four-state check after reset | no unknown control output | passes | CI, `tb/check_x.sh` |
-| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW; whole block 388.8 mW on the previous layouts | r11, r14 `power` |
+| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | r15 `bench` |
+| Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | r15 `edges`, `gatesim` |
+| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | r15 `edges` |
+| Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | r15 |
+| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 placed) | r15 |
+| Top cells | 60,000 | 10,406 synthesized, 20,307 placed | r15 |
+| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +11.2 ps; flat +9.1 ps; TNS 0 | r15 `slack`, `flat_timing` |
+| Hold at FF and SS | slack at least 0 | FF: lane +0.6, setup +3.1, top +4.3 ps, flat +0.6 ps; SS: flat +14.6 ps | r15 `slack`, `flat_timing` |
+| Scan shift at 200 MHz | slack at least 0 | flat +3,638 ps setup at SS, hold as above | r15 `flat_timing` |
+| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r15 `slack`, integration tables |
+| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 418.3 ps (`clk_axi` 405.5 ps) at SS, flat | r15 `clock_insertion` |
+| Clock skew | 120 ps | 55.5 ps at SS, flat | r15 `clock_insertion` |
+| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 11.4%, design 10.7% | r15 layout checks |
+| Lane utilization | 64% start | 63.4% at the outline's start, 69.0% routed | r15 |
+| Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 54.1% routed (missed, listed) | r12, r15 |
+| Die area, lane | at most 26,130 um² | 26,126 um² (127.656 x 204.66 um) | r15 `goals` |
+| Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | r15 `goals` |
+| Die area, top | at most 152,700 um² | 156,140 um² (352.404 x 443.07 um; missed, listed) | r15 `goals` |
+| M6 tracks over the sensor | at most 80% carry a crossing | 136 of 187 (72.7%), by 158 nets | r15 design check |
+| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r15 design check |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top **2.09%** (missed, listed) / 1.95%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.94% / 2.85% | r15 `ir`, design check |
+| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r15 `ir` |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | r15 `drc`, `lvs` |
+| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r15 `coverage` |
+| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r15 `mutants` |
+| Four-state check after reset | no unknown control output | passes | r15 `four_state` |
+| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW, whole block 389.3 mW | r15 `power` |
 
 ## Closed and open
 
@@ -75,25 +88,28 @@ the flow from synthesis to GDS and hand-off files at every level, with scan
 swapped and stitched by location, the top's own clock trunk, the
 partitions' views written one corner a session, and the router's repair on
 extracted wires. Every level's routed netlist is proved equal to the RTL. In
-zero-delay simulation `clk` and `clk_axi` now rise in the same step, and the
+zero-delay simulation `clk` and `clk_axi` rise in the same step, and the
 RTL and the final netlists land every clock-domain event on the same edge.
-The router's constraint check passes at every level, the M6 crossings over
-the sensor keep to the ceiling, and CI runs its levels and checks side by
-side (about 40 minutes).
+The lane is signed off. Timing, DRC, LVS, function, coverage and mutants
+pass at every level, the M6 crossings over the sensor keep to the ceiling,
+and CI runs its levels and checks side by side (about 40 minutes).
 
-Open:
+Open, each in [signoff/pending](signoff/pending) with its figure and cause
+(the project has no failing test, so there is no test miss list):
 
-- `make signoff` has not yet run in one piece from a clean checkout, so the
-  design is not yet signed off. On the closing layouts the top's full run
-  and the setup partition's timing, IR, DRC and LVS checks have run (r14).
-- The setup partition's utilization (45.2% placed against the 62% start) and
-  the die-area goals of the setup partition (23,661 against 20,310 um²) and
-  the top (156,139 against 152,700 um²), because no arrangement at 62%
-  (48.2 um) routed (runs r04 and r12). Listed in
-  [signoff/pending](signoff/pending).
-- The margins are thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
-  and flat hold is +0.5 ps. Paths that touch an SRAM are estimates.
-- The top's VSS drop is 1.98% of its 2.0% share (summed 2.88% of 3%).
+- `brent_vde:ir:drop/VDD`: the top's VDD drop is 2.088% against its 2.0%
+  share (summed 2.943% of 3%). The worst points are the east clock trunk's
+  buffers in the east output strip, 15 um east of the last column of feed
+  points (run r15). The fix changes the layout and needs another
+  `make signoff`.
+- `floorplan-vde_setup-utilization`: 45.2% placed and 54.1% routed against
+  the 62% start, and the die-area goals `vde_setup:goals:die_area_um2`
+  (23,661 against 20,310 um²) and `brent_vde:goals:die_area_um2` (156,140
+  against 152,700 um²): no arrangement at 62% (48.2 um) routed (runs r04 and
+  r12, the third attempt).
+
+Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
+flat hold is +0.6 ps, and the top's VSS drop is 1.95% of its 2.0% share.
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
@@ -124,8 +140,10 @@ sign-off of each level one at a time (partitions first), and then the
 project's own checks: layout checks per level and over the design, scan shift,
 flat timing and insertion delay across the levels, the four-state check, the
 edge bench on the final netlists and the alarm's paths. It ends with the
-hand-off files and the integration notes' tables. It takes about five hours
-and runs outside CI. Its failures are the next work.
+hand-off files and the integration notes' tables. The sign-off command runs
+with six jobs for a partition and eight for the top (`SIGNOFF_JOBS`
+overrides both). It took 3 hours 35 minutes in run r15 and runs outside CI.
+Its failures are the next work.
 
 `make LEVEL=vde_lane final` (or `vde_setup`, `brent_vde`) builds one level to
 GDS under `build/`, which may be a link to a cache folder, and `views` writes
