@@ -445,7 +445,8 @@ VSSA   1.17%         none         none          1.17% 2%
 
 The partitions' M6 straps run across each partition and are its supply pins.
 The top reaches them with M7 straps and carries M8 and M9 strap pairs 1.6 um
-wide, one pair for each bump row and column. The VDD and VSS bump sites lie on
+wide at half the bump pitch, one pair under each bump row and column and one
+midway between them. The VDD and VSS bump sites lie on
 a 25 um grid anchored on the center of the vertical channel between the lane
 columns, in a checkerboard, so each net is on a 50 um pitch. The bump
 positions used for IR analysis are written by the floorplan stage (section

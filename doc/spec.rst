@@ -976,7 +976,8 @@ The partitions have M1 and M2 followpin rails and M5 and M6 straps, and their
 M6 straps run across the whole block and are its supply pins. The top repeats
 that grid in its channels and strips, adds M7 straps to reach the partitions'
 M6 pins (0.544 um wide on a 10.8 um pitch), and carries M8 and M9 strap pairs
-1.6 um wide, one pair for each bump row and bump column. The bump sites lie on
+1.6 um wide at half the bump pitch: one pair under each bump row and bump
+column and one midway between them. The bump sites lie on
 a 25 um grid anchored on the center of channel B, 12.5 um north and south of
 the sensor's center (x = 10.664 + 25i, y = 10.160 + 25j um on the trial die),
 with VDD and VSS in a checkerboard, so each net is on a 50 um pitch. Each site

@@ -109,10 +109,23 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 # M7 runs over the partitions too and lands on their M6 supply pins.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {2 * $strap_offset - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$row0 - $strap_offset - $strap_width / 2}] -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {2 * $strap_offset - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$column0 - $strap_offset - $strap_width / 2}] -nets {VDD VSS}
+# The M8 and M9 pairs repeat at half the bump pitch: one pair under each
+# bump row or column and one midway. With one pair a bump pitch the east
+# output strip, 15 um beyond the last VDD column, dropped 2.09% on VDD at
+# its clock buffers (run r15). The midway pairs bring a VDD M9 strap into
+# the strip and an M8 row within 6.25 um of every cell, and the source
+# points stay on the straps under the bumps. The grid builder wants a
+# pitch of at least 16 um for a pair this wide and far apart, so the
+# midway pairs are a second set of stripes at the bump pitch. Offsets are
+# taken modulo the bump pitch, so that the sets start at the die's west
+# and south edges.
+set pair_spacing [expr {2 * $strap_offset - $strap_width}]
+foreach shift [list 0.0 [expr {$bump_pitch / 2}]] {
+    add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $bump_pitch \
+        -offset [expr {fmod($row0 - $strap_offset - $strap_width / 2 + $shift, $bump_pitch)}] -nets {VDD VSS}
+    add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $bump_pitch \
+        -offset [expr {fmod($column0 - $strap_offset - $strap_width / 2 + $shift, $bump_pitch)}] -nets {VDD VSS}
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
