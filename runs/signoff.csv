@@ -3,7 +3,7 @@ brent_vde,bench_alarm_latency_bound,101
 brent_vde,bench_cycles,13355
 brent_vde,bench_setup_bound_rate,755
 brent_vde,bench_uverts_per_kcycle,2000
-brent_vde,cell_area_um2,2863.79
+brent_vde,cell_area_um2,3029.91
 brent_vde,core_area_um2,155949
 brent_vde,die_area_um2,156140
 brent_vde,excepted_endpoints,212
@@ -15,7 +15,7 @@ brent_vde,power_mw,388.817
 brent_vde,setup_slack_ns,0.003034
 brent_vde,synth_cells,10406
 brent_vde,timed_endpoints,21010
-brent_vde,wire_length_um,301701
+brent_vde,wire_length_um,308059
 vde_lane,bench_alarm_latency_bound,101
 vde_lane,bench_cycles,13355
 vde_lane,bench_setup_bound_rate,755
