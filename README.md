@@ -32,11 +32,17 @@ written from the run's own layouts and reports and then passed. So release
 goals are missed after three floorplan attempts. Each miss is listed in
 [signoff/pending](signoff/pending) with its figure and cause.
 
-The commits after `94f658a` change only documents and records: the run's
-record, the pending list, this file, the top's picture and the integration
-notes' tables, which the run wrote from its own layouts and reports. No
-layout input has changed since the run. Every figure below comes from run r15
-unless its row names another run.
+The commits after `94f658a` up to `76147d9` change only documents and
+records. Commit `f7ea2df` then changes the top's power grid: its M8 and M9
+strap pairs repeat at half the bump pitch, which brings a VDD strap into the
+east output strip. On the rebuilt top (run r16,
+[record](runs/r16_top_grid_half_pitch.rst)) the sign-off's IR check reads
+VDD 1.602% and VSS 1.431% against the 2.0% share, and its timing, grid and
+routing checks pass (setup +3.5 ps, hold +10.1 ps at FF). The pending row
+for the VDD drop is removed, and commit `f2428e8` records the top's new cell
+area and wire length. A full `make signoff` on that commit has not completed
+as of this commit, so release 1.0's verdicts above still stand. Every figure
+below comes from run r15 unless its row names another run.
 
 The RTL was frozen at commit `c5167ee`. The one change since is the
 divider's clock gate (commit `002d94d`, design review row 22), which the
@@ -72,7 +78,7 @@ typical only.
 | Die area, top | at most 152,700 um² | 156,140 um² (352.404 x 443.07 um; missed, listed) | r15 `goals` |
 | M6 tracks over the sensor | at most 80% carry a crossing | 136 of 187 (72.7%), by 158 nets | r15 design check |
 | Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r15 design check |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top **2.09%** (missed, listed) / 1.95%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.94% / 2.85% | r15 `ir`, design check |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top **2.09%** (missed) / 1.95% in r15, 1.60% / 1.43% in r16 after the grid change; lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.94% / 2.85% (r15), 2.46% / 2.33% (r16) | r15, r16 `ir`, design check |
 | Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r15 `ir` |
 | DRC, LVS | clean | 0 violations and LVS pass at every level | r15 `drc`, `lvs` |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r15 `coverage` |
@@ -97,11 +103,10 @@ and CI runs its levels and checks side by side (about 40 minutes).
 Open, each in [signoff/pending](signoff/pending) with its figure and cause
 (the project has no failing test, so there is no test miss list):
 
-- `brent_vde:ir:drop/VDD`: the top's VDD drop is 2.088% against its 2.0%
-  share (summed 2.943% of 3%). The worst points are the east clock trunk's
-  buffers in the east output strip, 15 um east of the last column of feed
-  points (run r15). The fix changes the layout and needs another
-  `make signoff`.
+- The top's VDD drop: 2.088% against its 2.0% share in run r15, 1.602% in
+  run r16 after the grid change of commit `f7ea2df`, whose row is removed
+  from the pending list. It closes only with a full `make signoff`, which
+  has not completed on that commit.
 - `floorplan-vde_setup-utilization`: 45.2% placed and 54.1% routed against
   the 62% start, and the die-area goals `vde_setup:goals:die_area_um2`
   (23,661 against 20,310 um²) and `brent_vde:goals:die_area_um2` (156,140
@@ -109,7 +114,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause
   r12, the third attempt).
 
 Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
-flat hold is +0.6 ps, and the top's VSS drop is 1.95% of its 2.0% share.
+flat hold is +0.6 ps (run r15), and the rebuilt top keeps +3.5 ps of setup
+(run r16).
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
