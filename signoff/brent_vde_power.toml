@@ -190,6 +190,8 @@ sources.VDD = [
     ["M9", 201.976, 135.160],
     ["M9", 201.976, 141.160],
     ["M9", 201.976, 179.160],
+    ["M9", 201.976, 185.160],
+    ["M9", 201.976, 191.160],
     ["M9", 201.976, 279.160],
     ["M9", 201.976, 285.160],
     ["M9", 201.976, 291.160],
@@ -508,6 +510,8 @@ sources.VSS = [
     ["M9", 209.976, 154.160],
     ["M9", 209.976, 160.160],
     ["M9", 209.976, 166.160],
+    ["M9", 209.976, 254.160],
+    ["M9", 209.976, 260.160],
     ["M9", 209.976, 266.160],
     ["M9", 209.976, 304.160],
     ["M9", 209.976, 310.160],
