@@ -638,7 +638,12 @@ partition and the sensor routing (runs r41, r12 and r23). The closing
 ``make signoff`` (run r15, commit ``94f658a``) signed off the lane, left the
 setup partition open on its listed die-area goal, and failed the top on its
 share of the VDD drop; its timing, flat timing, insertion delay, edge and
-layout checks pass. The items below are open. The first four are listed in
+layout checks pass. The top's M8 and M9 grid was then made denser (run r16):
+in run r17 (commit ``f2428e8``) the top's drop is 1.602% on VDD and 1.431% on
+VSS against its 2.0% share, and every sign-off check of the top passes but
+``rebuilt`` (a stale committed copy of its feed points, corrected in commit
+``559bdd6``, run r18). The tables of this document still come from run r15
+and the earlier top grid. The items below are open. The first three are listed in
 ``signoff/pending`` with their figures, and the others come from analysis of
 the design and its flow.
 
@@ -649,12 +654,6 @@ the design and its flow.
    * - Item
      - Figure
      - Effect
-   * - VDD drop of ``brent_vde``
-     - 2.088% against the top's 2.0% share; 2.943% summed with the setup
-       partition, against 3%
-     - The worst points are the east clock trunk's buffers in the east output
-       strip, 15 um east of the last column of feed points. The block meets
-       the 3% of the requirement, but the top's share is missed.
    * - utilization of ``vde_setup``
      - 45.2% after placement and 54.1% after routing, against a start of 62%
      - No arrangement at 62% (48.2 um) routed (Brent-VDE Specification,
@@ -668,7 +667,8 @@ the design and its flow.
      - The top's width follows the setup partition's.
    * - timing margins
      - lane +0.7 ps setup at SS and +0.6 ps hold at FF; setup partition
-       +3.6 ps and +3.1 ps; top +11.2 ps and +4.3 ps; flat hold +0.6 ps
+       +3.6 ps and +3.1 ps; top +3.5 ps and +10.1 ps (run r17); flat hold
+       +0.6 ps (run r15)
      - The lane's vertex port keeps a window of about 18 ps between the two
        checks. Paths through an SRAM are estimates, since the SRAM timing
        views are typical only.
