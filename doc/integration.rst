@@ -116,8 +116,8 @@ The model takes its alarm from the testbench's stimulus package
 
 The pin order (section 3), the budgets with their slack and the IR-drop shares
 (section 7) and the sensor's pins and bump pair (section 9.1) are written by
-``make integration-tables`` from the layouts and sign-off reports of the
-closing ``make signoff`` (run r15, commit ``94f658a``) and the sign-off
+``make integration-tables`` from the final layouts of release 1.0, the IR
+drops that sign-off's ``ir`` check reads on them (run r19) and the sign-off
 configurations. Each table's first sentence
 names the files that it was read from. The target times every port and every
 partition boundary on the final netlists and parasitics of all levels, one
@@ -184,7 +184,7 @@ scan and test       18   south             M5    60.972    351.564 60.972 to 61.
                                                                    351.276 to 351.564: scan_in[0:2]
 =================== ==== ================= ===== ========= ======= ============================================
 
-The supply pins are not listed. ``VDD`` and ``VSS`` have 3,480 shapes each on
+The supply pins are not listed. ``VDD`` and ``VSS`` have 3,514 shapes each on
 M1, M2, M6 and M8 at the east and west edges, and ``VDDA`` and ``VSSA`` are M9
 pins inside the die at the sensor's bump pair.
 
@@ -317,34 +317,34 @@ is timed at SS, and hold is the worse of SS and FF.
                                                    ---------------------- ----------------------
 Interface           Dir Ports                      Budget Setup SS Hold   Budget Setup SS Hold
 =================== === ========================== ====== ======== ====== ====== ======== ======
-descriptors         in  desc_valid, desc_last,     286    +30.3    +17.1  286    +4,316.3 +17.1
+descriptors         in  desc_valid, desc_last,     286    +32.7    +23.9  286    +4,318.7 +23.9
                         desc_data
-descriptors         out desc_ready                 286    +104.1   +94.6  286    +4,390.1 +94.6
-L1 request          in  l1_req_ready               357    +36.3    +17.6  357    +4,322.3 +17.6
-L1 request          out l1_req_valid, l1_req_addr, 357    +14.2    +66.1  357    +4,300.2 +66.1
+descriptors         out desc_ready                 286    +104.5   +95.0  286    +4,390.5 +95.0
+L1 request          in  l1_req_ready               357    +37.5    +17.7  357    +4,323.5 +17.7
+L1 request          out l1_req_valid, l1_req_addr, 357    +23.5    +65.0  357    +4,309.5 +65.0
                         l1_req_tag
-L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +11.0    +14.1  357    +4,297.0 +14.1
+L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +8.1     +24.0  357    +4,294.1 +24.0
                         l1_rsp_data
-L1 return           out l1_rsp_ready               357    +27.6    +101.9 357    +4,313.6 +101.9
-output stream 0     in  out0_ready                 321    +11.9    +29.4  321    +4,297.9 +29.4
-output stream 0     out out0_valid, out0_keep,     321    +44.2    +22.4  321    +4,330.2 +22.4
+L1 return           out l1_rsp_ready               357    +28.2    +102.1 357    +4,314.2 +102.1
+output stream 0     in  out0_ready                 321    +29.2    +31.6  321    +4,315.2 +31.6
+output stream 0     out out0_valid, out0_keep,     321    +65.5    +32.2  321    +4,351.5 +32.2
                         out0_data
-output stream 1     in  out1_ready                 321    +27.2    +26.4  321    +4,313.2 +26.4
-output stream 1     out out1_valid, out1_keep,     321    +48.6    +28.9  321    +4,334.6 +28.9
+output stream 1     in  out1_ready                 321    +24.5    +31.9  321    +4,310.5 +31.9
+output stream 1     out out1_valid, out1_keep,     321    +75.0    +28.2  321    +4,361.0 +28.2
                         out1_data
-AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +86.9    +13.8  786    +8,658.9 +13.8
+AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +111.7   +12.6  786    +8,683.7 +12.6
                         axi_wvalid, axi_wdata,
                         axi_wstrb, axi_bready,
                         axi_arvalid, axi_araddr,
                         axi_rready
-AXI4-Lite           out axi_awready, axi_wready,   786    +297.7   +57.7  786    +8,869.7 +57.7
+AXI4-Lite           out axi_awready, axi_wready,   786    +312.9   +66.2  786    +8,884.9 +66.2
                         axi_bvalid, axi_bresp,
                         axi_arready, axi_rvalid,
                         axi_rresp, axi_rdata,
                         axi_irq
-divided clock phase out clk_axi_phase              321    +137.5   +40.2  321    +4,423.5 +40.2
-scan and test       in  scan_en, scan_in           321    +25.3    +29.8  1,000  +3,632.3 +29.8
-scan and test       out scan_out                   321    +57.1    +89.3  1,000  +3,664.1 +89.3
+divided clock phase out clk_axi_phase              321    +99.3    +55.4  321    +4,385.3 +55.4
+scan and test       in  scan_en, scan_in           321    +18.4    +25.1  1,000  +3,625.4 +25.1
+scan and test       out scan_out                   321    +39.9    +97.9  1,000  +3,646.9 +97.9
 =================== === ========================== ====== ======== ====== ====== ======== ======
 
 No path is timed from ``desc_last``, ``axi_awaddr[0:1]``,
@@ -384,21 +384,21 @@ all copies of the partition, from the same sessions as the port budgets.
 Path             Mode      Ports                        Launching Top   Capturing Setup SS Hold
                                                         partition       partition
 ================ ========= ============================ ========= ===== ========= ======== =====
-vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +156.0   +34.2
+vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +113.8   +49.0
                            feedK_last, feedK_valid,
                            sched_uverts, sched_valid,
                            stale_drop
-vde_setup to top ``shift``                              1,250     3,750 none      +4,442.0 +34.2
-top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +220.9   +48.9
+vde_setup to top ``shift``                              1,250     3,750 none      +4,399.8 +49.0
+top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +188.3   +51.6
                            sched_grant, sched_lane
-top to vde_setup ``shift``                              none      3,750 1,250     +4,506.9 +48.9
-vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +78.6    +42.0
+top to vde_setup ``shift``                              none      3,750 1,250     +4,474.3 +51.6
+vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +83.0    +50.5
                            vtx_data, vtx_valid
-vde_lane to top  ``shift``                              1,250     3,750 none      +4,364.6 +42.0
-top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +190.6   +43.1
+vde_lane to top  ``shift``                              1,250     3,750 none      +4,369.0 +50.5
+top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +146.2   +42.6
                            feed_last, feed_valid, hold,
                            rst_n, vtx_ready
-top to vde_lane  ``shift``                              none      3,750 1,250     +4,476.6 +43.1
+top to vde_lane  ``shift``                              none      3,750 1,250     +4,432.2 +42.6
 ================ ========= ============================ ========= ===== ========= ======== =====
 
 .. end of integration-table
@@ -432,8 +432,8 @@ design's layout check does. The sensor's supplies are in the top alone.
 Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
        share 2%      share 1%     share 1%
 ====== ============= ============ ============= ===== =====
-VDD    2.09%         0.46%        0.86%         2.94% 3%
-VSS    1.95%         0.43%        0.89%         2.85% 3%
+VDD    1.02%         0.46%        0.86%         1.87% 3%
+VSS    0.98%         0.43%        0.89%         1.87% 3%
 VDDA   1.87%         none         none          1.87% 2%
 VSSA   1.17%         none         none          1.17% 2%
 ====== ============= ============ ============= ===== =====
@@ -616,18 +616,18 @@ Pulse Alarm rises after the edge   HOLD_OFF   E        Last issue, edges from E
 Issue therefore stops within 2 edges against the limit of 4 in the RTL and on
 the netlists. The layout adds the alarm's path into the catch flop and the
 ``hold`` paths to the lanes, whose flat slacks on the final layouts of every
-level (``make alarm-paths``, run r15) are listed below. The alarm's path is
+level (``make alarm-paths``, run r19) are listed below. The alarm's path is
 bounded by 714 ps, and the ``hold`` paths are timed like any register path.
 
 =============================== ============ ============ ============
 Path                            Setup at SS  Hold at SS   Hold at FF
 =============================== ============ ============ ============
-``u_sensor/alarm`` to the catch +514.4 ps    not timed    not timed
+``u_sensor/alarm`` to the catch +558.5 ps    not timed    not timed
 flop (``SETN``)
-``hold`` of ``u_lane0``         +365.1 ps    +140.7 ps    +62.1 ps
-``hold`` of ``u_lane1``         +364.3 ps    +141.5 ps    +62.9 ps
-``hold`` of ``u_lane2``         +338.8 ps    +162.1 ps    +74.9 ps
-``hold`` of ``u_lane3``         +337.1 ps    +163.6 ps    +76.5 ps
+``hold`` of ``u_lane0``         +330.7 ps    +143.2 ps    +63.2 ps
+``hold`` of ``u_lane1``         +329.9 ps    +144.1 ps    +64.1 ps
+``hold`` of ``u_lane2``         +299.4 ps    +169.0 ps    +78.4 ps
+``hold`` of ``u_lane3``         +299.9 ps    +168.5 ps    +77.9 ps
 =============================== ============ ============ ============
 
 10. Known limitations
@@ -642,8 +642,10 @@ layout checks pass. The top's M8 and M9 grid was then made denser (run r16):
 in run r17 (commit ``f2428e8``) the top's drop is 1.602% on VDD and 1.431% on
 VSS against its 2.0% share, and every sign-off check of the top passes but
 ``rebuilt`` (a stale committed copy of its feed points, corrected in commit
-``559bdd6``, run r18). The tables of this document still come from run r15
-and the earlier top grid. The items below are open. The first three are listed in
+``559bdd6``, run r18). The tables of this document come from the same
+layouts rebuilt from their sources (run r19), on which the installed sign-off
+command reads the top's drop as 1.016% on VDD and 0.975% on VSS, with the
+same cell power and the same worst cells as run r18. The items below are open. The first three are listed in
 ``signoff/pending`` with their figures, and the others come from analysis of
 the design and its flow.
 
