@@ -84,28 +84,28 @@ Results
 Sign-off's slacks are the worst over both modes. The flow's repair figures
 are from the layout stage of this run.
 
-==========================================  ============  ============  ============
-Figure                                      vde_lane      vde_setup     brent_vde
-==========================================  ============  ============  ============
-Setup WNS at SS, flow repair (ps)           +0.1          +0.1          +7.2
-Hold WNS at FF, flow repair (ps)            +0.5          +5.2          +8.0
-Setup WNS / TNS, ``func`` SS, sign-off (ps) +0.7 / 0      +3.6 / 0      +11.2 / 0
-Hold WNS, ``func`` FF, sign-off (ps)        +0.6          +3.1          +4.3
-Hold WNS, ``func`` SS, sign-off (ps)        +12.5         +19.3         +25.4
-Setup WNS, ``shift`` SS, sign-off (ps)      +1,072        +895          +3,630
-Clock latency / skew at SS (ps)             223 / 28.5    218 / 46.1    399 / 36.5 (own)
-Synthesis / placed cells                    74,389 /      28,906 /      10,406 /
-                                            89,391        43,901        20,307
-Die area (um2)                              26,126        23,661        156,140
-Utilization, sign-off's definition (%)      74.1          72.7          84.4
-SLVT share, layout check (%)                10.7          10.7          11.4
-Static IR drop, VDD / VSS (%)               0.46 / 0.43   0.86 / 0.89   2.09 / 1.95
-DRC violations / LVS                        0 / pass      0 / pass      0 / pass
-Lines / branches covered (%)                100 / 100     100 / 99.5    100 / 99.8
-Mutants caught, all / control (%)           93.3 / 95     93.3 / 95     100 / 95
-Power, workload at TT (mW)                  75.4          74.9          389.3
-Verdict                                     PASS          OPEN          FAIL (ir)
-==========================================  ============  ============  ============
+===========================================  ============  ============  ============
+Figure                                       vde_lane      vde_setup     brent_vde
+===========================================  ============  ============  ============
+Setup WNS at SS, flow repair (ps)            +0.1          +0.1          +7.2
+Hold WNS at FF, flow repair (ps)             +0.5          +5.2          +8.0
+Setup WNS / TNS, ``func`` SS, sign-off (ps)  +0.7 / 0      +3.6 / 0      +11.2 / 0
+Hold WNS, ``func`` FF, sign-off (ps)         +0.6          +3.1          +4.3
+Hold WNS, ``func`` SS, sign-off (ps)         +12.5         +19.3         +25.4
+Setup WNS, ``shift`` SS, sign-off (ps)       +1,072        +895          +3,630
+Clock latency / skew at SS (ps)              223 / 28.5    218 / 46.1    399 / 36.5 (own)
+Synthesis / placed cells                     74,389 /      28,906 /      10,406 /
+                                             89,391        43,901        20,307
+Die area (um2)                               26,126        23,661        156,140
+Utilization, sign-off's definition (%)       74.1          72.7          84.4
+SLVT share, layout check (%)                 10.7          10.7          11.4
+Static IR drop, VDD / VSS (%)                0.46 / 0.43   0.86 / 0.89   2.09 / 1.95
+DRC violations / LVS                         0 / pass      0 / pass      0 / pass
+Lines / branches covered (%)                 100 / 100     100 / 99.5    100 / 99.8
+Mutants caught, all / control (%)            93.3 / 95     93.3 / 95     100 / 95
+Power, workload at TT (mW)                   75.4          74.9          389.3
+Verdict                                      PASS          OPEN          FAIL (ir)
+===========================================  ============  ============  ============
 
 The top's die area is listed by sign-off as 1.5614e+05 um2 against its goal
 of 1.527e+05 (156,139.6 um2). The checks across the levels, on every level's

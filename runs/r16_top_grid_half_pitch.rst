@@ -53,20 +53,20 @@ ran ``--only ir`` and ``--only size,placement,routing,grid,timing`` on it::
     drop/VDDA  1.873 %  (at most 2)       drop/VSSA  1.1669 % (at most 2)
     PASS  grid 11 of 11, routing 6 of 6, slack 42 of 42, clocks 22 of 22, corners 11 of 11
 
-==========================================  ============  ============
-Figure (top)                                run r15       run r16
-==========================================  ============  ============
-VDD / VSS drop (%)                          2.088 / 1.953 1.602 / 1.431
-VDD / VSS summed with the setup partition   2.943 / 2.847 2.457 / 2.325
-Setup WNS, sign-off, ``func`` SS (ps)       +11.2         +3.5
-Hold WNS, sign-off, ``func`` FF / SS (ps)   +4.3 / +25.4  +10.1 / +23.7
-Setup WNS, ``shift`` SS (ps)                +3,630        +3,622
-Clock latency / skew, ``clk`` at SS (ps)    399 / 36.5    397 / 33.7
-Placed cells                                20,307        22,582
-Cell area (um2)                             2,863.8       3,029.9
-Wire length (um)                            301,701       308,059
-Router violations                           0             0
-==========================================  ============  ============
+==========================================  =============  ============
+Figure (top)                                run r15        run r16
+==========================================  =============  ============
+VDD / VSS drop (%)                          2.088 / 1.953  1.602 / 1.431
+VDD / VSS summed with the setup partition   2.943 / 2.847  2.457 / 2.325
+Setup WNS, sign-off, ``func`` SS (ps)       +11.2          +3.5
+Hold WNS, sign-off, ``func`` FF / SS (ps)   +4.3 / +25.4   +10.1 / +23.7
+Setup WNS, ``shift`` SS (ps)                +3,630         +3,622
+Clock latency / skew, ``clk`` at SS (ps)    399 / 36.5     397 / 33.7
+Placed cells                                20,307         22,582
+Cell area (um2)                             2,863.8        3,029.9
+Wire length (um)                            301,701        308,059
+Router violations                           0              0
+==========================================  =============  ============
 
 The summed figures add the setup partition's drop of run r15 (0.855% VDD,
 0.894% VSS), the larger of the two partitions'. The top's own sum of cell

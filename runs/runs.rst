@@ -6,48 +6,49 @@ Slacks are at SS; placement figures use ideal clocks, routing figures the
 layout tool's own extraction. ``signoff.csv`` holds the main figures of the
 last full sign-off of each level, written by ``signoff run --record``.
 
-=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
-Run    Level and purpose            Stage       WNS (ps)    TNS (ps)   Hold (ps)    Overflow    DRC         Area (um2)
-=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
-r01    vde_lane, LANE_CYCLES 1      synthesis   -139        -160,933   not timed    n/a         n/a         21,992
-r01    vde_lane, LANE_CYCLES 2      synthesis   -105        -61,693    not timed    n/a         n/a         16,273
-r02    vde_lane                     placement   +3.2        0          +14.3        not run     not run     13,615 cells
-r02    vde_setup                    placement   +29.9       0          +19.2        not run     not run     6,069 cells
-r03    vde_lane                     routing     -17.1       -88        +0.8         0           0           90,090 cells
-r03    vde_setup                    routing     +13.2       0          -9.6         136         0           43,854 cells
-r04    vde_setup, 48.2 um wide      global rt   n/a         n/a        n/a          201,505     n/a         n/a
-r04    vde_setup, 60 um, banks S    routing     +29.9 (pl)  0          n/a          136         0           n/a
-r05    trial port registers, lane   routing     -26.2       -1,047     +6.3         not kept    0           76,136 synth
-r05    trial port registers, setup  routing     +18.7       0          -21.3        not kept    0           28,914 synth
-r06    brent_vde                    placement   -9.9        -19.9      +27.1        127 (GR)    not run     2,306 cells
-r07    all levels, function checks  RTL         n/a         n/a        n/a          n/a         n/a         n/a
-r08    brent_vde, AXI port enable   placement   -288        -1,714     +23.9        not kept    not run     2,330 cells
-r09    vde_lane, abstract probe     probe top   n/a         n/a        n/a          n/a         0, was 203  205 nets
-r09    vde_setup, abstract probe    probe top   n/a         n/a        n/a          n/a         0, was 0    1,119 nets
-r10    vde_lane, repair, sign-off   final       -16.3       -1,540     +1.9 (FF)    n/a         0           91,073 cells
-r10    vde_setup, repair, sign-off  final       +3.7        0          +5.0 (FF)    n/a         0           42,496 cells
-r11    vde_lane, full sign-off      final       +0.7        0          +0.6 (FF)    0           0           89,391 cells
-r11    vde_setup, full sign-off     final       +5.9        0          +4.8 (FF)    0           0           43,588 cells
-r11    brent_vde, full sign-off     final       +3.0        0          +12.1 (FF)   0           0           21,270 cells
-r12    vde_setup, 48.2 um, 6 ways   global rt   n/a         n/a        n/a          18,216+     n/a         n/a
-r12    vde_setup, 56.16 um          final       +0.1 (rep)  0          +5.2 (FF)    converges   0           23,661 um2
-r12    vde_setup, 56.16 um          sign-off    +3.6        0          +3.1 (FF)    n/a         n/a         timing only
-r13    all levels, closing layouts  final       +7.1 (flat) 0          +0.5 (flat)  converges   0           n/a
-r14    brent_vde, closing, full     sign-off    +10.0       0          +7.9 (FF)    n/a         0           156,139 um2
-r14    vde_setup, closing, partial  sign-off    +3.6        0          +3.1 (FF)    n/a         0           23,661 um2
-r15    vde_lane, make signoff       sign-off    +0.7        0          +0.6 (FF)    n/a         0           26,126 um2
-r15    vde_setup, make signoff      sign-off    +3.6        0          +3.1 (FF)    n/a         0           23,661 um2
-r15    brent_vde, make signoff      sign-off    +11.2       0          +4.3 (FF)    n/a         0           156,140 um2
-r15    all levels, flat             final       +9.1 (flat) 0          +0.6 (flat)  n/a         n/a         n/a
-r16    brent_vde, grid, IR          sign-off    +3.5        0          +10.1 (FF)   n/a         n/a         3,029.9 cells
-r17    all levels, make signoff     sign-off    +3.5 (top)  0          +10.1 (FF)   n/a         0           156,140 um2
-r18    brent_vde, rebuilt and ir    sign-off    n/a         n/a        n/a          n/a         n/a         feed points
-r20    brent_vde, clock trunk       clock tree  -0.8 (est)  n/a        +9.8 (est)   not run     not run     2,778 cells
-r21    brent_vde, first route       routing     -17.8       -159.6     +33.6        9 (GR)      0           3,382 cells
-r22    brent_vde, sign-off timing   final       -15.1       -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
-r23    brent_vde, sensor M6         repair      +5.7        0          +12.6 (FF)   converges   0           129 tracks
-r23    brent_vde, closing layout    final       +9.6 (rep)  0          +9.5 (FF)    converges   0           156,139 um2
-r23    brent_vde, closing layout    sign-off    +10.0       0          +7.9 (FF)    n/a         n/a         timing only
-r40    brent_vde, AXI reset gate    placement   +15.7       0          +25.9        not run     not run     2,294 cells
-r41    brent_vde, divider gate      repair      +3.5        0          +12.6 (FF)   converges   0           r11 views
-=====  ===========================  ==========  ==========  =========  ===========  ==========  ==========  ==================
+=====  ===========================  ==========  ===========  =========  ===========  ==========  ==========  ==================
+Run    Level and purpose            Stage       WNS (ps)     TNS (ps)   Hold (ps)    Overflow    DRC         Area (um2)
+=====  ===========================  ==========  ===========  =========  ===========  ==========  ==========  ==================
+r01    vde_lane, LANE_CYCLES 1      synthesis   -139         -160,933   not timed    n/a         n/a         21,992
+r01    vde_lane, LANE_CYCLES 2      synthesis   -105         -61,693    not timed    n/a         n/a         16,273
+r02    vde_lane                     placement   +3.2         0          +14.3        not run     not run     13,615 cells
+r02    vde_setup                    placement   +29.9        0          +19.2        not run     not run     6,069 cells
+r03    vde_lane                     routing     -17.1        -88        +0.8         0           0           90,090 cells
+r03    vde_setup                    routing     +13.2        0          -9.6         136         0           43,854 cells
+r04    vde_setup, 48.2 um wide      global rt   n/a          n/a        n/a          201,505     n/a         n/a
+r04    vde_setup, 60 um, banks S    routing     +29.9 (pl)   0          n/a          136         0           n/a
+r05    trial port registers, lane   routing     -26.2        -1,047     +6.3         not kept    0           76,136 synth
+r05    trial port registers, setup  routing     +18.7        0          -21.3        not kept    0           28,914 synth
+r06    brent_vde                    placement   -9.9         -19.9      +27.1        127 (GR)    not run     2,306 cells
+r07    all levels, function checks  RTL         n/a          n/a        n/a          n/a         n/a         n/a
+r08    brent_vde, AXI port enable   placement   -288         -1,714     +23.9        not kept    not run     2,330 cells
+r09    vde_lane, abstract probe     probe top   n/a          n/a        n/a          n/a         0, was 203  205 nets
+r09    vde_setup, abstract probe    probe top   n/a          n/a        n/a          n/a         0, was 0    1,119 nets
+r10    vde_lane, repair, sign-off   final       -16.3        -1,540     +1.9 (FF)    n/a         0           91,073 cells
+r10    vde_setup, repair, sign-off  final       +3.7         0          +5.0 (FF)    n/a         0           42,496 cells
+r11    vde_lane, full sign-off      final       +0.7         0          +0.6 (FF)    0           0           89,391 cells
+r11    vde_setup, full sign-off     final       +5.9         0          +4.8 (FF)    0           0           43,588 cells
+r11    brent_vde, full sign-off     final       +3.0         0          +12.1 (FF)   0           0           21,270 cells
+r12    vde_setup, 48.2 um, 6 ways   global rt   n/a          n/a        n/a          18,216+     n/a         n/a
+r12    vde_setup, 56.16 um          final       +0.1 (rep)   0          +5.2 (FF)    converges   0           23,661 um2
+r12    vde_setup, 56.16 um          sign-off    +3.6         0          +3.1 (FF)    n/a         n/a         timing only
+r13    all levels, closing layouts  final       +7.1 (flat)  0          +0.5 (flat)  converges   0           n/a
+r14    brent_vde, closing, full     sign-off    +10.0        0          +7.9 (FF)    n/a         0           156,139 um2
+r14    vde_setup, closing, partial  sign-off    +3.6         0          +3.1 (FF)    n/a         0           23,661 um2
+r15    vde_lane, make signoff       sign-off    +0.7         0          +0.6 (FF)    n/a         0           26,126 um2
+r15    vde_setup, make signoff      sign-off    +3.6         0          +3.1 (FF)    n/a         0           23,661 um2
+r15    brent_vde, make signoff      sign-off    +11.2        0          +4.3 (FF)    n/a         0           156,140 um2
+r15    all levels, flat             final       +9.1 (flat)  0          +0.6 (flat)  n/a         n/a         n/a
+r16    brent_vde, grid, IR          sign-off    +3.5         0          +10.1 (FF)   n/a         n/a         3,029.9 cells
+r17    all levels, make signoff     sign-off    +3.5 (top)   0          +10.1 (FF)   n/a         0           156,140 um2
+r18    brent_vde, rebuilt and ir    sign-off    n/a          n/a        n/a          n/a         n/a         feed points
+r19    all levels, tables, ir       sign-off    n/a          n/a        n/a          n/a         n/a         IR 1.02% top
+r20    brent_vde, clock trunk       clock tree  -0.8 (est)   n/a        +9.8 (est)   not run     not run     2,778 cells
+r21    brent_vde, first route       routing     -17.8        -159.6     +33.6        9 (GR)      0           3,382 cells
+r22    brent_vde, sign-off timing   final       -15.1        -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
+r23    brent_vde, sensor M6         repair      +5.7         0          +12.6 (FF)   converges   0           129 tracks
+r23    brent_vde, closing layout    final       +9.6 (rep)   0          +9.5 (FF)    converges   0           156,139 um2
+r23    brent_vde, closing layout    sign-off    +10.0        0          +7.9 (FF)    n/a         n/a         timing only
+r40    brent_vde, AXI reset gate    placement   +15.7        0          +25.9        not run     not run     2,294 cells
+r41    brent_vde, divider gate      repair      +3.5         0          +12.6 (FF)   converges   0           r11 views
+=====  ===========================  ==========  ===========  =========  ===========  ==========  ==========  ==================
