@@ -116,9 +116,8 @@ The model takes its alarm from the testbench's stimulus package
 
 The pin order (section 3), the budgets with their slack and the IR-drop shares
 (section 7) and the sensor's pins and bump pair (section 9.1) are written by
-``make integration-tables`` from the final layouts of release 1.0, the IR
-drops that sign-off's ``ir`` check reads on them (run r19) and the sign-off
-configurations. Each table's first sentence
+``make integration-tables`` from the final layouts and sign-off reports of
+``make signoff`` on release 1.0 (run r24) and the sign-off configurations. Each table's first sentence
 names the files that it was read from. The target times every port and every
 partition boundary on the final netlists and parasitics of all levels, one
 session per mode and corner, writes the tables to
@@ -432,8 +431,8 @@ design's layout check does. The sensor's supplies are in the top alone.
 Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
        share 2%      share 1%     share 1%
 ====== ============= ============ ============= ===== =====
-VDD    1.02%         0.46%        0.86%         1.87% 3%
-VSS    0.98%         0.43%        0.89%         1.87% 3%
+VDD    1.60%         0.46%        0.86%         2.46% 3%
+VSS    1.43%         0.43%        0.89%         2.32% 3%
 VDDA   1.87%         none         none          1.87% 2%
 VSSA   1.17%         none         none          1.17% 2%
 ====== ============= ============ ============= ===== =====
@@ -616,7 +615,7 @@ Pulse Alarm rises after the edge   HOLD_OFF   E        Last issue, edges from E
 Issue therefore stops within 2 edges against the limit of 4 in the RTL and on
 the netlists. The layout adds the alarm's path into the catch flop and the
 ``hold`` paths to the lanes, whose flat slacks on the final layouts of every
-level (``make alarm-paths``, run r19) are listed below. The alarm's path is
+level (``make alarm-paths``, runs r19 and r24) are listed below. The alarm's path is
 bounded by 714 ps, and the ``hold`` paths are timed like any register path.
 
 =============================== ============ ============ ============
@@ -642,10 +641,9 @@ layout checks pass. The top's M8 and M9 grid was then made denser (run r16):
 in run r17 (commit ``f2428e8``) the top's drop is 1.602% on VDD and 1.431% on
 VSS against its 2.0% share, and every sign-off check of the top passes but
 ``rebuilt`` (a stale committed copy of its feed points, corrected in commit
-``559bdd6``, run r18). The tables of this document come from the same
-layouts rebuilt from their sources (run r19), on which the installed sign-off
-command reads the top's drop as 1.016% on VDD and 0.975% on VSS, with the
-same cell power and the same worst cells as run r18. The items below are open. The first three are listed in
+``559bdd6``, run r18). Run r24, ``make signoff`` on release 1.0, rebuilt
+the same layouts and measured the same drops; the tables of this document
+come from it. The items below are open. The first three are listed in
 ``signoff/pending`` with their figures, and the others come from analysis of
 the design and its flow.
 

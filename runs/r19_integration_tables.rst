@@ -38,22 +38,28 @@ The top's VDDA and VSSA read 1.873% and 1.1669%, at 3 points each; VDD at
 323 points and VSS at 315, as in run r18.
 
 The partitions' drops equal runs r15 and r17. The top's drop is lower than
-run r18's (1.6016% and 1.431%) at the same worst cell, with the same feed
-points and the same sum of cell power in the power report (11.82 mW, as in
-run r16). The installed sign-off command is version 1.6d; the version of
-runs r16 to r18 was not recorded, and their build folders are gone, so this
-run cannot say whether the layout or the command's reading differs. The
-closing ``make signoff`` that follows this run rebuilds the layouts and
-measures the drop again.
+run r18's (1.6016% and 1.431%) at the same worst cell and the same feed
+points because this run's top drew only the top's own cells: the
+log of the top's VDD analysis gives a total power of 10.8 mW, where
+the full sign-off run r24 gives 387 mW, the partitions' currents included.
+The partitions' sign-off folders of this run held only the ``ir`` check, so
+the top's run had no partition power to draw. A top's drop read from a run
+of the ``ir`` check alone is therefore not a sign-off figure. Run r24
+(``make signoff`` on ``099cd30``) measured 1.6016% and 1.431% again, and its
+``integration_tables`` step failed on this run's IR table; the IR-drop table
+was rewritten from run r24.
 
-Summed with the larger partition's drop, as the design check does: VDD
-1.87%, VSS 1.87% of 3%.
+The integration-table target accepts any sign-off report whose ``ir`` check
+passed on the final DEF, including one from a partial run; it does not
+check that the top's run drew the partitions' power. That is a weakness of
+the target, listed in the README.
 
 Tables
 ------
 
 ``make integration-tables INTEGRATION_UPDATE=yes`` rewrote the pin order, the
-port and partition budgets and the IR-drop shares; the sensor's pins and bump
+port and partition budgets and the IR-drop shares (the last with the
+understated top drop above); the sensor's pins and bump
 pair were unchanged. The supply pins of the top now have 3,514 shapes each
 (3,480 with run r15's grid). The worst flat slacks of the port budgets, from
 the flow's final netlists and parasitics:
