@@ -229,12 +229,12 @@ south edge and is budgeted 330 ps to each partition's clock pin, and each
 partition 270 ps inside. Uncertainty is 20 ps for setup and 8 ps for hold in
 every mode.
 
-As built (run r15, flat timing of every level's final netlist and sign-off
-SPEF at SS), ``clk`` reaches its 107,600 sinks between 362.8 and 418.3 ps
-after the port, a skew of 55.5 ps, and ``clk_axi``, the clock gate on ``clk``
+As built (run r25, flat timing of every level's final netlist and sign-off
+SPEF at SS), ``clk`` reaches its 107,600 sinks between 363.1 and 419.2 ps
+after the port, a skew of 56.1 ps, and ``clk_axi``, the clock gate on ``clk``
 that the divider's alternating enable opens every other cycle, reaches its
-120 sinks between 394.6 and 405.5 ps (10.9 ps of skew). The sign-off
-command's own latency of the top's registers is 399 ps with 36.5 ps of skew
+120 sinks between 387.6 and 405.2 ps (17.6 ps of skew). The sign-off
+command's own latency of the top's registers is 397 ps with 33.7 ps of skew
 at SS.
 
 5. Resets
@@ -588,10 +588,10 @@ edge and a lane may lack an offset word at either end of the hold. The run
 ended with ``BENCH PASS`` and all 25,740
 records matching the reference model. The run is a zero-delay simulation of
 the RTL. Sign-off's gate-level simulation also runs ``test=alarm`` on the
-final netlist of every level, and it passed in runs r11 and r15.
+final netlist of every level, and it passed in runs r11, r15 and r25.
 
 The stop is also measured where it happens, at each lane's issue register
-(``u_issue.slot_valid``), by the edge bench of ``make edges`` (run r15). For
+(``u_issue.slot_valid``), by the edge bench of ``make edges`` (run r25). For
 every pulse of ``test=alarm`` it counts the ``clk`` edges from E, counted as
 1, to the last issue of each lane, on the RTL and on the final netlists of
 all levels linked together. Every lane issued in the 16 edges before each
@@ -615,7 +615,7 @@ Pulse Alarm rises after the edge   HOLD_OFF   E        Last issue, edges from E
 Issue therefore stops within 2 edges against the limit of 4 in the RTL and on
 the netlists. The layout adds the alarm's path into the catch flop and the
 ``hold`` paths to the lanes, whose flat slacks on the final layouts of every
-level (``make alarm-paths``, runs r19 and r24) are listed below. The alarm's path is
+level (``make alarm-paths``, runs r19, r24 and r25) are listed below. The alarm's path is
 bounded by 714 ps, and the ``hold`` paths are timed like any register path.
 
 =============================== ============ ============ ============
@@ -633,17 +633,14 @@ flop (``SETN``)
 =====================
 
 The closing layouts carry the divider's clock gate, the 56 um setup
-partition and the sensor routing (runs r41, r12 and r23). The closing
-``make signoff`` (run r15, commit ``94f658a``) signed off the lane, left the
-setup partition open on its listed die-area goal, and failed the top on its
-share of the VDD drop; its timing, flat timing, insertion delay, edge and
-layout checks pass. The top's M8 and M9 grid was then made denser (run r16):
-in run r17 (commit ``f2428e8``) the top's drop is 1.602% on VDD and 1.431% on
-VSS against its 2.0% share, and every sign-off check of the top passes but
-``rebuilt`` (a stale committed copy of its feed points, corrected in commit
-``559bdd6``, run r18). Run r24, ``make signoff`` on release 1.0, rebuilt
-the same layouts and measured the same drops; the tables of this document
-come from it. The items below are open. The first three are listed in
+partition and the sensor routing (runs r41, r12 and r23), and the top's M8
+and M9 grid at half the bump pitch (run r16). The closing ``make signoff``
+of release 1.0 (run r25, commit ``c5a9fb8``) signed off the lane and left
+the setup partition and the top open on their listed die-area goals only;
+every other sign-off check and every project check passed. The top's drop is
+1.602% on VDD and 1.431% on VSS against its 2.0% share. The tables of this
+document come from run r24, whose layouts run r25 rebuilt byte for byte.
+The items below are open. The first three are listed in
 ``signoff/pending`` with their figures, and the others come from analysis of
 the design and its flow.
 
@@ -667,14 +664,14 @@ the design and its flow.
      - The top's width follows the setup partition's.
    * - timing margins
      - lane +0.7 ps setup at SS and +0.6 ps hold at FF; setup partition
-       +3.6 ps and +3.1 ps; top +3.5 ps and +10.1 ps (run r17); flat hold
-       +0.6 ps (run r15)
+       +3.6 ps and +3.1 ps; top +3.5 ps and +10.1 ps; flat hold +0.6 ps
+       (run r25)
      - The lane's vertex port keeps a window of about 18 ps between the two
        checks. Paths through an SRAM are estimates, since the SRAM timing
        views are typical only.
    * - M6 crossings over the sensor
-     - 136 of the 187 tracks carry a crossing (72.7%), by 158 nets where the
-       plan has 138 wires (run r15)
+     - 139 of the 187 tracks carry a crossing (74.3%), by 160 nets where the
+       plan has 138 wires (run r25)
      - The sensor's own pins, the clock hub, the ``clk_ref`` tree and some of
        the sensor logic cross as well (run r23). The ceiling of 80% and the
        data sheet's rules (no cells within 4 um, no signals on M1 to M4) are

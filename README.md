@@ -13,29 +13,32 @@ delivers 2 micro-vertices per cycle.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit `559bdd6`. Its layout inputs are those
-of commit `f2428e8`, on which one `make signoff` ran from a clean clone with
-an empty build folder (run r17, [record](runs/r17_closing_signoff.rst)) and
-built every level to GDS:
+Release 1.0 is the design at commit `c5a9fb8`. One `make signoff` ran on it
+in one piece, from a clean clone at the project's usual place with an empty
+build folder, and built every level from its sources to GDS (run r25,
+[record](runs/r24_closing_signoff.rst)):
 
-| Level | Verdict in run r17 | Misses |
+| Level | Verdict in run r25 | Misses |
 |---|---|---|
 | `vde_lane` | SIGNOFF PASS | none |
 | `vde_setup` | SIGNOFF OPEN | die-area goal, listed (23,661 against 20,310 um²) |
-| `brent_vde` | SIGNOFF FAIL | `rebuilt`: the committed copy of the top's bump feed points lacked 4 of the 642 VDD and VSS points that the denser grid gives (corrected in `559bdd6`, see below); die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
+| `brent_vde` | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
 
-Every other check of the top passed, its IR drop among them: VDD 1.602% and
-VSS 1.431% against the top's 2.0% share (2.088% and 1.953% in run r15,
-before the grid change of run r16). Commit `559bdd6` commits the feed points
-that the floorplan stage writes; on the same layouts the sign-off's
-`rebuilt` and `ir` checks then pass with the same drops (run r18, in the
-record of run r17). The project's own checks of run r17 (layout and scan checks, flat timing, insertion delay, edges, alarm paths, hand-off, integration tables) had not ended when this commit was made; their rows below name run r15, whose partitions are identical but whose top had the earlier grid.
+Every other sign-off check passed at every level, or had nothing to judge (frozen, antenna, faults), among them timing in both modes at
+every corner, DRC, LVS, IR drop, function, coverage and mutants. Every
+project check of the run passed too: layout and scan checks per level and
+over the design, flat timing and insertion delay across the levels, the
+four-state check, the edge bench, the alarm's paths, the hand-off files and
+the integration notes' tables (22 steps passed, 0 failed). Run r24, the same
+command on the commit before, gave the same verdicts and figures and failed
+only the integration tables, whose IR table `c5a9fb8` rewrote from it.
 
-So release 1.0 is **not signed off**: no single `make signoff` has yet run
-on `559bdd6`, and both die-area goals are missed after three floorplan
-attempts and listed in [signoff/pending](signoff/pending) with their figures
-and causes. The commits after `559bdd6` change only documents and records.
-Every figure below comes from run r17 unless its row names another run.
+So release 1.0 is **signed off at the lane only**: the setup partition and
+the top are open on their die-area goals alone, missed after three
+floorplan attempts and listed in [signoff/pending](signoff/pending) with
+their figures and causes. The commits after `c5a9fb8` change only
+documents and records. Every figure below comes from run r25 unless its row
+names another run.
 
 The RTL was frozen at commit `c5167ee`. The one change since is the
 divider's clock gate (commit `002d94d`, design review row 22), which the
@@ -44,40 +47,41 @@ from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-All figures are from run r17 (`make signoff` on commit `f2428e8`) unless
-the row names another run; records are in [runs/](runs/runs.rst).
+All figures are from run r25 (`make signoff` on commit `c5a9fb8`) unless
+the row names another run; the last column names the sign-off check or the
+project's own check that measured them. Records are in [runs/](runs/runs.rst).
 Paths that touch an SRAM are estimates, because the SRAM timing views are
 typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | r17 `bench` |
-| Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | r15 `edges`, r17 `gatesim` |
-| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | r15 `edges` |
-| Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | r17 |
-| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 placed) | r17 |
-| Top cells | 60,000 | 10,406 synthesized, 22,582 placed | r17 |
-| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +3.5 ps; flat +9.1 ps (r15); TNS 0 | r17 `slack`, `flat_timing` |
-| Hold at FF and SS | slack at least 0 | FF: lane +0.6, setup +3.1, top +10.1 ps, flat +0.6 ps (r15); SS: flat +14.6 ps (r15) | r17 `slack`, `flat_timing` |
-| Scan shift at 200 MHz | slack at least 0 | flat +3,638 ps setup at SS (r15), hold as above | r17 `flat_timing` |
-| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level | r17 `slack`; flat, r15 integration tables |
-| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 418.3 ps (`clk_axi` 405.5 ps) at SS, flat | r15 `clock_insertion` |
-| Clock skew | 120 ps | 55.5 ps at SS, flat | r15 `clock_insertion` |
-| SLVT share | at most 32% | lane 10.7%, setup 10.7%, top 11.4%, design 10.7% | r15 layout checks |
-| Lane utilization | 64% start | 63.4% at the outline's start, 69.0% routed | r17 |
-| Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 54.1% routed (missed, listed) | r12, r17 |
-| Die area, lane | at most 26,130 um² | 26,126 um² (127.656 x 204.66 um) | r17 `goals` |
-| Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | r17 `goals` |
-| Die area, top | at most 152,700 um² | 156,140 um² (352.404 x 443.07 um; missed, listed) | r17 `goals` |
-| M6 tracks over the sensor | at most 80% carry a crossing | 136 of 187 (72.7%), by 158 nets | r15 design check |
-| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | r15 design check |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.60% / 1.43% (2.09% / 1.95% in r15, before the grid change), lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.46% / 2.33% | r17, r18 `ir`; sum r16 |
-| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | r17 `ir` |
-| DRC, LVS | clean | 0 violations and LVS pass at every level | r17 `drc`, `lvs` |
-| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | r17 `coverage` |
-| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | r17 `mutants` |
-| Four-state check after reset | no unknown control output | passes | r15 `four_state` |
-| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW, whole block 389.5 mW | r17 `power` |
+| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | `bench` |
+| Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | `edges`, `gatesim` |
+| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | `edges` |
+| Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | `size` |
+| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 placed) | `size` |
+| Top cells | 60,000 | 10,406 synthesized, 22,582 placed | `size` |
+| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +3.5 ps; flat +9.1 ps; TNS 0 | `slack`, `flat_timing` |
+| Hold at FF and SS | slack at least 0 | FF: lane +0.6, setup +3.1, top +10.1 ps, flat +0.6 ps; SS: lane +12.5, setup +19.3, top +23.7, flat +14.6 ps | `slack`, `flat_timing` |
+| Scan shift at 200 MHz | slack at least 0 | flat +3,632.8 ps setup at SS, hold as above | `slack`, `flat_timing` |
+| Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level; worst flat port slack +8.1 ps setup (`l1_rsp_*`), +12.6 ps hold (AXI4-Lite inputs) | `slack`, `integration_tables` |
+| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 419.2 ps (`clk_axi` 405.2 ps) at SS, flat | `clock_insertion` |
+| Clock skew | 120 ps | 56.1 ps (`clk_axi` 17.6 ps) at SS, flat | `clock_insertion` |
+| SLVT share | at most 32% | lane 10.70%, setup 10.73%, top 12.51%, design 10.80% | layout checks |
+| Lane utilization | 64% start | 63.4% at the outline's start, 69.0% routed | layout check |
+| Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 54.1% routed (missed, listed) | r12, layout check |
+| Die area, lane | at most 26,130 um² | 26,126 um² (127.656 x 204.66 um) | `goals` |
+| Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | `goals` |
+| Die area, top | at most 152,700 um² | 156,140 um² (352.404 x 443.07 um; missed, listed) | `goals` |
+| M6 tracks over the sensor | at most 80% carry a crossing | 139 of 187 (74.3%), by 160 nets | design check |
+| Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | design check |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.60% / 1.43%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.46% / 2.33% | `ir`, design check |
+| Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | `ir` |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | `drc`, `lvs` |
+| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | `coverage` |
+| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | `mutants` |
+| Four-state check after reset | no unknown control output | passes | `four_state` |
+| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW, whole block 389.5 mW | `power` |
 
 ## Closed and open
 
@@ -96,18 +100,20 @@ and CI runs its levels and checks side by side (about 40 minutes).
 Open, each in [signoff/pending](signoff/pending) with its figure and cause
 (the project has no failing test, so there is no test miss list):
 
-- One `make signoff` from a clean clone of release 1.0 (`559bdd6`) in one
-  piece: run r17 ran on `f2428e8`, whose copy of the top's feed points was
-  stale (`rebuilt`), and run r18 ran only `rebuilt` and `ir` with the
-  corrected copy.
-- `floorplan-vde_setup-utilization`: 45.2% placed and 54.1% routed against
-  the 62% start, and the die-area goals `vde_setup:goals:die_area_um2`
-  (23,661 against 20,310 um²) and `brent_vde:goals:die_area_um2` (156,140
-  against 152,700 um²): no arrangement at 62% (48.2 um) routed (runs r04 and
-  r12, the third attempt).
+- `floorplan-vde_setup-utilization`: 44.8% at the floorplan and 54.1%
+  routed against the 62% start, and the die-area goals
+  `vde_setup:goals:die_area_um2` (23,661 against 20,310 um²) and
+  `brent_vde:goals:die_area_um2` (156,140 against 152,700 um²): no
+  arrangement at 62% (48.2 um) routed (runs r04 and r12, the third attempt).
 
-Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold,
-flat hold was +0.6 ps at FF in run r15, and the top keeps +3.5 ps of setup (run r17).
+Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold at
+FF, flat hold is +0.6 ps at FF, and the top keeps +3.5 ps of setup.
+
+Known weakness of the project's own checks: the integration-table target
+and the design check accept a level's sign-off report from a partial run
+(`signoff run --only ir`), whose top drop leaves out the partitions' power
+(run r19 read 1.02% on VDD where the full run reads 1.60%). `make signoff`
+always gives them full runs.
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
@@ -140,7 +146,8 @@ flat timing and insertion delay across the levels, the four-state check, the
 edge bench on the final netlists and the alarm's paths. It ends with the
 hand-off files and the integration notes' tables. The sign-off command runs
 with six jobs for a partition and eight for the top (`SIGNOFF_JOBS`
-overrides both). Its sign-off part took 4 hours 13 minutes in run r17 (layouts 18:37 UTC, the top's verdict 22:50 UTC) and runs outside CI.
+overrides both). Run r25 took 2 hours 18 minutes (05:12 to 07:30 UTC), and `make signoff`
+runs outside CI.
 Its failures are the next work.
 
 `make LEVEL=vde_lane final` (or `vde_setup`, `brent_vde`) builds one level to
