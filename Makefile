@@ -383,7 +383,7 @@ check-layout:
 
 # SLVT share over the whole design, the sensor's keep-out and track use at
 # every level, and the static IR drop summed over the levels from each
-# level's sign-off report.
+# level's sign-off report, which must come from a full run.
 check-design:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout.py design --top $(call layout_def,brent_vde) \
@@ -646,7 +646,8 @@ integration-tables: $(INTEGRATION_SLACK_REPORTS)
 
 # Copies of a small top's pins with a descriptor pin on the east edge, a
 # stream in the wrong half, a missing bit, a missing supply, a pin that is
-# no port, a pin off the edge and the pins cut short must each fail.
+# no port, a pin off the edge and the pins cut short must each fail, and so
+# must the IR table on a sign-off report from a partial run.
 integration-tables-case:
 	CASE_DIR=$(INTEGRATION_DIR)/case tests/cases/integration/run.sh
 

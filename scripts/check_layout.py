@@ -641,6 +641,11 @@ def read_drops(level, path, def_file):
         raise InputError(f"sign-off report {path}: {error}")
     if report.get("top") not in (level, None) or report.get("early"):
         raise InputError(f"sign-off report {path} is not a full run of {level}")
+    # A run of a few checks leaves the partitions' power out of the top's
+    # drop, so only a whole run's figures are taken.
+    if "PARTIAL" in str(report.get("verdict", "")).upper():
+        raise InputError(f"sign-off report {path} is from a partial run (verdict SIGNOFF PARTIAL), "
+                         f"not a full run of {level}")
     inputs = report.get("inputs", {})
     listed = [key for key in inputs if os.path.basename(key) == os.path.basename(def_file)]
     if listed and os.path.exists(def_file) and inputs[listed[0]] != file_hash(def_file):

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 #----------------------------------------------------------------------
-# run.sh  Pin-order table on the good case and its broken copies
+# run.sh  Integration tables on the good case and broken copies
 #----------------------------------------------------------------------
-# The good pins must pass. Each broken copy, made here from top.def, must
-# fail with its own message, so a run that fails for another reason fails
-# the case.
+# The good pins must pass. Each broken copy, made here from top.def or from
+# the layout case's reports, must fail with its own message, so a run that
+# fails for another reason fails the case.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
@@ -60,6 +60,29 @@ expect inside_pin 1 "axi_awvalid at (31.000, 4.000) lies on no die edge" "$work/
 #---- A DEF cut short in its pins
 sed '/^END PINS/,$d' "$here/top.def" > "$work/cut_short.def"
 expect cut_short 2 "no complete PINS section" "$work/cut_short.def"
+
+#---- A sign-off report from a run of a few checks
+layout=$here/../layout
+python3 - "$layout/reports/vde_setup.json" "$work/vde_setup_partial.json" <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+report["verdict"] = "PARTIAL"
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+python3 "$root/scripts/integration_tables.py" --tables ir --def "$layout/bad_top.def" \
+  --partition-def vde_lane="$layout/bad_lane.def" --partition-def vde_setup="$layout/bad_setup.def" \
+  --report brent_vde="$layout/reports/brent_vde.json" --report vde_lane="$layout/reports/vde_lane.json" \
+  --report vde_setup="$work/vde_setup_partial.json" --out "$work/partial.rst" > "$work/partial.log" 2>&1
+got=$?
+phrase="sign-off report $work/vde_setup_partial.json is from a partial run"
+if [ "$got" -eq 2 ] && grep -qF -- "$phrase" "$work/partial.log"; then
+  echo "integration case partial: exit $got with '$phrase', as expected"
+else
+  echo "integration case partial: exit $got, expected 2 with '$phrase' (see $work/partial.log)"
+  status=1
+fi
 
 if [ $status -ne 0 ]; then
   echo "integration case: FAIL (logs in $work)"

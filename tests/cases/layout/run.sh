@@ -25,6 +25,21 @@ python3 "$root/scripts/check_layout.py" design --top "$here/bad_top.def" \
   --report vde_setup="$here/reports/vde_setup.json" "${lef_args[@]}" --pending /dev/null > "$out/design.log"
 design_status=$?
 
+# The setup partition's report as a run of a few checks would leave it
+python3 - "$here/reports/vde_setup.json" "$out/vde_setup_partial.json" <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+report["verdict"] = "PARTIAL"
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+python3 "$root/scripts/check_layout.py" design --top "$here/bad_top.def" \
+  --partition vde_lane="$here/bad_lane.def" --partition vde_setup="$here/bad_setup.def" \
+  --report brent_vde="$here/reports/brent_vde.json" --report vde_lane="$here/reports/vde_lane.json" \
+  --report vde_setup="$out/vde_setup_partial.json" "${lef_args[@]}" --pending /dev/null > "$out/partial.log"
+partial_status=$?
+
 python3 "$root/scripts/check_floorplan.py" --level brent_vde --def "$here/bad_top.def" --routed \
   --config "$here/config.mk" "${lef_args[@]}" --pending /dev/null > "$out/routed.log"
 routed_status=$?
@@ -58,6 +73,7 @@ expect design.log $design_status "ir: VDD drops 2.100% in the top and 1.000% in 
 expect design.log $design_status "ir: no drop figure for VSS at vde_setup"
 expect design.log $design_status "ir: VDDA drops 2.300%"
 expect design.log $design_status "ir: no drop figure for VSSA at brent_vde"
+expect partial.log $partial_status "ir: cannot be summed: sign-off report .*vde_setup_partial.json is from a partial run"
 expect routed.log $routed_status "pins: desc_valid .* on the south edge"
 expect routed.log $routed_status "macros: u_setup is S"
 expect routed.log $routed_status "scan: port scan_in\[0\] drives nothing"
