@@ -689,8 +689,7 @@ handoff-files:
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) thermal_droop_sensor)
 	$(foreach level,$(HANDOFF_LEVELS), \
 	  cp build/$(level)/final/$(level).gds build/$(level)/final/$(level).v \
-	    $(foreach corner,ss tt ff,build/$(level)/final/$(level)_$(corner).spef) \
-	    constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ && \
+	    $(foreach corner,ss tt ff,build/$(level)/final/$(level)_$(corner).spef) $(HANDOFF)/$(level)/ && \
 	  ODB_FILE=build/$(level)/final.odb VERILOG_FILE=$(HANDOFF)/$(level)/$(level)_power.v \
 	    $(PNR_CMD) flow/common/power_netlist.tcl > $(HANDOFF_WORK)/power_netlist_$(level).log &&) true
 	$(foreach level,$(HANDOFF_PARTITIONS), \
@@ -700,13 +699,83 @@ handoff-files:
 	  VIEW_LOGS=$(HANDOFF_WORK) VIEW_SDC=$(HANDOFF_TOP_SDC) run-views
 	cp build/brent_vde/power_sources.toml $(HANDOFF)/brent_vde/
 	cp $(SENSOR_FILES) $(HANDOFF)/thermal_droop_sensor/
+	$(MAKE) --no-print-directory handoff-sdc
+
+#---- Constraints
+# Each level's constraints are written for every mode and corner from its
+# final netlist and wires, with each port delay resolved against the
+# register of the routed tree that the project's constraints pick at that
+# corner, so that the files read in a timer that lacks the sign-off
+# installation. The sessions run in OpenSTA, the sign-off's timer.
+HANDOFF_MODES         := func shift
+HANDOFF_SDC_CORNERS   := ss tt ff
+HANDOFF_CHECK_CORNERS := ss ff
+HANDOFF_SDC_WORK      := $(HANDOFF_WORK)/sdc
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+HANDOFF_SDC_JOBS      ?= 6
+HANDOFF_SDC_FILES     := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+                           $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: handoff-sdc handoff-sdc-write-jobs handoff-sdc-jobs handoff-sdc-check
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_WORK)/write
+	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) handoff-sdc-write-jobs &&) true
+	@ls $(HANDOFF_SDC_WORK)/write/*.sh | xargs -P $(HANDOFF_SDC_JOBS) -n 1 sh && \
+	  ls $(HANDOFF_SDC_FILES) > /dev/null || \
+	  { echo "FAIL sdc: not every hand-off SDC was written, see $(HANDOFF_SDC_WORK)"; exit 1; }
+
+handoff-sdc-write-jobs:
+	@mkdir -p $(HANDOFF_SDC_WORK)/write
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+	  printf '%s\n' "cd $(CURDIR) && LIB_FILES='$(strip $(call std_libs,$(call upper,$(corner))) $(call macro_libs,$(call upper,$(corner))))' \
+	    NETLIST=$(FINAL)/$(LEVEL).v LEVEL_TOP=$(LEVEL) SPEF_FILE=$(FINAL)/$(LEVEL)_$(corner).spef \
+	    LEVEL_SDC=constraints/$(LEVEL)_$(mode).sdc RAW_SDC=$(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_written.sdc \
+	    ARRIVAL_FILE=$(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_arrival.txt \
+	    sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_write.tcl \
+	    > $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_write.log 2>&1 && \
+	    python3 scripts/handoff_sdc.py write --raw $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_written.sdc \
+	    --project constraints/$(LEVEL)_$(mode).sdc --arrivals $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_arrival.txt \
+	    --level $(LEVEL) --mode $(mode) --corner $(corner) --database $(BUILD)/final.odb \
+	    --netlist $(FINAL)/$(LEVEL).v --spef $(FINAL)/$(LEVEL)_$(corner).spef \
+	    --out $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(mode)_$(corner).sdc" \
+	    > $(HANDOFF_SDC_WORK)/write/$(LEVEL)_$(mode)_$(corner).sh;))
+
+# One timer session for each level, mode, check corner and constraint file,
+# all read from the hand-off folder: the hand-off SDC in a session that may
+# source nothing, and the project's own SDC as sign-off reads it. The top
+# takes the partitions' and the sensor's handed-off views.
+handoff_check_libs = $(call std_libs,$(call upper,$(1))) \
+  $(if $(filter brent_vde,$(LEVEL)), \
+    $(foreach level,$(HANDOFF_PARTITIONS) thermal_droop_sensor,$(HANDOFF)/$(level)/$(level)_$(1).lib), \
+    $(foreach macro,$(LEVEL_MACROS),$(LIB_DIR)/$(macro).lib))
+
+handoff-sdc-jobs:
+	@mkdir -p $(HANDOFF_SDC_WORK)/jobs
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach kind,project handoff, \
+	  printf '%s\n' "cd $(CURDIR) && LIB_FILES='$(strip $(call handoff_check_libs,$(corner)))' \
+	    NETLIST=$(HANDOFF)/$(LEVEL)/$(LEVEL).v LEVEL_TOP=$(LEVEL) SPEF_FILE=$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(corner).spef \
+	    SDC_FILE=$(if $(filter project,$(kind)),constraints/$(LEVEL)_$(mode).sdc,$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(mode)_$(corner).sdc) \
+	    SDC_KIND=$(kind) REPORT=$(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_$(kind).txt \
+	    sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl \
+	    > $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_$(kind).log 2>&1" \
+	    > $(HANDOFF_SDC_WORK)/jobs/$(LEVEL)_$(mode)_$(corner)_$(kind).sh;)))
+
+handoff-sdc-check:
+	@rm -rf $(HANDOFF_SDC_WORK)/jobs $(HANDOFF_SDC_WORK)/*_project.txt $(HANDOFF_SDC_WORK)/*_handoff.txt
+	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) handoff-sdc-jobs &&) true
+	@ls $(HANDOFF_SDC_WORK)/jobs/*.sh | xargs -P $(HANDOFF_SDC_JOBS) -n 1 sh; true
+	@python3 scripts/handoff_sdc.py compare --work $(HANDOFF_SDC_WORK) --levels '$(HANDOFF_LEVELS)' \
+	  --modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CHECK_CORNERS)'
 
 #---- Checks and manifest
 # Every listed file must be present and not empty, each LEF and Liberty file
-# must read back in OpenROAD, and each GDS must define every cell that it
-# references. The manifest is written only when all of them pass. The
-# platform's SRAMs have no layout, and the sensor's comes from its owners,
-# so these cells alone may stay empty. HANDOFF_LOCAL_CHANGES=allow lets the
+# must read back in OpenROAD, each GDS must define every cell that it
+# references, and each hand-off SDC must give the port slacks of the
+# project's own constraints within 0.5 ps. The manifest is written only when
+# all of them pass. The platform's SRAMs have no layout, and the sensor's
+# comes from its owners, so these cells alone may stay empty. HANDOFF_LOCAL_CHANGES=allow lets the
 # check pass on a working tree that differs from its commit.
 HANDOFF_BLACK_BOXES   := fakeram7_64x256 fakeram_256x64 thermal_droop_sensor
 HANDOFF_LOCAL_CHANGES ?= refuse
@@ -725,12 +794,14 @@ handoff-check:
 	verdict=$$(grep -E '^(PASS|FAIL) read' $(HANDOFF_WORK)/read.log); \
 	if [ $$read_status -ne 0 ] || [ -z "$$verdict" ]; then status=1; fi; \
 	echo "$${verdict:-FAIL read: no verdict (exit $$read_status), see $(HANDOFF_WORK)/read.log}"; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff: FAIL"; exit 1; fi
 	@python3 scripts/handoff.py manifest $(HANDOFF_ARGS)
 	@echo "handoff: PASS, files and manifest in $(HANDOFF)"
 
 # Copies of the hand-off with a SPEF missing, a Liberty view cut short, an
-# empty abstract and a top GDS with an empty partition must each fail.
+# empty abstract, a top GDS with an empty partition and a constraint file
+# that sources the sign-off installation must each fail.
 HANDOFF_CASE ?= build/checks/handoff
 
 handoff-case:

@@ -46,8 +46,10 @@ LEF abstract          ``<level>.lef``                                     ``view
 Liberty               ``<level>_ss.lib``, ``_tt.lib`` and ``_ff.lib``     ``views``, the top's by
                                                                           ``handoff``
 SPEF                  ``<level>_ss.spef``, ``_tt.spef`` and ``_ff.spef``  ``final``
-SDC, ``func``         ``<level>_func.sdc``                                written by hand
-SDC, ``shift``        ``<level>_shift.sdc``                               written by hand
+SDC, ``func``         ``<level>_func_ss.sdc``, ``_tt.sdc`` and            ``handoff``, from the final
+                      ``_ff.sdc``                                         netlist and SPEF
+SDC, ``shift``        ``<level>_shift_ss.sdc``, ``_tt.sdc`` and           ``handoff``, from the final
+                      ``_ff.sdc``                                         netlist and SPEF
 bump positions        ``power_sources.toml``, top only                    the top's ``floorplan``
 ===================== =================================================== ===========================
 
@@ -75,16 +77,58 @@ The folder ``build/handoff/thermal_droop_sensor`` holds the sensor's views of
 section 2.2, its pin order and the testbench's stimulus package, which its
 model must be compiled with.
 
+Each SDC file holds one level's constraints in one mode for one corner. It is
+written from the project's constraints on the level's final netlist and SPEF,
+in the sign-off's timer, and holds plain SDC: the clocks with the generated
+``clk_axi``, case analysis, derates, drivers and loads, the exceptions with
+their reasons as comments, and every port delay with its reference register.
+The files source nothing and read in any SDC timer. Each header names the
+final database with its checksum, the commit and the corner.
+
+A port budget counts from the clock edge at the block's registers, not at its
+clock port. The project's constraints take that edge as the mean arrival of
+the clock at the level's registers at the corner being timed (macros, clock
+gates and the divider are not counted), and time each port delay against the
+register whose arrival is nearest that mean, named by ``-reference_pin``. The
+register can differ between corners, which is why each corner has its own
+file, and the header gives the mean. An input's ``-max`` budget is the time
+from that edge to the latest arrival at the port, and an output's is the time
+that the data has outside the block before the next edge.
+
+The integrator therefore sets no clock latency, source latency or port offset
+for the block. The chip's clock tree drives the block's ``clk`` and
+``clk_ref`` pins, and its propagated arrival at the pins is kept. The budgets
+hold when the neighbours' registers on each port path are clocked at the same
+time as the block's registers, that is, when the chip's tree reaches the
+block's clock pin earlier than those registers by the block's mean insertion
+delay below. A neighbour's register that is clocked later than that takes the
+difference out of the budget of an output and adds it to that of an input.
+
+The mean clock arrival at the top's registers from its clock pins is listed
+below for each mode and corner, from the headers of the hand-off SDC files
+(run r26).
+
+============ ================ ========== ========== ==========
+Mode         Clock            SS (ps)    TT (ps)    FF (ps)
+============ ================ ========== ========== ==========
+``func``     ``clk``          386.8      300.8      255.5
+``func``     ``clk_axi``      396.8      295.2      241.5
+``func``     ``clk_ref``      170.9      135.4      117.4
+``shift``    ``clk``          378.4      293.8      249.3
+``shift``    ``clk_axi``      397.7      296.8      243.5
+``shift``    ``clk_ref``      174.3      140.0      122.7
+============ ================ ========== ========== ==========
+
 ``make handoff`` fails unless every file is present and not empty, every LEF
 and Liberty file reads back in OpenROAD, and every GDS defines each cell that
-it references, the SRAMs and the sensor aside. It also fails on a working tree
-that differs from its commit, and it writes the manifest only when every check
-passes.
-
-Note that every SDC file sources the SDC procedures of the sign-off
-installation (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the
-port budgets are counted from, so the constraints must be read where that file
-is present.
+it references, the SRAMs and the sensor aside. Each hand-off SDC is also read
+in an OpenSTA session that can source no file, on the level's hand-off
+netlist, SPEF and Liberty, and the worst setup and hold slack of every port
+group (a port or a bus, inputs and outputs apart) at SS and FF in both modes
+must equal what the project's own constraints give on the same files within
+0.5 ps. The manifest lists these slacks. The check also fails on a working
+tree that differs from its commit, and it writes the manifest only when every
+check passes.
 
 On the closing layouts (commit ``43cfc16``) ``make handoff`` passed every
 check and wrote the manifest.

@@ -24,7 +24,7 @@ WORK = "work"
 # ----------------------------------------------------------------------
 # Notes
 # ----------------------------------------------------------------------
-# Section 3 of the manifest, in this order
+# Section 4 of the manifest, in this order
 NOTES = (
     ("sram", "SRAM paths", (
         "Paths that touch an SRAM are estimates. The platform's SRAM views "
@@ -55,15 +55,19 @@ NOTES = (
         "and decap cells. LEVEL_power.v holds every cell with its supply "
         "connections, for LVS.")),
     ("sdc", "Constraints", (
-        "The SDC files source the sign-off installation's sdc.tcl "
-        "(/opt/signoff/sdc.tcl) for the mean clock arrival, so they must be "
-        "read where that file is present.")),
+        "LEVEL_MODE_CORNER.sdc holds the level's constraints in one mode for one "
+        "corner, written from its final database. Each port delay counts from the "
+        "clock's arrival at the register named by its -reference_pin, the register "
+        "nearest the clock's mean arrival at that corner, and the file's header "
+        "gives the mean. The files source nothing and read in any SDC timer; "
+        "make handoff checks that each gives the port slacks of the project's own "
+        "constraints at SS and FF.")),
 )
 NOTE_KEYS = tuple(key for key, _, _ in NOTES)
 
 
 def note(*keys):
-    return ", ".join(f"3.{NOTE_KEYS.index(key) + 1}" for key in keys)
+    return ", ".join(f"4.{NOTE_KEYS.index(key) + 1}" for key in keys)
 
 
 # ----------------------------------------------------------------------
@@ -92,8 +96,9 @@ def file_list():
             files.append((f"{level}/{level}_{corner}.spef", f"{final}/{level}_{corner}.spef",
                           note("spef")))
         for mode in MODES:
-            files.append((f"{level}/{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc",
-                          note("sdc")))
+            for corner in CORNERS:
+                files.append((f"{level}/{level}_{mode}_{corner}.sdc",
+                              f"constraints/{level}_{mode}.sdc on {database}", note("sdc")))
     files.append((f"{TOP}/power_sources.toml", f"build/{TOP}/power_sources.toml", ""))
     sensor_files = [f"{SENSOR}.lef"] + [f"{SENSOR}_{corner}.lib" for corner in CORNERS] \
         + [f"{SENSOR}.sv", "pin_order.rst"]
@@ -252,7 +257,7 @@ def write_manifest(folder):
     lines += ["Every file of the hand-off is listed below with its size, its SHA-256",
               "checksum and where it was taken from. A database as the origin means",
               "that the file was written from it for the hand-off. Notes refer to",
-              "section 3. The folder ``work`` holds the logs of the sessions that",
+              "section 4. The folder ``work`` holds the logs of the sessions that",
               "wrote and checked the files and the SDC that the top's views were",
               "written from, and is not part of the hand-off.", ""]
     rows = []
@@ -261,9 +266,22 @@ def write_manifest(folder):
         rows.append((f"``{name}``", f"{path.stat().st_size:,}", sha256(path), f"``{source}``", notes))
     lines += table(("File", "Bytes", "SHA-256", "Taken from", "Notes"), rows) + [""]
 
-    lines += title("3. Estimates and limits", "=")
+    lines += title("3. Constraint check", "=")
+    lines += wrap("Each hand-off SDC was read in an OpenSTA session that could source no "
+                  "file, on the level's hand-off netlist, SPEF and Liberty, and the "
+                  "project's own SDC in a session of its own on the same files. The worst "
+                  "slack of every port group (a port or a bus, inputs and outputs apart) "
+                  "had to agree within 0.5 ps. The table gives the largest difference and "
+                  "the worst port slacks under the hand-off SDC, in ps.") + [""]
+    summary = folder / WORK / "sdc" / "summary.tsv"
+    if not summary.is_file():
+        raise SystemExit(f"manifest: {summary} is missing, so the constraint check did not pass")
+    rows = [tuple(line.split("\t")) for line in summary.read_text().splitlines() if line]
+    lines += table(("Level", "Mode", "Corner", "Groups", "Difference", "Worst setup", "Worst hold"), rows) + [""]
+
+    lines += title("4. Estimates and limits", "=")
     for number, (_, heading, text) in enumerate(NOTES, start=1):
-        lines += title(f"3.{number} {heading}", "-")
+        lines += title(f"4.{number} {heading}", "-")
         lines += wrap(text) + [""]
     (folder / MANIFEST).write_text("\n".join(lines))
 

@@ -32,6 +32,10 @@ head -c 200000 "$source/vde_lane/vde_lane_tt.lib" > "$broken/vde_lane/vde_lane_t
 rm "$broken/vde_setup/vde_setup.lef"
 : > "$broken/vde_setup/vde_setup.lef"
 
+# A constraint file that still sources the sign-off installation's procedures
+rm "$broken/vde_lane/vde_lane_func_ss.sdc"
+cp "$root/constraints/vde_lane_func.sdc" "$broken/vde_lane/vde_lane_func_ss.sdc"
+
 # A top whose lane cell is defined empty and whose setup cell is left out
 rm "$broken/brent_vde/brent_vde.gds"
 python3 - "$broken/brent_vde/brent_vde.gds" <<'EOF'
@@ -73,6 +77,7 @@ expect "^FAIL read: vde_lane/vde_lane_tt.lib: does not read"
 expect "^FAIL read: vde_setup/vde_setup.lef: no macro vde_setup"
 expect "^FAIL gds: brent_vde.gds references vde_lane, which is empty"
 expect "^FAIL gds: brent_vde.gds does not hold vde_setup"
+expect "^FAIL sdc vde_lane_func_ss: .*sources /opt/signoff/sdc.tcl, which is not handed off"
 expect "^handoff: FAIL"
 if [ -e "$broken/MANIFEST.rst" ]; then
   echo "handoff case: a manifest was written for the broken hand-off"
