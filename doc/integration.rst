@@ -130,8 +130,13 @@ must equal what the project's own constraints give on the same files within
 tree that differs from its commit, and it writes the manifest only when every
 check passes.
 
-On the closing layouts (commit ``43cfc16``) ``make handoff`` passed every
-check and wrote the manifest.
+On the release 1.0 layouts, from a clean clone of commit ``9c4a441`` (release
+1.0.1, run r27), ``make handoff`` passed every check and wrote the manifest.
+All 12 constraint sessions agreed with the project's constraints to 0.00 ps.
+Note that on the handed-off SPEF the lane's port budget at ``feed_data``
+misses hold by 1.91 ps in the ``shift`` mode at FF, a hold check on the data
+pin of a scan flop whose scan input that mode selects. Sign-off's own
+extraction reads +0.6 ps on the same path.
 
 2.2 Sensor views
 ----------------

@@ -218,7 +218,7 @@ def table(header, rows):
 
 
 def wrap(text):
-    return textwrap.wrap(text, width=76)
+    return textwrap.wrap(text, width=76, break_on_hyphens=False)
 
 
 def title(text, mark):

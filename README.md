@@ -11,6 +11,29 @@ delivers 2 micro-vertices per cycle.
 
 ![The routed top with its partitions' views](doc/images/brent_vde_final.png)
 
+## Release 1.0.1
+
+Release 1.0.1 is the design at commit `9c4a441`. No layout input
+changed after release 1.0, so its layouts, verdicts and figures are release
+1.0's (run r25, below). It changes what is handed off and two of the project's
+own checks:
+
+- The hand-off constraints are plain SDC, one file for each level, mode and
+  corner, written from the final netlist and SPEF with every port delay
+  resolved against its reference register. They source nothing, so they read
+  in a timer without the sign-off installation. `make handoff` reads each one
+  in a timer session that can source no file and requires the port slacks of
+  the project's own constraints on the same files. `make handoff` from a
+  clean clone of `9c4a441` wrote every file and passed every check, and all
+  12 sessions (three levels, two modes, SS and FF) agreed to 0.00 ps (run
+  r27, [manifest](runs/r27_handoff_manifest.rst)).
+- The integration-table target and the design check refuse a sign-off report
+  whose verdict is `SIGNOFF PARTIAL`, naming the report. Each was seen to
+  fail on such a report, in its broken case and on a real report of
+  `signoff run --only ir` of the lane.
+- The integration notes say how a port budget is counted and what the
+  integrator sets for the clock at the block's pins.
+
 ## Release 1.0
 
 Release 1.0 is the design at commit `c5a9fb8`. One `make signoff` ran on it
@@ -109,11 +132,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause
 Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold at
 FF, flat hold is +0.6 ps at FF, and the top keeps +3.5 ps of setup.
 
-Known weakness of the project's own checks: the integration-table target
-and the design check accept a level's sign-off report from a partial run
-(`signoff run --only ir`), whose top drop leaves out the partitions' power
-(run r19 read 1.02% on VDD where the full run reads 1.60%). `make signoff`
-always gives them full runs.
+Known weakness of the hand-off: on the handed-off SPEF (the layout flow's
+extraction) the lane's port budget misses hold by 1.91 ps at `feed_data` in
+the `shift` mode at FF, a hold check on the data pin of a scan flop whose
+scan input is selected in that mode. Sign-off's own extraction reads
++0.6 ps on the same path, and the lane is signed off on it (run r26,
+[record](runs/r26_release_1_0_1.rst)).
 
 The layout pictures of the routed levels are in [doc/images](doc/images):
 [lane](doc/images/vde_lane_final.png),
@@ -160,8 +184,11 @@ thread count, which the tool layer sets to eight.
 for chip integration in `build/handoff`, one folder per level and one for
 the sensor, with a manifest of sizes, checksums and origins
 (`MANIFEST.rst`). It fails unless every file is present and not empty, every
-LEF and Liberty file reads back in OpenROAD and every GDS defines each cell
-that it references, the SRAMs and the sensor aside. It also refuses a working
+LEF and Liberty file reads back in OpenROAD, every GDS defines each cell
+that it references, the SRAMs and the sensor aside, and every constraint
+file reads in an OpenSTA session that can source no file and gives the port
+slacks of the project's own constraints within 0.5 ps at SS and FF in both
+modes. It also refuses a working
 tree that differs from its commit, unless given `HANDOFF_LOCAL_CHANGES=allow`.
 Its own sessions run at `HANDOFF_THREADS`, because setting `THREADS` would
 rebuild every level. `make handoff-case` runs the check on a broken copy,
@@ -179,8 +206,9 @@ budgets beside their flat slack, and the IR-drop shares beside each level's
 drop. It fails unless the notes carry the same tables, and
 `INTEGRATION_UPDATE=yes` writes changed ones into them. It needs the final
 layouts and the sign-off reports and runs outside CI.
-`make integration-tables-case` runs its pin check on broken copies of a small
-top, where it must fail.
+Both it and the design check refuse a sign-off report from a run of a few
+checks. `make integration-tables-case` runs the pin check on broken copies of
+a small top and the IR table on a partial report, where each must fail.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator
