@@ -10,6 +10,7 @@ LEVEL_SDC_FUNC  := constraints/brent_vde_func.sdc
 LEVEL_SDC_SHIFT := constraints/brent_vde_shift.sdc
 LEVEL_CONFIG    := flow/brent_vde/config.mk
 LEVEL_CLOCKS    := clk clk_ref
+LEVEL_SPARES    := yes
 LEVEL_MACROS    :=
 # The partitions and the sensor enter synthesis as the cells of their
 # timing views, so their RTL is not read here.
@@ -77,7 +78,7 @@ LEVEL_FLOORPLAN_INPUTS := $(LEVEL_CONFIG) flow/brent_vde/floorplan.tcl \
                           $(PARTITION_LEFS)
 LEVEL_PLACE_INPUTS     := $(LEVEL_CONFIG) flow/brent_vde/regions.tcl \
                           flow/brent_vde/global_place_post.tcl flow/brent_vde/scan_stitch.tcl \
-                          flow/brent_vde/port_buffers.tcl \
+                          flow/brent_vde/port_buffers.tcl flow/brent_vde/spares.tcl \
                           $(call partition_libs,ss) $(call partition_libs,ff)
 
 LEVEL_CTS_INPUTS       := $(LEVEL_CONFIG) flow/brent_vde/clock_trunk.tcl \

@@ -12,6 +12,14 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Spares keep the places that detailed placement gave them, so that the
+# ECO finds them where the placed database shows them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 set ::trunk_cell BUFx12f_ASAP7_75t_SL
 set trunk_step   65.0
 
