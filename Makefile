@@ -372,11 +372,13 @@ DESIGN_LEFS := $(TECH_LEF) $(STD_LEFS) \
                $(wildcard build/vde_lane/views/vde_lane.lef build/vde_setup/views/vde_setup.lef)
 
 # SLVT share and utilization of one level, then its pin sides, macro
-# orientations and scan chains on the same DEF.
+# orientations and scan chains on the same DEF. A level with spares also
+# holds them to the masters and places of its placed DEF.
 check-layout:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout.py level --level $(LEVEL) --def $(call layout_def,$(LEVEL)) \
 	  --config $(LEVEL_CONFIG) --build $(BUILD) $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) \
+	  $(if $(LEVEL_SPARES),--spare-reference $(BUILD)/placed.def) \
 	  > $(LAYOUT_CHECKS)/$(LEVEL).txt; status=$$?; cat $(LAYOUT_CHECKS)/$(LEVEL).txt; exit $$status
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(call layout_def,$(LEVEL)) --routed \
 	  --config $(LEVEL_CONFIG) $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))

@@ -16,6 +16,9 @@ SENSOR_KEEPOUT = 4.0
 CORNER_BLOCKAGE = (5.4, 4.32)
 SRAM_CHANNEL = 8.0
 SRAM_MASTERS = ("fakeram7_64x256", "fakeram_256x64")
+SPARE_PREFIX = "spare_"
+SPARE_CLOCKS = ("clk", "clk_axi", "clk_ref")
+REGISTER_MASTER = re.compile(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 
 TARGETS = {
     "brent_vde": {
@@ -48,6 +51,7 @@ TARGETS = {
             "scan_in[7]": ("u_lane3", "scan_out[7]"),
         },
         "unscanned": ["u_clock_divider.*", "*_sync.stage1_q*", "*reset_sync.*", "*catch_q*"],
+        "spares": True,
     },
     "vde_lane": {
         "max_layer": 6,
@@ -293,6 +297,8 @@ def check_utilization(target, layout, macros, settings, misses):
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0") or 0)
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0") or 0)
     cell_area = 0.0
+    spare_area = 0.0
+    spares = 0
     macro_area = 0.0
     for name, component in layout["components"].items():
         master = macros.get(component["master"])
@@ -308,7 +314,11 @@ def check_utilization(target, layout, macros, settings, misses):
                      min(core[2], box[2] + halo_x), min(core[3], box[3] + halo_y))
             macro_area += max(0.0, grown[2] - grown[0]) * max(0.0, grown[3] - grown[1])
         elif master["class"][1] not in ("WELLTAP", "SPACER") and not re.match(r"(FILLER|DECAP|TAPCELL)", component["master"]):
-            cell_area += width * height
+            if name.startswith(SPARE_PREFIX):
+                spare_area += width * height
+                spares += 1
+            else:
+                cell_area += width * height
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     if free <= 0:
         misses.append("utilization: no free core area")
@@ -316,6 +326,8 @@ def check_utilization(target, layout, macros, settings, misses):
     share = cell_area / free
     low, high = target["utilization"]
     print(f"  utilization {100 * share:.1f}% (cells {cell_area:.0f} um2 over {free:.0f} um2)")
+    if spares:
+        print(f"  spares      {spares} cells, {spare_area:.1f} um2, left out of the utilization")
     if not low <= share <= high:
         misses.append(f"utilization: {100 * share:.1f}%, outside {100 * low:.0f} to {100 * high:.0f}%")
 
@@ -475,6 +487,25 @@ class Netlist:
                 return None
         return None
 
+    def clock_gates(self, flop):
+        """Clock gates between a flop's clock pin and its clock's root."""
+        gates = []
+        net = self.net_of.get((flop, "CLK"))
+        for _ in range(32):
+            driver = self.driver(net) if net is not None else None
+            if driver is None:
+                break
+            owner, _pin = driver
+            master = self.master(owner)
+            if master.startswith("ICG"):
+                gates.append(owner)
+                net = self.net_of.get((owner, "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master) and not re.search(r"u_clock_divider.u_clock_buffer$", owner):
+                net = self.net_of.get((owner, "A"))
+            else:
+                break
+        return gates
+
     def spread(self, net):
         """Nets reached from a net through buffers and inverters, nearest first."""
         seen = [net]
@@ -545,6 +576,73 @@ def check_chains(target, layout, macros, misses):
         for pattern in target["unscanned"]:
             if fnmatch.fnmatchcase(flop, pattern):
                 misses.append(f"scan: {flop} must stay off the chains")
+    return chained
+
+
+def check_spares(layout, macros, chained, misses):
+    """Spare flops on a free clock and a chain, spare inputs tied, outputs idle."""
+    netlist = Netlist(layout, macros)
+    spares = {name: c for name, c in layout["components"].items() if name.startswith(SPARE_PREFIX)}
+    if not spares:
+        misses.append(f"spares: no instance named {SPARE_PREFIX}*")
+        return
+
+    def tied(net):
+        driver = netlist.driver(net) if net is not None else None
+        return driver is not None and driver[0].startswith(SPARE_PREFIX) and netlist.master(driver[0]).startswith("TIE")
+
+    clocks = {}
+    for name, component in sorted(spares.items()):
+        master = component["master"]
+        pins = macros[master]["pins"]
+        if master.startswith("TIE"):
+            loads = [owner for net in {netlist.net_of.get((name, p)) for p in pins} if net
+                     for owner, _ in netlist.loads(net) if not owner.startswith(SPARE_PREFIX)]
+            if loads:
+                misses.append(f"spares: {name} ties {loads[0]}, which is no spare")
+            continue
+        if REGISTER_MASTER.match(master):
+            root = netlist.clock_root(name)
+            gates = netlist.clock_gates(name)
+            if root not in SPARE_CLOCKS:
+                misses.append(f"spares: {name} has no clock of {', '.join(SPARE_CLOCKS)}")
+            elif gates:
+                misses.append(f"spares: {name} is clocked through the clock gate {gates[0]}")
+            clocks[root] = clocks.get(root, 0) + 1
+            if name not in chained:
+                misses.append(f"spares: {name} is on no scan chain")
+            if not tied(netlist.net_of.get((name, "D"))):
+                misses.append(f"spares: {name}/D is not tied by a spare tie cell")
+            reached = netlist.spread(netlist.net_of.get((name, "QN"))) if netlist.net_of.get((name, "QN")) else []
+            others = [(o, p) for net in reached for o, p in netlist.loads(net)
+                      if p != "SI" and not (p == "A" and re.match(r"(BUF|INV|CKINV|HB)", netlist.master(o)))]
+            if others:
+                misses.append(f"spares: {name}/QN drives {others[0][0]}/{others[0][1]} beside the scan path")
+            continue
+        for pin, direction in sorted(pins.items()):
+            net = netlist.net_of.get((name, pin))
+            if direction == "INPUT" and not tied(net):
+                misses.append(f"spares: {name}/{pin} is not tied by a spare tie cell")
+            elif direction == "OUTPUT" and net is not None and (netlist.loads(net) or netlist.ports(net)):
+                load = (netlist.loads(net) or [("PIN", netlist.ports(net)[0])])[0]
+                misses.append(f"spares: {name}/{pin} drives {load[0]}/{load[1]}")
+
+    # Reach of the groups, from the mean place of each group's cells
+    centres = {}
+    for name, component in spares.items():
+        if component["at"] is None:
+            continue
+        group = "_".join(name.split("_")[:2])
+        centres.setdefault(group, []).append(component["at"])
+    centres = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+               for places in centres.values()]
+    registers = [c["at"] for name, c in layout["components"].items()
+                 if not name.startswith(SPARE_PREFIX) and REGISTER_MASTER.match(c["master"]) and c["at"]]
+    worst = max((min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) for x, y in registers),
+                default=0.0) if centres else 0.0
+    flops = ", ".join(f"{clocks[c]} on {c}" for c in sorted(clocks, key=str))
+    print(f"  spares      {len(spares)} cells in {len(centres)} groups, flops {flops or 'none'}, "
+          f"every register within {worst:.1f} um of a group")
 
 
 # ----------------------------------------------------------------------
@@ -593,7 +691,9 @@ def main():
             check_sensor(target, layout, macros, misses)
         if target.get("corner_blockage"):
             check_corner(layout, macros, misses)
-        check_chains(target, layout, macros, misses)
+        chained = check_chains(target, layout, macros, misses)
+        if target.get("spares"):
+            check_spares(layout, macros, chained, misses)
     except InputError as error:
         print(f"check_floorplan: {options.level}: cannot check: {error}")
         return 2

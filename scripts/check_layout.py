@@ -20,6 +20,10 @@ PARTITIONS = ("vde_lane", "vde_setup")
 SLVT_LIMIT = 32.0
 SLVT_MASTER = re.compile(r"_SL$")
 
+# Spare cells are named by this prefix and kept out of every figure of the
+# design's cells.
+SPARE_PREFIX = "spare_"
+
 START_UTILIZATION = {"vde_lane": 64.0, "vde_setup": 62.0}
 
 SENSOR_MASTER = "thermal_droop_sensor"
@@ -424,6 +428,8 @@ def outline(component, library, name):
 def cell_counts(layout, library):
     total = slvt = 0
     for name, component in layout.components.items():
+        if name.startswith(SPARE_PREFIX):
+            continue
         if library.is_cell(component["master"], name):
             total += 1
             if SLVT_MASTER.search(component["master"]):
@@ -433,10 +439,19 @@ def cell_counts(layout, library):
     return slvt, total
 
 
+def spare_cells(layout):
+    return {name: c for name, c in layout.components.items() if name.startswith(SPARE_PREFIX)}
+
+
 def check_slvt(level, layout, library, misses):
     slvt, total = cell_counts(layout, library)
     share = 100.0 * slvt / total
     print(f"  slvt         {share:6.2f} %   {slvt:7d} of {total:7d} cells  (limit {SLVT_LIMIT:.0f} %)")
+    spares = spare_cells(layout)
+    if spares:
+        area = sum(library.master(c["master"], n)["size"][0] * library.master(c["master"], n)["size"][1]
+                   for n, c in spares.items())
+        print(f"  spares       {len(spares):7d} cells  {area:9.1f} um2, left out of every figure above and below")
     if share > SLVT_LIMIT:
         misses.append(f"slvt: {share:.2f}% of the cells are SLVT, above {SLVT_LIMIT:.0f}%")
     return slvt, total
@@ -478,7 +493,7 @@ def check_utilization(level, layout, library, settings, misses):
                    min(core[2], box[2] + halo_x), min(core[3], box[3] + halo_y))
             if box[0] < box[2] and box[1] < box[3]:
                 halos.append(box)
-        elif library.is_cell(component["master"], name):
+        elif library.is_cell(component["master"], name) and not name.startswith(SPARE_PREFIX):
             cell_area += master["size"][0] * master["size"][1]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(halos)
     if free <= 0:
@@ -490,6 +505,35 @@ def check_utilization(level, layout, library, settings, misses):
           + (f"  (start target {start:.0f} %)" if start else ""))
     if share > 100.0:
         misses.append(f"utilization: {share:.1f}%, so the cells overlap the macros' halos or each other")
+
+
+def place_text(place):
+    return "no place" if place is None else f"({place[0]:.3f}, {place[1]:.3f}) {place[2]}"
+
+
+def check_spares(layout, reference, misses):
+    """Every spare keeps the master and place of the placed layout, and none is SLVT."""
+    spares = spare_cells(layout)
+    for name, component in sorted(spares.items()):
+        if SLVT_MASTER.search(component["master"]):
+            misses.append(f"spares: {name} is the SLVT cell {component['master']}")
+    if reference is None:
+        return
+    placed = spare_cells(reference)
+    print(f"  spares kept  {sum(1 for n in placed if spares.get(n) == placed[n]):7d} of {len(placed):7d} "
+          f"with the master and place of {reference.path}")
+    if not placed:
+        misses.append(f"spares: {reference.path} has no instance named {SPARE_PREFIX}*")
+    for name, component in sorted(placed.items()):
+        now = spares.get(name)
+        if now is None:
+            misses.append(f"spares: {name} of {reference.path} is gone")
+        elif now["master"] != component["master"]:
+            misses.append(f"spares: {name} is {now['master']}, placed as {component['master']}")
+        elif now["place"] != component["place"]:
+            misses.append(f"spares: {name} moved from {place_text(component['place'])} to {place_text(now['place'])}")
+    for name in sorted(set(spares) - set(placed)):
+        misses.append(f"spares: {name} is not in {reference.path}")
 
 
 # ----------------------------------------------------------------------
@@ -523,6 +567,9 @@ def check_design_slvt(top, library, partitions, places, misses):
     print("  slvt by level")
     for level, (slvt, total, copies) in counts.items():
         print(f"    {level:10s} x{copies}  {100.0 * slvt / total:6.2f} %   {slvt:7d} of {total:7d} cells")
+    spares = spare_cells(top)
+    if spares:
+        print(f"    spares     {TOP}  {len(spares):7d} cells, left out of the shares")
     slvt = sum(s * n for s, _, n in counts.values())
     total = sum(t * n for _, t, n in counts.values())
     share = 100.0 * slvt / total
@@ -736,9 +783,12 @@ def run_level(options):
     folders = {"PROJECT_ROOT": options.root, "LEVEL_BUILD": options.build or f"build/{options.level}"}
     settings = read_settings(options.config, folders)
     print(f"check_layout: {options.level} from {options.def_file}")
+    reference = Layout(options.spare_reference) if options.spare_reference else None
     misses = []
     check_slvt(options.level, layout, library, misses)
     check_utilization(options.level, layout, library, settings, misses)
+    if reference is not None or spare_cells(layout):
+        check_spares(layout, reference, misses)
     return conclude(options.level, misses, options.pending)
 
 
@@ -793,6 +843,7 @@ def main():
     level.add_argument("--config", required=True, help="the level's flow config.mk")
     level.add_argument("--root", default=".", help="the project root, for $(PROJECT_ROOT)")
     level.add_argument("--build", help="the level's build folder, for $(LEVEL_BUILD)")
+    level.add_argument("--spare-reference", help="the placed DEF whose spares the layout must keep")
 
     design = commands.add_parser("design", help="SLVT share, sensor and IR drop across the levels")
     design.add_argument("--top", required=True, help="the top's DEF")

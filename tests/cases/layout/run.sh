@@ -44,6 +44,16 @@ python3 "$root/scripts/check_floorplan.py" --level brent_vde --def "$here/bad_to
   --config "$here/config.mk" "${lef_args[@]}" --pending /dev/null > "$out/routed.log"
 routed_status=$?
 
+# A top whose spares break every spare rule, against its placed spares
+python3 "$root/scripts/check_layout.py" level --level brent_vde --def "$here/bad_spares.def" \
+  --config "$here/config.mk" "${lef_args[@]}" --spare-reference "$here/spares_placed.def" \
+  --pending /dev/null > "$out/spares_level.log"
+spares_level_status=$?
+
+python3 "$root/scripts/check_floorplan.py" --level brent_vde --def "$here/bad_spares.def" \
+  --config "$here/config.mk" "${lef_args[@]}" --pending /dev/null > "$out/spares_floorplan.log"
+spares_floorplan_status=$?
+
 # Every check must have failed, each with its own miss
 status=0
 expect() {
@@ -77,6 +87,22 @@ expect partial.log $partial_status "ir: cannot be summed: sign-off report .*vde_
 expect routed.log $routed_status "pins: desc_valid .* on the south edge"
 expect routed.log $routed_status "macros: u_setup is S"
 expect routed.log $routed_status "scan: port scan_in\[0\] drives nothing"
+
+# Spares are left out of the share and the area, which with them would be
+# 21.4% SLVT and pass
+expect spares_level.log $spares_level_status "brent_vde: slvt: 40.00% of the cells"
+expect spares_level.log $spares_level_status "brent_vde: utilization: 270.0%"
+expect spares_level.log $spares_level_status "spares: spare_00_buf2_0 is the SLVT cell"
+expect spares_level.log $spares_level_status "spares: spare_00_inv1_0 is INVx2_ASAP7_75t_R, placed as INVx1"
+expect spares_level.log $spares_level_status "spares: spare_00_nand2_0 moved from \(1.648, 2.160\) N"
+expect spares_level.log $spares_level_status "spares: spare_00_nor2_0 of .* is gone"
+expect spares_level.log $spares_level_status "spares: spare_01_inv1_0 is not in"
+expect spares_floorplan.log $spares_floorplan_status "brent_vde: utilization: 538.0%, outside 0 to 50%"
+expect spares_floorplan.log $spares_floorplan_status "spares: spare_00_flop_0 is clocked through the clock gate u_gate"
+expect spares_floorplan.log $spares_floorplan_status "spares: spare_00_flop_1 is on no scan chain"
+expect spares_floorplan.log $spares_floorplan_status "spares: spare_00_flop_1/D is not tied"
+expect spares_floorplan.log $spares_floorplan_status "spares: spare_00_tie_high ties u_logic"
+expect spares_floorplan.log $spares_floorplan_status "spares: spare_00_xor2_0/Y drives u_buffer/A"
 if grep -q "routing: \|utilization \|sensor: " "$out/routed.log"; then
   echo "layout case: the routed floorplan check judged layers, utilization or the sensor"
   status=1
