@@ -969,6 +969,99 @@ trees are built from SLVT ``BUFx12f_ASAP7_75t_SL`` buffers with the clock wires
 priced on M5, because the stock tree of RVT buffers took about 370 ps, well
 over the 270 ps share.
 
+11.6 Spare cells
+----------------
+
+The top's base layout holds groups of spare cells for metal-only ECOs on the
+top's own logic. The partitions hold none. A group contains the cells below,
+all RVT, with the register file's scan flop. Every spare's instance name
+starts with ``spare_``, then the group number, the kind and an index (for
+example ``spare_07_nor2_1``).
+
+============ ========================= ===== ===========
+Kind         Master                    Count Area (um²)
+============ ========================= ===== ===========
+flop         ``SDFHx1_ASAP7_75t_R``    2     0.729
+inverter     ``INVx1_ASAP7_75t_R``     4     0.175
+inverter     ``INVx3_ASAP7_75t_R``     2     0.146
+buffer       ``BUFx2_ASAP7_75t_R``     1     0.073
+buffer       ``BUFx4_ASAP7_75t_R``     1     0.102
+NAND2        ``NAND2x1_ASAP7_75t_R``   2     0.175
+NOR2         ``NOR2x1_ASAP7_75t_R``    3     0.262
+AOI22        ``AOI22x1_ASAP7_75t_R``   2     0.292
+OAI22        ``OAI22x1_ASAP7_75t_R``   1     0.146
+XOR2         ``XOR2x1_ASAP7_75t_R``    1     0.175
+tie-high     ``TIEHIx1_ASAP7_75t_R``   1     0.044
+tie-low      ``TIELOx1_ASAP7_75t_R``   1     0.044
+total                                  21    2.362
+============ ========================= ===== ===========
+
+The group is sized from the release 1.1 interrupt, the first ECO planned on
+the spares. Mapped by hand onto these cells, it takes 3 ``clk_axi`` flops, 10
+inverters, 4 NAND2, 6 NOR2 and 3 AOI22 beside the register file. With one flop
+and two inverters in reserve, the groups within 25 um of the register file
+must together hold the amounts listed as within reach below. The register
+file spans about 190 um of channel B, and one group reaches only a quarter of
+it, so the group's content is chosen for two groups to hold the whole ECO.
+
+======== =========== ============ ========= ==========
+Cell     ECO by hand Within reach Per group Two groups
+======== =========== ============ ========= ==========
+flop     3           4            2         4
+inverter 10          12           6         12
+NAND2    4           4            2         4
+NOR2     6           6            3         6
+AOI22    3           3            2         4
+======== =========== ============ ========= ==========
+
+Groups are placed after global placement, so that the sweep reads the
+registers' real places. Every register of the top lies within 25 um, in a
+straight line, of a group's anchor. The westmost register that no group
+reaches yet is taken, and the next group is anchored on the register within
+reach of it that reaches the most registers still uncovered. This repeats
+until every register is reached, so the count of groups follows from the rule
+and the placed registers. A register that global placement left over a
+partition is taken at the nearest row, where detailed placement will put it.
+Each group's cells are packed into the free sites nearest its anchor, widest
+first, inside the sensor interface's region if the anchor lies there and
+outside it otherwise. Detailed placement then legalizes them. The closing
+placement has 26 groups, spread over the strips and channels as below. After
+legalization every register lies within 25.6 um of the mean place of a
+group's cells.
+
+=========== ====== ============================================
+Space       Groups Registers beside them
+=========== ====== ============================================
+strip F     10     merges
+strip E     5      merges, register file, divider, resets
+strip D     2      merges
+channel A   1      two merge registers
+channel B   4      register file, counters, sensor interface
+channel C   4      scheduler, feed stages
+=========== ====== ============================================
+
+The groups within 25 um of a register-file register (four in the closing
+placement) clock their flops from ``clk_axi``, the net after the divider's
+clock buffer. The group inside the sensor interface's region clocks its flops
+from ``clk_ref``, so that a change to the sensor interface can also be made by
+ECO. Every other group clocks its flops from the ``clk`` port. No spare flop
+is clocked from a clock gate's output. Each spare flop's D and every gate input
+are tied to a tie cell of its own group (the NAND2 and AOI22 inputs high,
+all others low), and the gate outputs are left open. The scan stitch takes
+the spare flops by location into the chain of their clock, and each takes
+its scan enable from the nearest chain flop, so chains 0, 1 and 2 hold
+3,992, 125 and 49 flops.
+
+Sizing and repair may not remove, resize or reuse a spare. The gates, tie
+cells and tie nets are set dont_touch when they are created. A dont_touch
+flop stops the tree builder (ODB-0370), so the spare flops are set
+dont_touch after the tree is built. Every spare is held at its place from
+the clock tree stage on. The layout check compares each spare's master and
+place with the placed layout, and it fails any SLVT spare. Spares are
+counted apart from the design's cells in the cell counts, utilization and
+SLVT share, and the checks report them on a line of their own (546 cells,
+61.4 um² in the closing placement).
+
 12. Power grid and IR drop
 ==========================
 
