@@ -171,10 +171,58 @@ while {$open_count > 0} {
 }
 
 #----------------------------------------------------------------------
-# Clock of each group
+# Clocks of each group
 #----------------------------------------------------------------------
-# Groups in reach of the register file take clk_axi, the group inside the
-# sensor interface's region takes clk_ref, and every other group takes clk.
+# A group holds flops on every free clock that clocks a register in its
+# reach, so that a change of any register nearby finds a flop of its own
+# clock. The clock of a register is traced from its clock pin back through
+# clock gates and buffers to the clk or clk_ref port or to the divider's
+# clock buffer, which drives clk_axi.
+proc clock_root {inst} {
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$pin eq "" || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$pin getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        if {[string match *u_clock_divider?u_clock_buffer [$source getName]]} {
+            return clk_axi
+        }
+        set pin [$source findITerm CLK]
+        if {$pin eq "NULL"} {
+            set pin [$source findITerm A]
+        }
+    }
+    return ""
+}
+
+set ::register_clocks {}
+set untraced 0
+dict for {name place} $::registers {
+    set clock [clock_root [lindex $place 2]]
+    if {$clock ni {clk clk_axi clk_ref}} {
+        incr untraced
+        continue
+    }
+    dict set ::register_clocks $name $clock
+}
+if {$untraced} {
+    puts "Spares: $untraced registers have no traced clock of clk, clk_axi or clk_ref, and choose no spare flop"
+}
+
 proc region_at {x y} {
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {
@@ -202,14 +250,23 @@ if {![dict size $register_file] || $sensor_region eq ""} {
 set groups {}
 foreach anchor $anchors {
     set region [region_at {*}$anchor]
-    if {[llength [within_reach {*}$anchor $register_file]]} {
-        set clock clk_axi
-    } elseif {$region ne "" && $region eq $sensor_region} {
-        set clock clk_ref
-    } else {
-        set clock clk
+    set clocks {}
+    foreach name [within_reach {*}$anchor $all_buckets] {
+        if {[dict exists $::register_clocks $name]} {
+            lappend clocks [dict get $::register_clocks $name]
+        }
     }
-    lappend groups [list {*}$anchor $clock $region]
+    if {[llength [within_reach {*}$anchor $register_file]]} {
+        lappend clocks clk_axi
+    }
+    if {$region ne "" && $region eq $sensor_region} {
+        lappend clocks clk_ref
+    }
+    set clocks [lsort -unique $clocks]
+    if {![llength $clocks]} {
+        set clocks clk
+    }
+    lappend groups [list {*}$anchor $clocks $region]
 }
 
 #----------------------------------------------------------------------
@@ -368,7 +425,7 @@ foreach group $groups {
         lappend created [list $inst $prefix $region]
     }
 
-    # Gates and flops
+    # Gates, and flops on each clock of the group
     set scan_enable [scan_enable_near $anchor_x $anchor_y]
     foreach {kind function master_name count} $group_cells {
         set master [$db findMaster $master_name]
@@ -376,13 +433,20 @@ foreach group $groups {
             utl::error FLW 964 "spares: no master $master_name"
         }
         set level [expr {$kind in $tied_high ? "high" : "low"}]
+        set flop_clocks {}
+        if {$kind eq "flop"} {
+            foreach flop_clock $clock {
+                lappend flop_clocks {*}[lrepeat $count $flop_clock]
+            }
+            set count [llength $flop_clocks]
+        }
         for {set i 0} {$i < $count} {incr i} {
             set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$i]
             foreach pin [$inst getITerms] {
                 set mterm [$pin getMTerm]
                 if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
                 switch -- [$mterm getName] {
-                    CLK     { $pin connect [dict get $clock_nets $clock] }
+                    CLK     { $pin connect [dict get $clock_nets [lindex $flop_clocks $i]] }
                     SE      { $pin connect $scan_enable }
                     SI      {}
                     D       { $pin connect [dict get $tie_nets low] }
@@ -477,7 +541,8 @@ dict for {name place} $::registers {
 set register_file_groups 0
 set register_file_have {}
 dict for {prefix group} $report {
-    if {[lindex $group 2] ne "clk_axi"} continue
+    set clocks [lindex $group 2]
+    if {"clk_axi" ni $clocks || ![llength [within_reach {*}[lrange $group 0 1] $register_file]]} continue
     incr register_file_groups
     foreach {kind function master_name count} $group_cells {
         dict incr register_file_have $function $count
@@ -492,18 +557,18 @@ dict for {kind need} $register_file_need {
 
 file mkdir $::env(LEVEL_BUILD)/reports
 set file [open $::env(LEVEL_BUILD)/reports/spares.txt w]
-puts $file [format "%-10s %9s %9s  %-8s  %s" group x_um y_um clock "registers in reach by module"]
+puts $file [format "%-10s %9s %9s  %-20s  %s" group x_um y_um clocks "registers in reach by module"]
 dict for {prefix group} $report {
     lassign $group x y clock
     set modules {}
     foreach name [within_reach $x $y $all_buckets] {
         dict incr modules [lindex [split $name ./] 0]
     }
-    puts $file [format "%-10s %9.2f %9.2f  %-8s  %s" $prefix $x $y $clock \
+    puts $file [format "%-10s %9.2f %9.2f  %-20s  %s" $prefix $x $y [join $clock +] \
         [join [lmap {module count} [lsort -stride 2 -integer -decreasing -index 1 $modules] {string cat $module " " $count}] ", "]]
 }
 puts $file [format "groups %d, cells %d, cell area %.2f um2, worst register to group %.1f um, %d groups beside the register file" \
     [dict size $report] [llength $created] $area $worst $register_file_groups]
 close $file
-puts [format "Spares: %d groups, %d cells, %.2f um2, every register within %.1f um of a group, %d groups on clk_axi, %d registers taken on the nearest row" \
+puts [format "Spares: %d groups, %d cells, %.2f um2, every register within %.1f um of a group, %d groups with clk_axi flops beside the register file, %d registers taken on the nearest row" \
     [dict size $report] [llength $created] $area $worst $register_file_groups $moved]
