@@ -654,6 +654,35 @@ integration-tables-case:
 	CASE_DIR=$(INTEGRATION_DIR)/case tests/cases/integration/run.sh
 
 #==============================================================================
+# Release 1.1 change
+#==============================================================================
+# The frozen RTL, testbench and documents stay as they are. The release 1.1
+# change is a set of patches in eco/, applied in order to a copy of the
+# sources in build/eco/source, and build/eco/design.json describes the
+# patched design with its paths in that copy.
+.PHONY: eco-source eco-bench
+ECO_DIR     := build/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES   := rtl tb tests doc macros model design.json
+ECO_TESTS   ?=
+
+eco-source:
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_TREES) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || \
+	    { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_SOURCE)"
+
+# The top's bench on the patched RTL; ECO_TESTS names a few of its runs.
+eco-bench: eco-source
+	cd $(ECO_SOURCE) && BENCH_BUILD=$(abspath $(ECO_DIR)/bench) tb/run.sh $(ECO_TESTS)
+
+#==============================================================================
 # Hand-off
 #==============================================================================
 # Each level's GDS, netlists, views, parasitics and constraints, and the
