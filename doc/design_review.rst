@@ -15,6 +15,11 @@ four-state check found in the RTL, whose fix changes the clocking. Row 22
 replaces the divider of row 21. A reviewer who had no part in the change read
 it against the requirements and the specification before the RTL changed,
 and its findings on the flow and the documents went into the same change.
+Rows 23 to 27 are faults found in the plan of release 1.1 (spare cells in the
+top and the hold-release interrupt as a metal-only ECO). Rows 28 to 36 are
+the findings of a reviewer who had no part in that plan and read the
+interrupt's specification and the ECO plan against the requirements and the
+Brent-VDE Interface before the change was written.
 Every fix is in the Brent-VDE
 Specification and the Brent-VDE Interface. No requirement was eased, and the
 one that row 20 misses stays listed as open.
@@ -286,3 +291,154 @@ below.
      - the edge check of the first access after each reset, a status read
        and ``axi_irq`` in RTL and on the final netlists (``make edges``),
        ``test=reset_axi``, ``tb/check_x.sh`` and the scan shift of the top
+   * - 23
+     - A spare flop hung on the nearest clock net. Beside the register file
+       that net can be the read-data clock gate's output, so a spare used for
+       an IRQ_STATUS bit would drop every event outside a read, and one on
+       ``clk`` would see the clear strobe at both ``clk`` edges of a
+       ``clk_axi`` cycle. Spare flops with tied scan pins leave the ECO's new
+       registers off every chain.
+     - high
+     - Every spare flop is clocked from the free ``clk``, ``clk_axi`` or
+       ``clk_ref`` net, never a clock gate's output, has D tied and is
+       stitched into its clock's chain, and an ECO uses a spare flop only on
+       its own clock.
+     - the floorplan check's spare rule (clock root, no clock gate, on a
+       chain, D tied) and the scan shift of the base with spares, run r28
+   * - 24
+     - ``make signoff``, the hand-off and the top's own checks read the
+       top's base build and the frozen RTL, so a clean run would check and
+       ship the base and never the ECO'd top, and the die-area row listed
+       under the top's name would not cover the ECO's configuration.
+     - high
+     - One make variable for the top's build and one for the RTL, set to the
+       ECO's outputs and the patched copy, and the die-area miss listed under
+       the ECO configuration's name too.
+     - not yet covered: the ECO is not written
+   * - 25
+     - Spares in every level: about 24 groups and 48 new clock sinks after
+       global placement would move the lane, which is signed off with
+       +0.7 ps of setup and +0.6 ps of hold, for a change that touches only
+       the top.
+     - high
+     - Spares go into the top's base alone. The partitions keep their release
+       1.0 layouts and views.
+     - the base with spares built on the partitions' release 1.0 databases,
+       byte-equal to run r25's (runs r26 and r28)
+   * - 26
+     - RELEASE set only at the end of the hold-off: ``rst_n`` alone during a
+       hold-off clears ``hold``, and no interrupt follows. With HOLD_OFF at
+       256, a second alarm can set ALARM and RELEASE on the same ``clk_axi``
+       edge, so software must still read STATUS.HOLD.
+     - medium
+     - RELEASE is set by any fall of ``hold`` as sampled by a ``clk_axi``
+       register that only ``axi_rst_n`` resets, a core reset included, and an
+       ALARM event clears it.
+     - ``test=release`` (two alarms one hold-off apart) and
+       ``test=release_reset`` (``rst_n`` alone during a hold-off) on the
+       patched RTL (``make eco-bench``)
+   * - 27
+     - The planned frozen table kept no wires or clock sinks, the usual ECO
+       round removes fill and runs detailed placement, which a metal-only
+       change forbids, and the router also moves neighbouring wires, among
+       them the ``clk`` trunk along channel B.
+     - medium
+     - The frozen table also keeps the clock tree. The ECO routes only the
+       changed nets with the clock nets held, without filler removal or
+       detailed placement, and insertion delay and flat timing run on the
+       ECO'd top.
+     - not yet covered: the ECO is not written
+   * - 28
+     - HOLD_OFF = 0, short alarm pulses in cycles 1 and 5. ``hold`` is high
+       for one ``clk`` cycle only, between two ``clk_axi`` edges, so ALARM is
+       set but no fall is sampled. An ALARM event that clears RELEASE then
+       leaves RELEASE at 0 while issue runs, and a driver that waits for it
+       hangs. A cycle model lost RELEASE in 724 of 5,032 pulse patterns.
+     - high
+     - At a ``clk_axi`` edge that sees the ALARM event, RELEASE takes the
+       inverse of the live ``hold`` instead of clearing, so RELEASE set always
+       means that issue has resumed since the last alarm.
+     - ``test=release``, two pulses 1 to 6 cycles apart with HOLD_OFF = 0 in
+       both ``clk_axi`` phases, on the patched RTL
+   * - 29
+     - The plan left open the edge at which RELEASE is set (one sampling flop
+       or two differ by a ``clk_axi`` cycle, and need opposite priorities on
+       one edge), whether the trigger is the ALARM event or the bit's rise,
+       the sampler's reset value, the timing after ``rst_n`` and the reserved
+       bits. A reference model could not be written.
+     - medium
+     - The Brent-VDE Interface (release 1.1, section 4.3) gives one sampling
+       flop reset to 0, the first ``clk_axi`` edge at which ``hold`` is low
+       after one at which it was high, the ALARM event as the trigger, the
+       edges after ``rst_n`` and the reserved bits, with a row for each
+       collision where requests meet.
+     - the exact-edge checks of ``test=release`` and ``test=release_reset``
+       and their reference model, on the patched RTL
+   * - 30
+     - RELEASE is a sampled level, the first IRQ_STATUS source that
+       ``clk_axi`` can miss: with ``hold`` low for one ``clk`` cycle the bit
+       is set in one ``clk_axi`` phase and not in the other, and ``axi_irq``
+       can now fall without a clear. Both contradicted section 4.1.
+     - medium
+     - Section 4.1 says when a one-cycle low is seen and that an ALARM event
+       can drop ``axi_irq`` without a clear. The bench accepts either outcome
+       where the specification allows both.
+     - ``test=release`` (``axi_irq`` against each enable, the fall without a
+       clear), on the patched RTL
+   * - 31
+     - No spare group was sized for the ECO that they are placed for, which
+       takes 3 ``clk_axi`` flops and about 23 gates beside the register file
+       by a hand mapping.
+     - medium
+     - The group's contents follow from that mapping (Brent-VDE
+       Specification, section 11.6), and the spare script stops unless the
+       groups within 25 um of the register file hold at least 4 ``clk_axi``
+       flops, 12 inverters, 6 NOR2, 4 NAND2 and 3 AOI22.
+     - the base placement of run r28: 4 groups beside the register file with
+       8 ``clk_axi`` flops
+   * - 32
+     - The groups beside the sensor interface could not serve it: it runs on
+       ``clk_ref``, and spare flops were allowed only on ``clk`` and
+       ``clk_axi``.
+     - low
+     - Groups hold flops on every free clock of the registers in their
+       reach, ``clk_ref`` included, on chain 2.
+     - the floorplan check of run r28 (10 ``clk_ref`` spare flops, chain 2
+       holds 57)
+   * - 33
+     - The ECO's new cells hang on long existing nets (``hold``, the AXI
+       reset, ``alarm_event``), which an ECO round destroys and reroutes, and
+       the frozen check compares cells, not wires, so a moved clock wire
+       passes it.
+     - medium
+     - The ECO takes ``hold`` and the reset from leaf nets beside the
+       register file, lists every existing net that it touches, and holds
+       the clock nets while it routes. Insertion delay, skew and the alarm's
+       paths on the ECO'd top cover the wires.
+     - not yet covered: the ECO is not written
+   * - 34
+     - The plan sent only some of the top's own checks to the ECO'd top, so
+       SLVT share, utilization, the sensor keep-out, the summed IR drop and
+       the floorplan and scan check would still read the base.
+     - low
+     - Every own check of the top takes the ECO'd top through the same make
+       variable.
+     - not yet covered: the ECO is not written
+   * - 35
+     - Sizing and repair could remove or resize a spare flop, since the usual
+       guard, dont_touch, stops the tree builder on a flop.
+     - low
+     - Spare gates, tie cells and tie nets are set dont_touch when they are
+       created, the spare flops after the tree, and every spare is held at
+       its place from the tree on. The layout check compares each spare's
+       master and place with the placed layout.
+     - the layout check of run r28 (566 of 566 spares kept) and the layout
+       case
+   * - 36
+     - A release 1.0 driver that writes IRQ_ENABLE = 0xFFFFFFFF, as reserved
+       bits allowed, enables RELEASE on release 1.1 and never clears it, so
+       ``axi_irq`` stays high after the first release.
+     - low
+     - The Brent-VDE Interface (release 1.1) states the change and a
+       read-back of IRQ_ENABLE bit 2 that tells the releases apart.
+     - ``test=release`` (IRQ_ENABLE written with all ones reads back 7)

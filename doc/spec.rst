@@ -1026,7 +1026,7 @@ Each group's cells are packed into the free sites nearest its anchor, widest
 first, inside the sensor interface's region if the anchor lies there and
 outside it otherwise. Detailed placement then legalizes them. The closing
 placement has 26 groups, spread over the strips and channels as below. After
-legalization every register lies within 25.6 um of the mean place of a
+legalization every register lies within 25.4 um of the mean place of a
 group's cells.
 
 =========== ====== ============================================
@@ -1040,17 +1040,22 @@ channel B   4      register file, counters, sensor interface
 channel C   4      scheduler, feed stages
 =========== ====== ============================================
 
-The groups within 25 um of a register-file register (four in the closing
-placement) clock their flops from ``clk_axi``, the net after the divider's
-clock buffer. The group inside the sensor interface's region clocks its flops
-from ``clk_ref``, so that a change to the sensor interface can also be made by
-ECO. Every other group clocks its flops from the ``clk`` port. No spare flop
-is clocked from a clock gate's output. Each spare flop's D and every gate input
+A group holds two flops on each free clock that clocks a register within
+25 um of its anchor, so that a change to any register finds a spare flop of
+its own clock nearby. A register's clock is traced from its clock pin through
+clock gates and buffers to the ``clk`` or ``clk_ref`` port, or to the
+divider's clock buffer, whose net is ``clk_axi``. The groups within 25 um of a
+register-file register always hold ``clk_axi`` flops, and the group inside the
+sensor interface's region always holds ``clk_ref`` flops, so that a change to
+the sensor interface can also be made by ECO. The flop rows of the table
+above are therefore per clock, and a group holds two, four or six flops. No
+spare flop is clocked from a clock gate's output. Each spare flop's D and every gate input
 are tied to a tie cell of its own group (the NAND2 and AOI22 inputs high,
 all others low), and the gate outputs are left open. The scan stitch takes
 the spare flops by location into the chain of their clock, and each takes
-its scan enable from the nearest chain flop, so chains 0, 1 and 2 hold
-3,992, 125 and 49 flops.
+its scan enable from the nearest chain flop. In the closing placement the
+groups hold 52 flops on ``clk``, 10 on ``clk_axi`` and 10 on ``clk_ref``, and
+chains 0, 1 and 2 hold 4,002, 127 and 57 flops.
 
 Sizing and repair may not remove, resize or reuse a spare. The gates, tie
 cells and tie nets are set dont_touch when they are created. A dont_touch
@@ -1059,8 +1064,8 @@ dont_touch after the tree is built. Every spare is held at its place from
 the clock tree stage on. The layout check compares each spare's master and
 place with the placed layout, and it fails any SLVT spare. Spares are
 counted apart from the design's cells in the cell counts, utilization and
-SLVT share, and the checks report them on a line of their own (546 cells,
-61.4 um² in the closing placement).
+SLVT share, and the checks report them on a line of their own (566 cells,
+68.7 um² in the closing placement).
 
 12. Power grid and IR drop
 ==========================
