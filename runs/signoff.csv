@@ -3,7 +3,7 @@ brent_vde,bench_alarm_latency_bound,101
 brent_vde,bench_cycles,13355
 brent_vde,bench_setup_bound_rate,755
 brent_vde,bench_uverts_per_kcycle,2000
-brent_vde,cell_area_um2,3029.91
+brent_vde,cell_area_um2,2951.24
 brent_vde,core_area_um2,155949
 brent_vde,die_area_um2,156140
 brent_vde,excepted_endpoints,212

@@ -11,6 +11,38 @@ delivers 2 micro-vertices per cycle.
 
 ![The routed top with its partitions' views](doc/images/brent_vde_final.png)
 
+## Work toward release 1.1
+
+The commits after release 1.0.1 start release 1.1, which adds spare cells to
+the top and the hold-release interrupt (IRQ_STATUS bit 2) as a metal-only
+ECO on them. The partitions keep their release 1.0 layouts and views. What
+stands on `main`:
+
+- The top's base layout holds 26 spare groups, 566 cells and 68.7 um² in
+  all, placed after global placement so that every top register lies within
+  25 um of a group, with flops on each free clock of the registers in reach
+  (Brent-VDE Specification, section 11.6). The layout checks count them
+  apart. The base top's full sign-off (run r28,
+  [record](runs/r28_base_with_spares.rst)) gave SIGNOFF FAIL on one item,
+  the recorded cell area, which the spares' build moved by 2.6% (fewer hold
+  buffers); every other check passed or was open on the listed die-area goal
+  and the setup partition's verdict, with setup +8.9 ps and hold +8.4 ps. The
+  recorded figure was renewed and `--only placement,record` then passed, but
+  no full run has yet shown the base's verdict after the renewal, so the base
+  is not signed off.
+- The interrupt's RTL, Interface and testbench changes are patches in
+  [eco/](eco), which `make eco-source` applies to a copy of the frozen
+  sources. `make eco-bench` runs the top's bench on that copy: all 12 runs
+  pass, and the two new ones fail on the release 1.0 RTL.
+- The design review has rows 23 to 36 for the plan and the fresh review of
+  the interrupt and the ECO plan.
+
+Still open for release 1.1: the ECO script on the base's routed database,
+its own sign-off configuration with the frozen table, the make variables
+that point `make signoff`, the top's own checks and the hand-off at the
+ECO'd top, CI's ECO step, and the release run. The targets table below
+still gives release 1.0's figures; the base top's are in the run r28 record.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the design at commit `9c4a441`. No layout input
