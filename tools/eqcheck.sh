@@ -89,4 +89,23 @@ if [ $status -ne 0 ] && grep -Eq '^(x|undriven|full_case|parallel_case) ' in/fin
   status=0
   $equiv_exe --config job.yaml || status=$?
 fi
+
+#---- Outcome in the project's terms, for scripts that must not read the
+# checker's own messages: equal, different, undecided or error.
+python3 - "$folder/report.json" "$folder/outcome.txt" <<'PYTHON'
+import json, sys
+try:
+    verdict = str(json.load(open(sys.argv[1])).get("verdict", "")).upper()
+except (OSError, ValueError):
+    verdict = ""
+if verdict == "EQUIVALENT":
+    outcome = "equal"
+elif "NOT" in verdict or "NON" in verdict:
+    outcome = "different"
+elif verdict == "INCONCLUSIVE":
+    outcome = "undecided"
+else:
+    outcome = "error"
+open(sys.argv[2], "w").write(outcome + "\n")
+PYTHON
 exit $status
