@@ -680,7 +680,129 @@ eco-source:
 
 # The top's bench on the patched RTL; ECO_TESTS names a few of its runs.
 eco-bench: eco-source
+	@for test in $(ECO_TESTS); do \
+	  grep -q -- "+test=$$test[ \"]" $(ECO_SOURCE)/design.json || \
+	    { echo "eco-bench: the patched design has no run named $$test"; exit 1; }; \
+	done
 	cd $(ECO_SOURCE) && BENCH_BUILD=$(abspath $(ECO_DIR)/bench) tb/run.sh $(ECO_TESTS)
+
+#==============================================================================
+# Release 1.1 metal-only ECO of the top
+#==============================================================================
+# The patch is mapped onto the base top's spare cells (eco_map.py), connected
+# on the routed database (eco_edit.tcl), and only the changed nets are routed
+# in a scratch session that holds every other wire (eco_route.tcl). Their
+# wiring is spliced into the edited DEF, which the flow's final stages then
+# take as the ECO top's routed database: fill, final report, DEF, netlist,
+# parasitics and GDS, in the ECO's own folder. ECO_BASE_STAGE=repaired takes
+# the routed database before the final stage (continuous integration).
+.PHONY: eco eco-route eco-equiv run-eco-final
+ECO_BUILD      := build/brent_vde_eco
+ECO_STAMPS     := $(ECO_BUILD)/stamps
+ECO_BASE_STAGE ?= final
+ECO_BASE_ODB    = build/brent_vde/$(ECO_BASE_STAGE).odb
+ECO_BASE_V      = $(if $(filter final,$(ECO_BASE_STAGE)),build/brent_vde/final/brent_vde.v,build/brent_vde/$(ECO_BASE_STAGE).v)
+ECO_BASE_DEF    = $(if $(filter final,$(ECO_BASE_STAGE)),build/brent_vde/final/brent_vde.def,build/brent_vde/$(ECO_BASE_STAGE).def)
+ECO_RESULTS    := $(ECO_BUILD)/orfs/results/asap7/brent_vde/eco
+ECO_LEFS        = $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)
+ECO_SCRIPTS    := scripts/eco_map.py scripts/netlist_logic.py flow/brent_vde/eco_edit.tcl \
+                  flow/brent_vde/eco_route.tcl flow/brent_vde/fastroute.tcl scripts/def_splice.py \
+                  flow/brent_vde/eco_read.tcl
+
+eco-route: $(ECO_STAMPS)/route.stamp
+$(ECO_STAMPS)/route.stamp: FORCE
+	@test "$(LEVEL)" = brent_vde || { echo "eco: give LEVEL=brent_vde"; exit 1; }
+	flow/common/stage.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_V) $(ECO_BASE_DEF) $(ECO_SCRIPTS) $(ECO_LEFS) -- \
+	  $(MAKE) --no-print-directory LEVEL=brent_vde ECO_BASE_STAGE=$(ECO_BASE_STAGE) run-eco-route
+
+.PHONY: run-eco-route
+run-eco-route:
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 scripts/eco_map.py --netlist $(ECO_BASE_V) --def $(ECO_BASE_DEF) \
+	  $(addprefix --lib ,$(call std_libs,SS)) --tcl $(ECO_BUILD)/eco_map.tcl \
+	  --report $(ECO_BUILD)/eco_map.txt > $(ECO_BUILD)/logs/eco_map.log
+	BASE_ODB=$(ECO_BASE_ODB) ECO_MAP=$(ECO_BUILD)/eco_map.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  ECO_ODB=$(ECO_BUILD)/edited.odb ECO_DEF=$(ECO_BUILD)/edited.def \
+	  $(PNR_CMD) flow/brent_vde/eco_edit.tcl > $(ECO_BUILD)/logs/eco_edit.log
+	ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_BUILD)/edited.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  FASTROUTE_TCL=flow/brent_vde/fastroute.tcl ECO_DRC=$(ECO_BUILD)/eco_route_drc.rpt \
+	  ECO_ROUTED_DEF=$(ECO_BUILD)/scratch_routed.def \
+	  $(PNR_CMD) flow/brent_vde/eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log
+	python3 scripts/def_splice.py --edited $(ECO_BUILD)/edited.def --routed $(ECO_BUILD)/scratch_routed.def \
+	  --nets $(ECO_BUILD)/eco_nets.txt --output $(ECO_BUILD)/routed.def
+	ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_BUILD)/routed.def ECO_ODB=$(ECO_BUILD)/routed.odb \
+	  VERILOG_FILE=$(ECO_BUILD)/routed.v \
+	  $(PNR_CMD) flow/brent_vde/eco_read.tcl > $(ECO_BUILD)/logs/eco_read.log
+	@grep -h '^eco:' $(ECO_BUILD)/logs/eco_edit.log $(ECO_BUILD)/logs/eco_route.log
+	@tail -1 $(ECO_BUILD)/eco_map.txt
+
+# The ECO top's final stage, as the base's: the spliced database stands in
+# the flow's folder as the routed one.
+eco: $(ECO_STAMPS)/final.stamp
+$(ECO_STAMPS)/final.stamp: $(ECO_STAMPS)/route.stamp FORCE
+	flow/common/stage.sh $@ $(ECO_BUILD)/routed.odb $(LEVEL_FINAL_INPUTS) $(MACRO_VIEWS) -- \
+	  $(MAKE) --no-print-directory LEVEL=brent_vde $(LAYOUT_KEY) run-eco-final
+
+run-eco-final:
+	@mkdir -p $(ECO_BUILD)/final $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(ECO_BUILD)/routed.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs FLOW_VARIANT=eco \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/brent_vde.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/brent_vde.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/brent_vde.v
+	$(foreach corner,$(SPEF_CORNERS),cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final/brent_vde_$(corner).spef &&) true
+	@ls -l $(ECO_BUILD)/final
+
+# Only the ECO's nets differ between the base's and the ECO's final DEF,
+# clock nets and every other wire included.
+.PHONY: eco-wires
+eco-wires:
+	python3 scripts/eco_wires.py --base build/brent_vde/final/brent_vde.def \
+	  --eco $(ECO_BUILD)/final/brent_vde.def --nets $(ECO_BUILD)/eco_nets.txt --map $(ECO_BUILD)/eco_map.tcl
+
+# The ECO's scripts on broken inputs: the map, the splice and the proof must fail.
+.PHONY: eco-case
+eco-case:
+	ECO_BASE_V=$(ECO_BASE_V) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_LIBS='$(call std_libs,SS)' \
+	  tests/cases/eco/run.sh
+
+# The patched RTL synthesized as the base was: the reference of sign-off's
+# equivalence check, and the stages that guide the equivalence checker.
+.PHONY: eco-synth
+eco-synth: $(ECO_STAMPS)/synth.stamp
+$(ECO_STAMPS)/synth.stamp: FORCE
+	@test "$(LEVEL)" = brent_vde || { echo "eco: give LEVEL=brent_vde"; exit 1; }
+	$(MAKE) --no-print-directory eco-source
+	flow/common/stage.sh $@ $(ECO_RTL) $(LEVEL_SDC_FUNC) $(SYNTHESIS_SCRIPT) $(MACRO_VIEWS) -- \
+	  $(MAKE) --no-print-directory LEVEL=brent_vde $(SYNTH_KEY) run-eco-synth
+
+.PHONY: run-eco-synth
+run-eco-synth:
+	@mkdir -p $(ECO_BUILD)/synth
+	$(SYNTH_CMD) top=$(LEVEL_TOP) 'rtl=$(ECO_RTL)' 'blackbox=$(LEVEL_BLACKBOX)' \
+	  'libs=$(call std_libs,SS)' 'macro_libs=$(MACRO_LIBS)' sdc=$(LEVEL_SDC_FUNC) \
+	  'dont_use=$(DONT_USE_CELLS)' leak_price=$(SLVT_PRICE) \
+	  netlist=$(ECO_BUILD)/synth/$(LEVEL_TOP).v stages=$(ECO_BUILD)/synth/stages \
+	  reports=$(ECO_BUILD)/synth/reports \
+	  > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; false)
+	@grep -h '^cells\|^registers\|^area' $(ECO_BUILD)/synth/reports/synth_results.txt
+
+# The ECO netlist against the patched RTL. ECO_EQUIV_NETLIST=routed takes
+# the spliced database's netlist, before the final stage.
+ECO_EQUIV_NETLIST ?= final
+ECO_EQUIV_FILE     = $(if $(filter final,$(ECO_EQUIV_NETLIST)),$(ECO_BUILD)/final/brent_vde.v,$(if \
+                       $(filter case,$(ECO_EQUIV_NETLIST)),$(ECO_EQUIV_CASE),$(ECO_BUILD)/routed.v))
+ECO_RTL            = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(LEVEL_RTL))
+
+eco-equiv: eco-synth
+	$(EQUIV_RUN) level=brent_vde top=brent_vde 'rtl=$(ECO_RTL)' netlist=$(ECO_EQUIV_FILE) \
+	  stages=$(ECO_BUILD)/synth/stages folder=$(ECO_BUILD)/equivalence$(if $(filter case,$(ECO_EQUIV_NETLIST)),_case) \
+	  'libs=$(call std_libs,SS) $(abspath $(MACRO_LIBS))' 'blackbox=$(LEVEL_BLACKBOX)' \
+	  'clocks=$(or $(LEVEL_CLOCKS),clk)'
 
 #==============================================================================
 # Hand-off

@@ -27,6 +27,8 @@ make_step() {
 # each once the one before has ended its bench check and 24 GB are free, or
 # has ended. Above eight jobs, sign-off compiles a third bench at once.
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants,coverage}
+# The release 1.1 runs of the top bench on the patched RTL
+ECO_CI_TESTS=${ECO_CI_TESTS:-"release release_reset"}
 
 function_checks() {
   local level=$1
@@ -82,6 +84,18 @@ top_level() {
   make_step flow_brent_vde LEVEL=brent_vde flow-check
   level_checks brent_vde
   make_step early_brent_vde LEVEL=brent_vde early
+  eco_checks
+}
+
+#---- Release 1.1 ECO on the routed top, its proof and its broken cases
+# The ECO is applied to the top's routed database (before the final stage),
+# and its netlist is proved equal to the patched RTL. The patched RTL's own
+# top bench runs the new interrupt cases.
+eco_checks() {
+  make_step eco_brent_vde LEVEL=brent_vde eco-route ECO_BASE_STAGE=repaired
+  make_step eco_equivalence LEVEL=brent_vde eco-equiv ECO_EQUIV_NETLIST=routed
+  make_step eco_fails_on_bad_input LEVEL=brent_vde eco-case ECO_BASE_STAGE=repaired
+  make_step eco_bench eco-bench ECO_TESTS="$ECO_CI_TESTS"
 }
 
 #---- Broken cases, which must fail
