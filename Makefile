@@ -11,6 +11,19 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 
+# The top's layout and RTL that sign-off, the own checks and the hand-off
+# read: the base top by default, the release 1.1 ECO with
+# TOP_BUILD=build/brent_vde_eco TOP_RTL=build/eco/source/rtl. The top's
+# sign-off configuration and report folder are named after TOP_BUILD, and the
+# bench and tests of a patched RTL are taken from the tree that holds it.
+TOP_BUILD   ?= build/brent_vde
+TOP_RTL     ?= rtl
+TOP_NAME    := $(notdir $(TOP_BUILD))
+TOP_SOURCE  := $(patsubst %/,%,$(dir $(patsubst %/,%,$(TOP_RTL))))
+TOP_ECO     := $(filter-out brent_vde,$(TOP_NAME))
+# Build folder of a level: the top's is TOP_BUILD
+level_build  = $(if $(filter brent_vde,$(1)),$(TOP_BUILD),build/$(1))
+
 include tools/tools.mk
 include flow/$(LEVEL).mk
 
@@ -363,8 +376,9 @@ FORCE:
 LAYOUT_CHECKS  := build/checks/layout
 LAYOUT_REPORTS ?= build/signoff
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-layout_def      = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/repaired.def \
-                    build/$(1)/routed.def build/$(1)/placed.def) build/$(1)/final/$(1).def)
+layout_def      = $(firstword $(wildcard $(call level_build,$(1))/final/$(1).def \
+                    $(call level_build,$(1))/repaired.def $(call level_build,$(1))/routed.def \
+                    $(call level_build,$(1))/placed.def) $(call level_build,$(1))/final/$(1).def)
 
 DESIGN_LEFS := $(TECH_LEF) $(STD_LEFS) \
                $(foreach macro,fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -373,15 +387,20 @@ DESIGN_LEFS := $(TECH_LEF) $(STD_LEFS) \
 
 # SLVT share and utilization of one level, then its pin sides, macro
 # orientations and scan chains on the same DEF. A level with spares also
-# holds them to the masters and places of its placed DEF.
+# holds them to the masters and places of its placed DEF. The ECO top
+# (TOP_BUILD) is held to the base's placed DEF, with its map naming the
+# spares that it used and the flops that it renamed.
+LAYOUT_ECO_MAP = $(if $(TOP_ECO),$(if $(filter brent_vde,$(LEVEL)),--eco-map $(TOP_BUILD)/eco_map.tcl))
+LAYOUT_NAME    = $(if $(filter brent_vde,$(LEVEL)),$(TOP_NAME),$(LEVEL))
+
 check-layout:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout.py level --level $(LEVEL) --def $(call layout_def,$(LEVEL)) \
 	  --config $(LEVEL_CONFIG) --build $(BUILD) $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) \
-	  $(if $(LEVEL_SPARES),--spare-reference $(BUILD)/placed.def) \
-	  > $(LAYOUT_CHECKS)/$(LEVEL).txt; status=$$?; cat $(LAYOUT_CHECKS)/$(LEVEL).txt; exit $$status
+	  $(if $(LEVEL_SPARES),--spare-reference $(BUILD)/placed.def) $(LAYOUT_ECO_MAP) \
+	  > $(LAYOUT_CHECKS)/$(LAYOUT_NAME).txt; status=$$?; cat $(LAYOUT_CHECKS)/$(LAYOUT_NAME).txt; exit $$status
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(call layout_def,$(LEVEL)) --routed \
-	  --config $(LEVEL_CONFIG) $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))
+	  --config $(LEVEL_CONFIG) $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS)) $(LAYOUT_ECO_MAP)
 
 # SLVT share over the whole design, the sensor's keep-out and track use at
 # every level, and the static IR drop summed over the levels from each
@@ -390,9 +409,10 @@ check-design:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout.py design --top $(call layout_def,brent_vde) \
 	  $(foreach level,vde_lane vde_setup,--partition $(level)=$(call layout_def,$(level))) \
-	  $(foreach level,brent_vde vde_lane vde_setup,--report $(level)=$(LAYOUT_REPORTS)/$(level)/report.json) \
-	  $(addprefix --lef ,$(DESIGN_LEFS)) > $(LAYOUT_CHECKS)/design.txt; \
-	  status=$$?; cat $(LAYOUT_CHECKS)/design.txt; exit $$status
+	  --report brent_vde=$(LAYOUT_REPORTS)/$(TOP_NAME)/report.json \
+	  $(foreach level,vde_lane vde_setup,--report $(level)=$(LAYOUT_REPORTS)/$(level)/report.json) \
+	  $(addprefix --lef ,$(DESIGN_LEFS)) > $(LAYOUT_CHECKS)/design_$(TOP_NAME).txt; \
+	  status=$$?; cat $(LAYOUT_CHECKS)/design_$(TOP_NAME).txt; exit $$status
 
 check-layout-case:
 	LAYOUT_CASE_OUT=$(LAYOUT_CHECKS)/case FLOW_HOME=$(FLOW_HOME) tests/cases/layout/run.sh
@@ -410,14 +430,17 @@ SCAN_TOP_STAGE ?= $(SCAN_STAGE)
 SCAN_DIR       := build/scan
 SCAN_LIBS       = $(call std_libs,SS)
 SCAN_PARTITIONS := build/vde_setup/repaired.v build/vde_lane/repaired.v
+# The top's netlist at a stage; the ECO top has its final netlist only.
+scan_top        = $(if $(TOP_ECO),$(TOP_BUILD)/final/brent_vde.v,build/brent_vde/$(1).v)
 
 scan-shift:
 	SCAN_LIBS='$(SCAN_LIBS)' SCAN_BLOCKS='$(if $(filter brent_vde,$(LEVEL)),$(SCAN_PARTITIONS))' \
-	  tests/scan/run.sh $(LEVEL_TOP) $(SCAN_DIR)/$(LEVEL) $(BUILD)/$(SCAN_STAGE).v
+	  tests/scan/run.sh $(LEVEL_TOP) $(SCAN_DIR)/$(LAYOUT_NAME) \
+	  $(if $(filter brent_vde,$(LEVEL)),$(call scan_top,$(SCAN_STAGE)),$(BUILD)/$(SCAN_STAGE).v)
 
 scan-shift-design:
-	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh brent_vde $(SCAN_DIR)/design \
-	  build/brent_vde/$(SCAN_TOP_STAGE).v $(SCAN_PARTITIONS)
+	SCAN_LIBS='$(SCAN_LIBS)' tests/scan/run.sh brent_vde $(SCAN_DIR)/design$(if $(TOP_ECO),_$(TOP_NAME)) \
+	  $(call scan_top,$(SCAN_TOP_STAGE)) $(SCAN_PARTITIONS)
 
 # Copies of the setup partition's netlist, each with one scan fault, must
 # fail: an open chain link, a flop on another clock, a synchronizer's first
@@ -435,21 +458,24 @@ scan-shift-case:
 # runs are compared. The netlist run is repeated only when its inputs change.
 # edges-case runs scratch RTL copies that must fail.
 .PHONY: edges edges-case
-EDGES_DIR         ?= build/edges
+# With a patched RTL (TOP_RTL), the bench, its probes and the RTL come from
+# the patched tree, and the top's netlist from TOP_BUILD.
+EDGES_DIR         ?= build/edges$(if $(TOP_ECO),_$(TOP_NAME))
 EDGES_THREADS     ?= 4
-EDGES_NETLISTS    := build/brent_vde/final/brent_vde.v build/vde_setup/final/vde_setup.v \
+EDGES_NETLISTS    := $(TOP_BUILD)/final/brent_vde.v build/vde_setup/final/vde_setup.v \
                      build/vde_lane/final/vde_lane.v
-EDGES_BENCH       := tests/edges/edges_tb.sv tests/edges/run.sh tests/edges/probes.py tests/edges/cell_models.py \
-                     $(wildcard tb/tb_*.sv tb/models/*.sv macros/*/*.sv)
+EDGES_BENCH       := $(addprefix $(TOP_SOURCE)/,tests/edges/edges_tb.sv tests/edges/run.sh tests/edges/probes.py \
+                       tests/edges/cell_models.py) \
+                     $(wildcard $(TOP_SOURCE)/tb/tb_*.sv $(TOP_SOURCE)/tb/models/*.sv $(TOP_SOURCE)/macros/*/*.sv)
 EDGES_NETLIST_LOG  = $(EDGES_DIR)/netlist/sim.log
 
 edges: $(EDGES_NETLIST_LOG)
-	EDGES_THREADS=$(EDGES_THREADS) tests/edges/run.sh rtl $(EDGES_DIR)/rtl rtl
-	python3 tests/edges/compare.py $(EDGES_DIR)/rtl/sim.log $(EDGES_NETLIST_LOG)
+	cd $(TOP_SOURCE) && EDGES_THREADS=$(EDGES_THREADS) tests/edges/run.sh rtl $(abspath $(EDGES_DIR))/rtl rtl
+	python3 $(TOP_SOURCE)/tests/edges/compare.py $(EDGES_DIR)/rtl/sim.log $(EDGES_NETLIST_LOG)
 
 $(EDGES_NETLIST_LOG): $(EDGES_NETLISTS) $(EDGES_BENCH)
-	EDGES_THREADS=$(EDGES_THREADS) EDGES_LIBS='$(SCAN_LIBS)' \
-	  tests/edges/run.sh netlist $(EDGES_DIR)/netlist $(EDGES_NETLISTS)
+	cd $(TOP_SOURCE) && EDGES_THREADS=$(EDGES_THREADS) EDGES_LIBS='$(SCAN_LIBS)' \
+	  tests/edges/run.sh netlist $(abspath $(EDGES_DIR))/netlist $(abspath $(EDGES_NETLISTS))
 
 edges-case: $(EDGES_NETLIST_LOG)
 	EDGES_THREADS=$(EDGES_THREADS) tests/cases/edges/run.sh $(EDGES_DIR)/case $(EDGES_NETLIST_LOG)
@@ -468,7 +494,7 @@ edges-case: $(EDGES_NETLIST_LOG)
 
 FLAT_INPUTS      ?= build/signoff
 FLAT_FLOW_INPUTS ?= build/checks/timing/inputs
-FLAT_REPORTS     ?= build/checks/timing
+FLAT_REPORTS     ?= build/checks/timing$(if $(TOP_ECO),_$(TOP_NAME))
 FLAT_TOP         := brent_vde
 FLAT_BLOCKS      := vde_lane:4 vde_setup:1
 FLAT_TIMEOUT     ?= 1800
@@ -495,12 +521,14 @@ flat_libs = $(call std_libs,$(1)) $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fake
 # Netlist of level $(1) and its parasitics at corner $(2). FLAT_SOURCE=final
 # takes the flow's own final stage in place of a sign-off run.
 FLAT_SOURCE ?= signoff
+# The top's come from TOP_BUILD, or from the sign-off run named after it.
+flat_name = $(if $(filter brent_vde,$(1)),$(TOP_NAME),$(1))
 ifeq ($(FLAT_SOURCE),final)
-flat_netlist = build/$(1)/final/$(1).v
-flat_spef    = build/$(1)/final/$(1)_$(lower_$(2)).spef
+flat_netlist = $(call level_build,$(1))/final/$(1).v
+flat_spef    = $(call level_build,$(1))/final/$(1)_$(lower_$(2)).spef
 else
-flat_netlist = $(FLAT_INPUTS)/$(1)/layout/final.v
-flat_spef    = $(FLAT_INPUTS)/$(1)/parasitics/$(2).spef
+flat_netlist = $(FLAT_INPUTS)/$(call flat_name,$(1))/layout/final.v
+flat_spef    = $(FLAT_INPUTS)/$(call flat_name,$(1))/parasitics/$(2).spef
 endif
 flat_blocks = $(foreach block,$(FLAT_BLOCKS),$(subst :, ,$(block)) \
               $(call flat_netlist,$(firstword $(subst :, ,$(block)))) \
@@ -586,19 +614,19 @@ flat-timing-case:
 # to INTEGRATION_DIR and compared with the copies in the notes, and
 # INTEGRATION_UPDATE=yes writes changed ones into the notes.
 .PHONY: integration-tables integration-tables-case
-INTEGRATION_DIR    ?= build/checks/integration
+INTEGRATION_DIR    ?= build/checks/integration$(if $(TOP_ECO),_$(TOP_NAME))
 INTEGRATION_SLACK  := $(INTEGRATION_DIR)/timing
 INTEGRATION_DOC    := doc/integration.rst
 INTEGRATION_UPDATE ?= no
 
-final_def = build/$(1)/final/$(1).def
+final_def = $(call level_build,$(1))/final/$(1).def
 
 #---- Slack by port and partition boundary
 # One session per mode and corner on the final netlists and parasitics, as
 # flat-timing runs them. A session is repeated only when its inputs change.
 INTEGRATION_SLACK_REPORTS := $(foreach run,$(FLAT_TIMING_RUNS),$(INTEGRATION_SLACK)/budget_slack_$(run).txt)
-INTEGRATION_SLACK_INPUTS  := $(foreach level,$(LEVELS),build/$(level)/final/$(level).v \
-                               $(foreach corner,ss ff,build/$(level)/final/$(level)_$(corner).spef)) \
+INTEGRATION_SLACK_INPUTS  := $(foreach level,$(LEVELS),$(call level_build,$(level))/final/$(level).v \
+                               $(foreach corner,ss ff,$(call level_build,$(level))/final/$(level)_$(corner).spef)) \
                              $(foreach mode,func shift,constraints/$(FLAT_TOP)_$(mode).sdc) \
                              $(foreach corner,ss ff,macros/sensor/thermal_droop_sensor_$(corner).lib) \
                              scripts/budget_slack.tcl scripts/flat_load.tcl
@@ -635,14 +663,14 @@ alarm-paths-%:
 
 #---- Tables
 integration-tables: $(INTEGRATION_SLACK_REPORTS)
-	python3 scripts/integration_tables.py --def $(call final_def,$(FLAT_TOP)) --rtl rtl/$(FLAT_TOP).sv \
+	python3 scripts/integration_tables.py --def $(call final_def,$(FLAT_TOP)) --rtl $(TOP_RTL)/$(FLAT_TOP).sv \
 	  --sensor-lef macros/sensor/thermal_droop_sensor.lef \
 	  --power-sources build/$(FLAT_TOP)/power_sources.toml --committed-power signoff/$(FLAT_TOP)_power.toml \
-	  --config signoff/$(FLAT_TOP).toml \
+	  --config signoff/$(TOP_NAME).toml \
 	  $(foreach level,vde_lane vde_setup,--partition-config $(level)=signoff/$(level).toml \
 	    --partition-def $(level)=$(call final_def,$(level))) \
 	  $(addprefix --slack ,$(INTEGRATION_SLACK_REPORTS)) \
-	  $(foreach level,$(LEVELS),--report $(level)=$(LAYOUT_REPORTS)/$(level)/report.json) \
+	  $(foreach level,$(LEVELS),--report $(level)=$(LAYOUT_REPORTS)/$(call flat_name,$(level))/report.json) \
 	  --out $(INTEGRATION_DIR)/tables.rst --document $(INTEGRATION_DOC) \
 	  $(if $(filter yes,$(INTEGRATION_UPDATE)),--update)
 
@@ -664,7 +692,7 @@ integration-tables-case:
 ECO_DIR     := build/eco
 ECO_SOURCE  := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREES   := rtl tb tests doc macros model design.json
+ECO_TREES   := rtl tb tests doc macros model tools design.json
 ECO_TESTS   ?=
 
 eco-source:
@@ -677,6 +705,11 @@ eco-source:
 	done
 	@python3 scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_SOURCE)"
+
+# The four-state check of the top's RTL (TOP_RTL), from the tree that holds it
+.PHONY: four-state
+four-state:
+	cd $(TOP_SOURCE) && CHECK_X_BUILD=$(abspath build/check_x$(if $(TOP_ECO),_$(TOP_NAME))) tb/check_x.sh
 
 # The top's bench on the patched RTL; ECO_TESTS names a few of its runs.
 eco-bench: eco-source
@@ -764,10 +797,34 @@ eco-wires:
 	python3 scripts/eco_wires.py --base build/brent_vde/final/brent_vde.def \
 	  --eco $(ECO_BUILD)/final/brent_vde.def --nets $(ECO_BUILD)/eco_nets.txt --map $(ECO_BUILD)/eco_map.tcl
 
+# Worst setup (SS) and hold (FF) in func into and out of each register that
+# the ECO added or whose D it moved, on the ECO top's final netlist.
+.PHONY: eco-paths
+ECO_PATH_REGISTERS := u_axi_regs.hold_sample_q$$_DFF_P_ u_axi_regs.irq_status_q[2]$$_DFF_P_ \
+                      u_axi_regs.irq_enable_q[2]$$_DFFE_PP_ u_axi_regs.irq_q$$_DFF_P_ u_axi_regs.rdata_q[2]$$_DFF_P_
+ECO_PATH_RUNS      := SS_setup FF_hold
+
+eco-paths:
+	@test "$(LEVEL)" = brent_vde || { echo "eco: give LEVEL=brent_vde"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/paths
+	@$(foreach run,$(ECO_PATH_RUNS), \
+	  LIB_FILES='$(call std_libs,$(word 1,$(subst _, ,$(run)))) $(call macro_libs,$(word 1,$(subst _, ,$(run))))' \
+	  NETLIST=$(ECO_BUILD)/final/brent_vde.v SPEF_FILE=$(ECO_BUILD)/final/brent_vde_$(lower_$(word 1,$(subst _, ,$(run)))).spef \
+	  SDC_FILE=$(LEVEL_SDC_FUNC) MODE=func CORNER=$(word 1,$(subst _, ,$(run))) CHECK=$(word 2,$(subst _, ,$(run))) \
+	  REGISTERS='$(ECO_PATH_REGISTERS)' REPORT=$(ECO_BUILD)/paths/$(run).txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/eco_paths.tcl > $(ECO_BUILD)/paths/$(run).log 2>&1; \
+	  grep -q '^END eco paths' $(ECO_BUILD)/paths/$(run).txt || \
+	    { echo "FAIL eco-paths $(run): no report, see $(ECO_BUILD)/paths/$(run).log"; exit 1; }; \
+	  cat $(ECO_BUILD)/paths/$(run).txt;)
+
 # The ECO's scripts on broken inputs: the map, the splice and the proof must fail.
 .PHONY: eco-case
 eco-case:
 	ECO_BASE_V=$(ECO_BASE_V) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_LIBS='$(call std_libs,SS)' \
+	  ECO_LAYOUT_ARGS='--level brent_vde --def $(ECO_BUILD)/routed.def --config $(LEVEL_CONFIG) --build $(BUILD) \
+	    $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) --spare-reference $(BUILD)/placed.def' \
+	  ECO_FLOORPLAN_ARGS='--level brent_vde --def $(ECO_BUILD)/routed.def --routed --config $(LEVEL_CONFIG) \
+	    $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))' \
 	  tests/cases/eco/run.sh
 
 # The patched RTL synthesized as the base was: the reference of sign-off's
@@ -813,7 +870,7 @@ eco-equiv: eco-synth
 # before the top's final stage, which also brings their GDS up to date.
 .PHONY: handoff handoff-files handoff-check handoff-case
 
-HANDOFF            := build/handoff
+HANDOFF            := build/handoff$(if $(TOP_ECO),_$(TOP_NAME))
 HANDOFF_WORK       := $(HANDOFF)/work
 HANDOFF_LEVELS     := vde_setup vde_lane brent_vde
 HANDOFF_PARTITIONS := vde_setup vde_lane
@@ -825,7 +882,7 @@ HANDOFF_THREADS ?= $(THREADS)
 handoff:
 	$(MAKE) --no-print-directory LEVEL=vde_setup views
 	$(MAKE) --no-print-directory LEVEL=vde_lane views
-	$(MAKE) --no-print-directory LEVEL=brent_vde final
+	$(MAKE) --no-print-directory LEVEL=brent_vde $(if $(TOP_ECO),eco,final)
 	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) handoff-files
 	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) handoff-check
 
@@ -841,15 +898,15 @@ handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) thermal_droop_sensor)
 	$(foreach level,$(HANDOFF_LEVELS), \
-	  cp build/$(level)/final/$(level).gds build/$(level)/final/$(level).v \
-	    $(foreach corner,ss tt ff,build/$(level)/final/$(level)_$(corner).spef) $(HANDOFF)/$(level)/ && \
-	  ODB_FILE=build/$(level)/final.odb VERILOG_FILE=$(HANDOFF)/$(level)/$(level)_power.v \
+	  cp $(call level_build,$(level))/final/$(level).gds $(call level_build,$(level))/final/$(level).v \
+	    $(foreach corner,ss tt ff,$(call level_build,$(level))/final/$(level)_$(corner).spef) $(HANDOFF)/$(level)/ && \
+	  ODB_FILE=$(call level_build,$(level))/final.odb VERILOG_FILE=$(HANDOFF)/$(level)/$(level)_power.v \
 	    $(PNR_CMD) flow/common/power_netlist.tcl > $(HANDOFF_WORK)/power_netlist_$(level).log &&) true
 	$(foreach level,$(HANDOFF_PARTITIONS), \
 	  cp $(addprefix build/$(level)/views/$(level),.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/$(level)/ &&) true
 	sed '/set_driving_cell/d' constraints/brent_vde_func.sdc > $(HANDOFF_TOP_SDC)
 	$(MAKE) --no-print-directory LEVEL=brent_vde VIEW_DIR=$(HANDOFF)/brent_vde \
-	  VIEW_LOGS=$(HANDOFF_WORK) VIEW_SDC=$(HANDOFF_TOP_SDC) run-views
+	  VIEW_LOGS=$(HANDOFF_WORK) VIEW_SDC=$(HANDOFF_TOP_SDC) VIEW_SOURCE=$(TOP_BUILD)/final.odb run-views
 	cp build/brent_vde/power_sources.toml $(HANDOFF)/brent_vde/
 	cp $(SENSOR_FILES) $(HANDOFF)/thermal_droop_sensor/
 	$(MAKE) --no-print-directory handoff-sdc
@@ -867,6 +924,7 @@ HANDOFF_SDC_WORK      := $(HANDOFF_WORK)/sdc
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 HANDOFF_SDC_JOBS      ?= 6
+LEVEL_FINAL            = $(call level_build,$(LEVEL))/final
 HANDOFF_SDC_FILES     := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
                            $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 upper = $(shell echo $(1) | tr a-z A-Z)
@@ -883,15 +941,15 @@ handoff-sdc-write-jobs:
 	@mkdir -p $(HANDOFF_SDC_WORK)/write
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
 	  printf '%s\n' "cd $(CURDIR) && LIB_FILES='$(strip $(call std_libs,$(call upper,$(corner))) $(call macro_libs,$(call upper,$(corner))))' \
-	    NETLIST=$(FINAL)/$(LEVEL).v LEVEL_TOP=$(LEVEL) SPEF_FILE=$(FINAL)/$(LEVEL)_$(corner).spef \
+	    NETLIST=$(LEVEL_FINAL)/$(LEVEL).v LEVEL_TOP=$(LEVEL) SPEF_FILE=$(LEVEL_FINAL)/$(LEVEL)_$(corner).spef \
 	    LEVEL_SDC=constraints/$(LEVEL)_$(mode).sdc RAW_SDC=$(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_written.sdc \
 	    ARRIVAL_FILE=$(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_arrival.txt \
 	    sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_write.tcl \
 	    > $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_write.log 2>&1 && \
 	    python3 scripts/handoff_sdc.py write --raw $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_written.sdc \
 	    --project constraints/$(LEVEL)_$(mode).sdc --arrivals $(HANDOFF_SDC_WORK)/$(LEVEL)_$(mode)_$(corner)_arrival.txt \
-	    --level $(LEVEL) --mode $(mode) --corner $(corner) --database $(BUILD)/final.odb \
-	    --netlist $(FINAL)/$(LEVEL).v --spef $(FINAL)/$(LEVEL)_$(corner).spef \
+	    --level $(LEVEL) --mode $(mode) --corner $(corner) --database $(call level_build,$(LEVEL))/final.odb \
+	    --netlist $(LEVEL_FINAL)/$(LEVEL).v --spef $(LEVEL_FINAL)/$(LEVEL)_$(corner).spef \
 	    --out $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(mode)_$(corner).sdc" \
 	    > $(HANDOFF_SDC_WORK)/write/$(LEVEL)_$(mode)_$(corner).sh;))
 

@@ -6,6 +6,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -579,8 +580,9 @@ def check_chains(target, layout, macros, misses):
     return chained
 
 
-def check_spares(layout, macros, chained, misses):
-    """Spare flops on a free clock and a chain, spare inputs tied, outputs idle."""
+def check_spares(layout, macros, chained, misses, used=()):
+    """Spare flops on a free clock and a chain, spare inputs tied, outputs idle.
+    Spares that an ECO has used are logic now, and only counted."""
     netlist = Netlist(layout, macros)
     spares = {name: c for name, c in layout["components"].items() if name.startswith(SPARE_PREFIX)}
     if not spares:
@@ -592,8 +594,13 @@ def check_spares(layout, macros, chained, misses):
         return driver is not None and driver[0].startswith(SPARE_PREFIX) and netlist.master(driver[0]).startswith("TIE")
 
     clocks = {}
+    in_use = sorted(name for name in spares if name in set(used))
+    if used:
+        print(f"  spares      {len(in_use)} used by the ECO, exempt from the tie and idle rules")
     for name, component in sorted(spares.items()):
         master = component["master"]
+        if name in in_use:
+            continue
         pins = macros[master]["pins"]
         if master.startswith("TIE"):
             loads = [owner for net in {netlist.net_of.get((name, p)) for p in pins} if net
@@ -664,6 +671,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco-map", help="an ECO's map: the spares it uses are exempt from the tie rules")
     parser.add_argument("--routed", action="store_true",
                         help="a routed layout: leave out layers, utilization and the sensor")
     options = parser.parse_args()
@@ -693,7 +701,12 @@ def main():
             check_corner(layout, macros, misses)
         chained = check_chains(target, layout, macros, misses)
         if target.get("spares"):
-            check_spares(layout, macros, chained, misses)
+            used = ()
+            if options.eco_map:
+                sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+                import eco_map
+                used = eco_map.read_map(options.eco_map)[1]
+            check_spares(layout, macros, chained, misses, used)
     except InputError as error:
         print(f"check_floorplan: {options.level}: cannot check: {error}")
         return 2

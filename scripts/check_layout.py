@@ -511,9 +511,17 @@ def place_text(place):
     return "no place" if place is None else f"({place[0]:.3f}, {place[1]:.3f}) {place[2]}"
 
 
-def check_spares(layout, reference, misses):
-    """Every spare keeps the master and place of the placed layout, and none is SLVT."""
+def check_spares(layout, reference, misses, renames=None):
+    """Every spare keeps the master and place of the placed layout, and none is SLVT.
+    A spare flop that an ECO renamed is found under its new name."""
     spares = spare_cells(layout)
+    for old, new in (renames or {}).items():
+        component = layout.components.get(new) or layout.components.get(
+            new.replace("[", "\\[").replace("]", "\\]"))
+        if component is None:
+            misses.append(f"spares: {old}, renamed {new} by the ECO, is not in {layout.path}")
+        else:
+            spares[old] = component
     for name, component in sorted(spares.items()):
         if SLVT_MASTER.search(component["master"]):
             misses.append(f"spares: {name} is the SLVT cell {component['master']}")
@@ -787,8 +795,15 @@ def run_level(options):
     misses = []
     check_slvt(options.level, layout, library, misses)
     check_utilization(options.level, layout, library, settings, misses)
+    renames = None
+    if options.eco_map:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import eco_map
+        renames, used = eco_map.read_map(options.eco_map)
+        print(f"  ECO          {len(used):7d} spares used, {len(renames)} flops renamed as registers "
+              f"({options.eco_map})")
     if reference is not None or spare_cells(layout):
-        check_spares(layout, reference, misses)
+        check_spares(layout, reference, misses, renames)
     return conclude(options.level, misses, options.pending)
 
 
@@ -844,6 +859,7 @@ def main():
     level.add_argument("--root", default=".", help="the project root, for $(PROJECT_ROOT)")
     level.add_argument("--build", help="the level's build folder, for $(LEVEL_BUILD)")
     level.add_argument("--spare-reference", help="the placed DEF whose spares the layout must keep")
+    level.add_argument("--eco-map", help="an ECO's map, whose renamed spare flops keep their places")
 
     design = commands.add_parser("design", help="SLVT share, sensor and IR drop across the levels")
     design.add_argument("--top", required=True, help="the top's DEF")

@@ -419,5 +419,21 @@ def main():
     print(open(args.report).read())
 
 
+def read_map(path):
+    """Renamed spare flops (old name -> new name) and every spare that a
+    written map connects, from its Tcl file."""
+    text = open(path).read()
+    renames = {}
+    block = re.search(r"set ::eco_renames \{(.*?)\n\}", text, re.S)
+    if not block:
+        raise ValueError(f"{path} has no renames")
+    for old, new in re.findall(r"\{(\S+) \{([^}]*)\}\}", block.group(1)):
+        renames[old] = new
+    used = set(re.findall(r"\{\{(spare_[^}]+)\}", text)) | set(renames)
+    if not used:
+        raise ValueError(f"{path} connects no spare")
+    return renames, used
+
+
 if __name__ == "__main__":
     main()

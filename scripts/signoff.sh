@@ -9,11 +9,14 @@ STEP_LOGS=build/signoff_logs
 mkdir -p "$STEP_LOGS"
 . scripts/steps.sh
 levels=(vde_lane vde_setup brent_vde)
+# The release 1.1 top: the metal-only ECO on the base top's spares, with the
+# patched copy of the sources
+eco=(TOP_BUILD=build/brent_vde_eco TOP_RTL=build/eco/source/rtl)
 # A partition's run takes up to 36 GB at six jobs or fewer; the top's DRC windows are
 # most of its run and take eight side by side within the machine's memory.
 jobs_for() {
   case $1 in
-    brent_vde) echo "${SIGNOFF_JOBS:-8}" ;;
+    brent_vde*) echo "${SIGNOFF_JOBS:-8}" ;;
     *)         echo "${SIGNOFF_JOBS:-6}" ;;
   esac
 }
@@ -25,10 +28,15 @@ for level in "${levels[@]}"; do
   step "equivalence_$level" make --no-print-directory LEVEL="$level" equiv EQUIV_NETLIST=repaired
 done
 
+#---- The ECO on the base top, its proof against the patched RTL, and its wires
+step layout_brent_vde_eco make --no-print-directory LEVEL=brent_vde eco
+step equivalence_brent_vde_eco make --no-print-directory LEVEL=brent_vde eco-equiv
+step wires_brent_vde_eco make --no-print-directory eco-wires
+
 #---- Sign-off command, one level at a time
 # A whole run of a partition takes up to 36 GB, so the levels never overlap.
 # The top's run reads the partitions' verdicts, so they go first.
-for level in "${levels[@]}"; do
+for level in "${levels[@]}" brent_vde_eco; do
   start=$SECONDS
   signoff run "signoff/$level.toml" -j "$(jobs_for "$level")" > "$STEP_LOGS/signoff_$level.log" 2>&1
   status=$?
@@ -48,21 +56,27 @@ for level in "${levels[@]}"; do
   grep -E '^(FAIL|ERROR|OPEN|PENDING) ' "$STEP_LOGS/signoff_$level.log" | sed 's/^/      /'
 done
 
-#---- Own checks of what sign-off does not measure
+#---- Own checks of what sign-off does not measure, on the base top and on
+# the ECO top
 for level in "${levels[@]}"; do
   step "layout_checks_$level" make --no-print-directory LEVEL="$level" check-layout
   step "scan_shift_$level" make --no-print-directory LEVEL="$level" scan-shift
 done
-step layout_checks_design make --no-print-directory check-design
-step scan_shift_design make --no-print-directory scan-shift-design
-step flat_timing make --no-print-directory flat-timing
-step clock_insertion make --no-print-directory clock-insertion
-step four_state tb/check_x.sh
-step edges make --no-print-directory edges
-step alarm_paths make --no-print-directory alarm-paths
+step layout_checks_brent_vde_eco make --no-print-directory LEVEL=brent_vde check-layout "${eco[@]}"
+step scan_shift_brent_vde_eco make --no-print-directory LEVEL=brent_vde scan-shift "${eco[@]}"
+for top in base eco; do
+  if [ "$top" = eco ]; then vars=("${eco[@]}"); suffix=_brent_vde_eco; else vars=(); suffix=; fi
+  step "layout_checks_design$suffix" make --no-print-directory check-design "${vars[@]}"
+  step "scan_shift_design$suffix" make --no-print-directory scan-shift-design "${vars[@]}"
+  step "flat_timing$suffix" make --no-print-directory flat-timing "${vars[@]}"
+  step "clock_insertion$suffix" make --no-print-directory clock-insertion "${vars[@]}"
+  step "four_state$suffix" make --no-print-directory four-state "${vars[@]}"
+  step "edges$suffix" make --no-print-directory edges "${vars[@]}"
+  step "alarm_paths$suffix" make --no-print-directory alarm-paths "${vars[@]}"
+done
 
-#---- Hand-off files and the integration notes' tables
-step handoff make --no-print-directory handoff
-step integration_tables make --no-print-directory integration-tables
+#---- Hand-off files and the integration notes' tables, of the ECO top
+step handoff make --no-print-directory handoff "${eco[@]}"
+step integration_tables make --no-print-directory integration-tables "${eco[@]}"
 
 summary

@@ -62,7 +62,23 @@ expect_fail moved_clock_wire "(clock) changed" \
   python3 "$root/scripts/eco_wires.py" --base "$eco/routed.def" --eco "$out/moved_clock.def" \
   --nets "$eco/eco_nets.txt" --map "$eco/eco_map.tcl"
 
-#---- 4. The proof fails when the map reads word 3 for word 2
+#---- 4. The layout check refuses a renamed spare flop that is not there
+# A copy of the map that names a register the ECO layout lacks.
+if [ -n "${ECO_LAYOUT_ARGS:-}" ]; then
+  sed 's/hold_sample_q\$_DFF_P_/hold_sample_gone$_DFF_P_/' "$eco/eco_map.tcl" > "$out/bad_map.tcl"
+  # shellcheck disable=SC2086
+  expect_fail renamed_flop_missing "renamed u_axi_regs.hold_sample_gone" \
+    python3 "$root/scripts/check_layout.py" level $ECO_LAYOUT_ARGS --eco-map "$out/bad_map.tcl" --pending /dev/null
+  # The ECO layout without its map: the spares it used are no longer tied.
+  # shellcheck disable=SC2086
+  expect_fail spares_without_map "is not tied by a spare tie cell" \
+    python3 "$root/scripts/check_floorplan.py" $ECO_FLOORPLAN_ARGS --pending /dev/null
+else
+  echo "eco case renamed_flop_missing: no layout arguments given"
+  status=1
+fi
+
+#---- 5. The proof fails when the map reads word 3 for word 2
 # The read-data gate takes the decode of IRQ_STATUS on A1 and of IRQ_ENABLE on
 # B1. Swapping them in the ECO netlist must make it differ from the patched RTL.
 gate=$(awk '/g_words/ {print $4}' "$eco/eco_map.txt")
