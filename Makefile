@@ -817,6 +817,19 @@ eco-paths:
 	    { echo "FAIL eco-paths $(run): no report, see $(ECO_BUILD)/paths/$(run).log"; exit 1; }; \
 	  cat $(ECO_BUILD)/paths/$(run).txt;)
 
+# Picture of the channel around the register file with the ECO's nets
+# highlighted (x 185 to 235 um, y 5 to 75 um), drawn in the GUI's offscreen mode.
+.PHONY: eco-picture
+ECO_PICTURE_AREA ?= 185 5 235 75
+eco-picture:
+	@mkdir -p doc/images $(ECO_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/final/brent_vde.def IMAGE_FILE=$(ECO_BUILD)/eco_region.png \
+	  ECO_NETS=$(ECO_BUILD)/eco_nets.txt IMAGE_AREA='$(ECO_PICTURE_AREA)' \
+	  LEF_FILES='$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)' \
+	  openroad -gui -no_init -no_splash -exit flow/brent_vde/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	convert $(ECO_BUILD)/eco_region.png -resize 900x900 -colors 64 doc/images/brent_vde_eco_region.png
+	@ls -l doc/images/brent_vde_eco_region.png
+
 # The ECO's scripts on broken inputs: the map, the splice and the proof must fail.
 .PHONY: eco-case
 eco-case:

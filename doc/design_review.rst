@@ -314,7 +314,10 @@ below.
      - One make variable for the top's build and one for the RTL, set to the
        ECO's outputs and the patched copy, and the die-area miss listed under
        the ECO configuration's name too.
-     - not yet covered: the ECO is not written
+     - ``TOP_BUILD`` and ``TOP_RTL`` in the Makefile, which ``make signoff``
+       sets for the ECO's own checks and hand-off, and the row
+       ``brent_vde_eco:goals:die_area_um2``; the ECO's layout check, scan
+       shift and edge check of run r30 read the ECO top
    * - 25
      - Spares in every level: about 24 groups and 48 new clock sinks after
        global placement would move the lane, which is signed off with
@@ -347,7 +350,11 @@ below.
        changed nets with the clock nets held, without filler removal or
        detailed placement, and insertion delay and flat timing run on the
        ECO'd top.
-     - not yet covered: the ECO is not written
+     - the ECO's route in a scratch session that holds every other net
+       (Brent-VDE Specification, section 11.7), ``make eco-wires`` (only the
+       40 changed nets differ from the base's final DEF, run r30) and its
+       case with a moved clock wire, and sign-off's frozen check (base
+       layers and clock tree) in run r30
    * - 28
      - HOLD_OFF = 0, short alarm pulses in cycles 1 and 5. ``hold`` is high
        for one ``clk`` cycle only, between two ``clk_axi`` edges, so ALARM is
@@ -415,7 +422,9 @@ below.
        register file, lists every existing net that it touches, and holds
        the clock nets while it routes. Insertion delay, skew and the alarm's
        paths on the ECO'd top cover the wires.
-     - not yet covered: the ECO is not written
+     - the ECO map's leaf rule (``hold`` from a leaf with 3 loads, none a
+       lane's; the reset from two buffer leaves), its report of the 13
+       existing nets it changed, and ``make eco-wires`` (run r30)
    * - 34
      - The plan sent only some of the top's own checks to the ECO'd top, so
        SLVT share, utilization, the sensor keep-out, the summed IR drop and
@@ -423,7 +432,9 @@ below.
      - low
      - Every own check of the top takes the ECO'd top through the same make
        variable.
-     - not yet covered: the ECO is not written
+     - ``make signoff``, which runs every own check of the top on the ECO
+       top too; the ECO's layout check, scan shift and edge check in run
+       r30
    * - 35
      - Sizing and repair could remove or resize a spare flop, since the usual
        guard, dont_touch, stops the tree builder on a flop.

@@ -725,3 +725,72 @@ the design and its flow.
        the sensor logic cross as well (run r23). The ceiling of 80% and the
        data sheet's rules (no cells within 4 um, no signals on M1 to M4) are
        met.
+
+11. Release 1.1
+===============
+
+Release 1.1 is being made. This section gives its changes as they stand and
+what is measured so far. The release 1.0 deliverables of the sections above
+stay valid until release 1.1 is signed off.
+
+11.1 Hold-release interrupt
+---------------------------
+
+IRQ_STATUS gains bit 2, RELEASE, and IRQ_ENABLE widens to bits 2:0. RELEASE is
+set when ``hold`` falls, as sampled at each rising edge of ``clk_axi`` by a
+register that only ``axi_rst_n`` resets. Any fall sets it, whether it ends the
+hold-off or comes from a core reset. An ALARM event loads it with the inverse
+of ``hold``, so RELEASE set means that issue has resumed since the last alarm.
+It is cleared by writing 1 with ``axi_wstrb[0]``, and an event in the same
+cycle as the clear wins. ``axi_irq`` is the registered OR of the enabled bits,
+one ``clk_axi`` cycle after IRQ_STATUS as before. Because RELEASE samples a
+level, a low of ``hold`` that lasts one ``clk`` cycle may or may not set it,
+and an ALARM event can drop ``axi_irq`` without a clear when only RELEASE is
+enabled. The Brent-VDE Interface, release 1.1, section 4.3, gives the full
+rules.
+
+A release 1.0 driver that writes the reserved bits of IRQ_ENABLE as 1 (for
+example 0xFFFFFFFF) enables RELEASE on release 1.1 and never clears it, so
+``axi_irq`` then stays high after the first release. Drivers must write
+reserved bits as 0. Software tells the releases apart by writing 1 to
+IRQ_ENABLE bit 2 and reading it back: release 1.0 reads 0.
+
+11.2 Spare cells
+----------------
+
+The top's layout holds 26 groups of spare cells, 566 cells and 68.7 um² in
+all, for metal-only changes to the top's own logic. The partitions hold none.
+Each group has RVT inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2
+gates, tie cells, and two scan flops on each free clock of the registers in
+its reach: 52 flops on ``clk``, 10 on ``clk_axi`` and 10 on ``clk_ref``.
+Every register of the top lies within 25.4 um of a group. Spare flops sit on
+their clock's scan chain. They are counted apart from the design's cells in
+the cell counts, utilization and SLVT share. The Brent-VDE Specification,
+section 11.6, gives the group's contents and placement.
+
+11.3 The ECO
+------------
+
+The interrupt is made on the release 1.0.1 layout with spares (the base top)
+as a metal-only ECO, by the procedure of the Brent-VDE Specification, section
+11.7. The figures below come from run r30.
+
+=============================================== =========================================
+Figure                                          ECO top
+=============================================== =========================================
+Spare flops used (``clk_axi``)                  3, renamed ``u_axi_regs.hold_sample_q``,
+                                                ``irq_status_q[2]`` and ``irq_enable_q[2]``
+Spare gates used                                20 (8 INV, 5 NOR2, 1 NAND2, 4 AOI22, 2 OAI22)
+Existing cells moved, resized, added or removed none (sign-off frozen: base_layers 0
+                                                changes)
+Nets routed                                     40 (20 new); no other net's wires differ
+Worst setup into a new register, func SS        +149.9 ps (``axi_awvalid`` to
+                                                ``irq_enable_q[2]``)
+Worst setup into RELEASE, func SS               +168.2 ps (from the alarm synchronizer,
+                                                through ``hold``)
+Worst hold into a new register, func FF         +31.3 ps (``axi_wdata[2]`` to
+                                                ``irq_enable_q[2]``)
+=============================================== =========================================
+
+The ECO netlist is proved equal to the patched RTL. The pins, pin order,
+outline, clock tree and base layers are those of the base top.

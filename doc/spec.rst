@@ -1067,6 +1067,62 @@ counted apart from the design's cells in the cell counts, utilization and
 SLVT share, and the checks report them on a line of their own (566 cells,
 68.7 um² in the closing placement).
 
+11.7 Metal-only ECO
+-------------------
+
+A change to the top's own logic after its base is signed off is made on the
+spare cells, in metal alone, as release 1.1's hold-release interrupt is. The
+RTL, testbench and specification changes stand as patches in ``eco/``, which
+``make eco-source`` applies to a copy in ``build/eco/source``. The base's
+RTL, scripts and layout stay as they are. The steps below run from the base
+top's routed database into ``build/brent_vde_eco``.
+
+1. The map (``scripts/eco_map.py``) holds the patch as gates of the spare
+   kinds. Each gate input that comes from the existing design is named by
+   the function that it must carry, in terms of the RTL's ports and
+   registers. The map finds the nets that carry each function by
+   random-pattern simulation of the flat netlist (4,096 patterns, with
+   the upper address bits held low in most of them so that the word
+   decodes are seen). Where several nets carry it, the map prefers a leaf
+   of a buffer tree over a tree's root, a gate, a port's net or a block's
+   pin. Each flop takes the spare flop on the register file's clock nearest
+   the registers that it joins. Each gate takes the nearest free spare of
+   its kind to the flops and gates that it connects, so that the new logic
+   stays together and existing nets are brought to it. The spare flops are
+   renamed to the registers that they now hold. A spare flop keeps its QN
+   net, which drives the next scan input, and the new gates join that net.
+2. The edit (``flow/brent_vde/eco_edit.tcl``) connects the map on the routed
+   database and removes the wires of every net whose pins changed. No cell
+   is added, removed, moved or resized, and fillers stay.
+3. The route (``flow/brent_vde/eco_route.tcl``) is a scratch session read
+   from the edited DEF. In it every other routed net becomes a special net,
+   with its wires and vias as fixed special shapes, so the router routes
+   the changed nets alone and no clock wire moves.
+   ``scripts/def_splice.py`` puts their wiring into the edited DEF. The
+   flow's final stages then take it as the ECO top's routed database.
+4. The checks: the ECO netlist is proved equal to the patched RTL, as
+   synthesized the base's way (``make eco-equiv``).
+   ``scripts/eco_wires.py`` compares the NETS and SPECIALNETS of both final
+   DEFs and fails on any net that differs outside the changed list, clock
+   nets first among them. Sign-off runs ``signoff/brent_vde_eco.toml``, with
+   the top's limits and a frozen table that keeps the base layers, clock
+   tree, pins, pin order and outline. ``make eco-paths`` reports the worst
+   paths into and out of each changed register. Every own check of the top
+   takes the ECO top with ``TOP_BUILD=build/brent_vde_eco`` and
+   ``TOP_RTL=build/eco/source/rtl``.
+
+The release 1.1 interrupt took 3 ``clk_axi`` spare flops and 20 gates (8
+inverters, 5 NOR2, 1 NAND2, 4 AOI22 and 2 OAI22, against the hand mapping's
+estimate of 23 gates in section 11.6) from groups 06 and 10 beside the
+register file. It changed 40 nets: 20 new ones, 13 existing nets that gained
+or lost a load, the 3 scan nets of the used flops and the 4 tie nets of the
+two groups. ``hold`` passes at most
+three gates to the RELEASE register, because ``hold`` comes from the ``clk``
+side with one ``clk`` cycle to reach it. A first mapping placed
+two gates in a group 53 um away, put five gates in the ``hold`` path, and
+missed setup by 57.6 ps at SS, which the three-gate form and the compact
+placement mended.
+
 12. Power grid and IR drop
 ==========================
 
