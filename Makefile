@@ -832,12 +832,14 @@ eco-picture:
 
 # The ECO's scripts on broken inputs: the map, the splice and the proof must fail.
 .PHONY: eco-case
+ECO_CASE_LAYOUT    = --level brent_vde --def $(ECO_BUILD)/routed.def --config $(LEVEL_CONFIG) --build $(BUILD) \
+                     $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) --spare-reference $(BUILD)/placed.def
+ECO_CASE_FLOORPLAN = --level brent_vde --def $(ECO_BUILD)/routed.def --routed --config $(LEVEL_CONFIG) \
+                     $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))
+
 eco-case:
 	ECO_BASE_V=$(ECO_BASE_V) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_LIBS='$(call std_libs,SS)' \
-	  ECO_LAYOUT_ARGS='--level brent_vde --def $(ECO_BUILD)/routed.def --config $(LEVEL_CONFIG) --build $(BUILD) \
-	    $(addprefix --lef ,$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)) --spare-reference $(BUILD)/placed.def' \
-	  ECO_FLOORPLAN_ARGS='--level brent_vde --def $(ECO_BUILD)/routed.def --routed --config $(LEVEL_CONFIG) \
-	    $(addprefix --lef ,$(STD_LEFS) $(MACRO_LEFS))' \
+	  ECO_LAYOUT_ARGS='$(ECO_CASE_LAYOUT)' ECO_FLOORPLAN_ARGS='$(ECO_CASE_FLOORPLAN)' \
 	  tests/cases/eco/run.sh
 
 # The patched RTL synthesized as the base was: the reference of sign-off's

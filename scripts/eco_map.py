@@ -84,6 +84,17 @@ GATES = [
                              "B1": "@read_done", "B2": "n_words_n"},         "n_rdata_d"),
 ]
 
+# Gates on an existing register's D path go beside that register, so that
+# the register's old paths gain no long wire (flat timing in run r30: the
+# AXI read path into rdata_q[2] missed setup by 12.4 ps with these gates
+# 39 um away, beside the new flops).
+BESIDE = {
+    "g_rdata_n": "u_axi_regs.rdata_q[2]$_DFF_P_",
+    "g_rdata_d": "u_axi_regs.rdata_q[2]$_DFF_P_",
+    "g_irq_n": "u_axi_regs.irq_q$_DFF_P_",
+    "g_irq_d": "u_axi_regs.irq_q$_DFF_P_",
+}
+
 # Flop connections: D from an ECO net; QN drives an ECO net.
 FLOP_PINS = {
     "S": ("n_sample_d", "n_sample_qn"),
@@ -311,6 +322,8 @@ def main():
         net_place.setdefault(new_net, []).append(places[flop][:2])
 
     def anchor(gate):
+        if gate[0] in BESIDE:
+            return places[BESIDE[gate[0]]][:2], 1000
         _, _, inputs, output = gate
         points = list(net_place.get(output, []))
         for source in inputs.values():
