@@ -19,13 +19,22 @@ def pending_keys(path):
     return keys
 
 
-def unread_inputs(path):
+def unread_inputs(path, seen=None):
+    """Unread inputs that a configuration allows, its included files with it.
+    Include paths count from the project's root, as the sign-off reads them."""
     names = set()
     if path:
+        seen = set() if seen is None else seen
+        if path in seen:
+            return names
+        seen.add(path)
         config = tomllib.loads(pathlib.Path(path).read_text())
         for entry in config.get("allow", []):
             if entry.get("what") == "unread_input":
                 names.update(entry.get("names", []))
+        included = config.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            names.update(unread_inputs(name, seen))
     return names
 
 
