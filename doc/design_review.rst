@@ -352,7 +352,7 @@ below.
        ECO'd top.
      - the ECO's route in a scratch session that holds every other net
        (Brent-VDE Specification, section 11.7), ``make eco-wires`` (only the
-       40 changed nets differ from the base's final DEF, run r30) and its
+       41 changed nets differ from the base's final DEF, run r30) and its
        case with a moved clock wire, and sign-off's frozen check (base
        layers and clock tree) in run r30
    * - 28
@@ -424,7 +424,8 @@ below.
        paths on the ECO'd top cover the wires.
      - the ECO map's leaf rule (``hold`` from a leaf with 3 loads, none a
        lane's; the reset from two buffer leaves), its report of the 13
-       existing nets it changed, and ``make eco-wires`` (run r30)
+       existing nets it changed, ``make eco-wires``, and insertion delay,
+       skew and the alarm's paths on the ECO top (run r30)
    * - 34
      - The plan sent only some of the top's own checks to the ECO'd top, so
        SLVT share, utilization, the sensor keep-out, the summed IR drop and

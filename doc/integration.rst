@@ -781,15 +781,19 @@ Figure                                          ECO top
 Spare flops used (``clk_axi``)                  3, renamed ``u_axi_regs.hold_sample_q``,
                                                 ``irq_status_q[2]`` and ``irq_enable_q[2]``
 Spare gates used                                20 (8 INV, 5 NOR2, 1 NAND2, 4 AOI22, 2 OAI22)
+                                                from groups 06, 07 and 10
 Existing cells moved, resized, added or removed none (sign-off frozen: base_layers 0
                                                 changes)
-Nets routed                                     40 (20 new); no other net's wires differ
-Worst setup into a new register, func SS        +149.9 ps (``axi_awvalid`` to
+Nets routed                                     41 (20 new); no other net's wires differ
+Worst setup into a new register, func SS        +168.6 ps (``axi_awvalid`` to
                                                 ``irq_enable_q[2]``)
-Worst setup into RELEASE, func SS               +168.2 ps (from the alarm synchronizer,
+Worst setup into RELEASE, func SS               +170.2 ps (from the alarm synchronizer,
                                                 through ``hold``)
-Worst hold into a new register, func FF         +31.3 ps (``axi_wdata[2]`` to
+Worst hold into a new register, func FF         +36.3 ps (``axi_wdata[2]`` to
                                                 ``irq_enable_q[2]``)
+Flat setup into ``rdata_q[2]``, func SS         +44.8 ps (from the AXI read address)
+Flat timing of the ECO top, SS and FF           +9.1 ps setup, +0.6 ps hold (in the
+                                                lane, as on the base)
 =============================================== =========================================
 
 The ECO netlist is proved equal to the patched RTL. The pins, pin order,

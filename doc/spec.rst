@@ -1113,15 +1113,18 @@ top's routed database into ``build/brent_vde_eco``.
 
 The release 1.1 interrupt took 3 ``clk_axi`` spare flops and 20 gates (8
 inverters, 5 NOR2, 1 NAND2, 4 AOI22 and 2 OAI22, against the hand mapping's
-estimate of 23 gates in section 11.6) from groups 06 and 10 beside the
-register file. It changed 40 nets: 20 new ones, 13 existing nets that gained
-or lost a load, the 3 scan nets of the used flops and the 4 tie nets of the
-two groups. ``hold`` passes at most
+estimate of 23 gates in section 11.6) from groups 06, 07 and 10 beside the
+register file. It changed 41 nets: 20 new ones, 13 existing nets that gained
+or lost a load, the 3 scan nets of the used flops and 5 tie nets of the
+three groups. ``hold`` passes at most
 three gates to the RELEASE register, because ``hold`` comes from the ``clk``
 side with one ``clk`` cycle to reach it. A first mapping placed
 two gates in a group 53 um away, put five gates in the ``hold`` path, and
 missed setup by 57.6 ps at SS, which the three-gate form and the compact
-placement mended.
+placement mended. The gates on an existing register's D path (in front of
+``rdata_q[2]`` and ``irq_q``) go beside that register: placed beside the new
+flops, 39 um from ``rdata_q[2]``, they left the AXI read path into it
+12.4 ps short in flat timing.
 
 12. Power grid and IR drop
 ==========================

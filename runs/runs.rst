@@ -48,6 +48,8 @@ r25    all levels, make signoff     sign-off    +3.5 (top)   0          +10.1 (F
 r26    partitions, make signoff     sign-off    +0.7 (lane)  0          +0.6 (FF)    n/a         0           top stopped
 r27    all levels, make handoff     hand-off    +0.03 port   0          -1.91 port   n/a         n/a         SDC check 0.00 ps
 r28    brent_vde, 1.1 base, spares  sign-off    +8.9         0          +8.4 (FF)    n/a         0           566 spares
+r29    brent_vde, 1.1 base, full    sign-off    +8.9         0          +8.4 (FF)    n/a         0           OPEN, goals
+r30    brent_vde_eco, 1.1 ECO       sign-off    +8.4         0          +8.4 (FF)    n/a         not ended   41 nets routed
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)   n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8        -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1        -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells

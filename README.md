@@ -13,35 +13,56 @@ delivers 2 micro-vertices per cycle.
 
 ## Work toward release 1.1
 
-The commits after release 1.0.1 start release 1.1, which adds spare cells to
-the top and the hold-release interrupt (IRQ_STATUS bit 2) as a metal-only
-ECO on them. The partitions keep their release 1.0 layouts and views. What
-stands on `main`:
+The commits after release 1.0.1 make release 1.1: spare cells in the top's
+base layout, and the hold-release interrupt (IRQ_STATUS bit 2, RELEASE) as a
+metal-only ECO on them. The partitions keep their release 1.0 layouts and
+views. Release 1.1 is not yet made: its one `make signoff` from a clean
+clone has not run. The figures below name their runs: r29 is the base
+layout of commit `e1652af`, and r30 the ECO layout of commit `90d4bbd` on it.
 
-- The top's base layout holds 26 spare groups, 566 cells and 68.7 um² in
-  all, placed after global placement so that every top register lies within
-  25 um of a group, with flops on each free clock of the registers in reach
-  (Brent-VDE Specification, section 11.6). The layout checks count them
-  apart. The base top's full sign-off (run r28,
-  [record](runs/r28_base_with_spares.rst)) gave SIGNOFF FAIL on one item,
-  the recorded cell area, which the spares' build moved by 2.6% (fewer hold
-  buffers); every other check passed or was open on the listed die-area goal
-  and the setup partition's verdict, with setup +8.9 ps and hold +8.4 ps. The
-  recorded figure was renewed and `--only placement,record` then passed, but
-  no full run has yet shown the base's verdict after the renewal, so the base
-  is not signed off.
-- The interrupt's RTL, Interface and testbench changes are patches in
+- **Base top with spares.** 26 spare groups, 566 cells and 68.7 um², with
+  flops on each free clock of the registers in reach, so that every top
+  register lies within 25.4 um of a group (Brent-VDE Specification, section
+  11.6). The base's full sign-off (run r29,
+  [record](runs/r29_base_signoff.rst)) gave SIGNOFF OPEN, on the listed
+  die-area goal and the setup partition's own die-area verdict only, with
+  setup +8.9 ps and hold +8.4 ps. Flat timing, insertion delay, the design
+  check and the alarm's paths passed on it.
+- **The change.** The RTL, Interface and testbench changes are patches in
   [eco/](eco), which `make eco-source` applies to a copy of the frozen
-  sources. `make eco-bench` runs the top's bench on that copy: all 12 runs
-  pass, and the two new ones fail on the release 1.0 RTL.
-- The design review has rows 23 to 36 for the plan and the fresh review of
-  the interrupt and the ECO plan.
+  sources; `make eco-bench` runs the top's bench there (12 runs pass, and
+  the two new ones fail on the release 1.0 RTL).
+- **The ECO.** `make LEVEL=brent_vde eco` maps the patch onto 3 `clk_axi`
+  spare flops and 20 spare gates, connects them on the base's routed
+  database, and routes only the 41 changed nets with every other wire held
+  (Brent-VDE Specification, section 11.7). Its netlist is proved equal to the
+  patched RTL, only those 41 nets' wires differ from the base, and sign-off's
+  frozen check finds the base layers and clock tree unchanged but for the
+  three renamed spare flops. The worst paths into the new registers keep
+  +168.6 ps of setup at SS and +36.3 ps of hold at FF; flat timing of the ECO
+  top keeps +9.1 ps and +0.6 ps, as the base (run r30,
+  [record](runs/r30_eco.rst)). Its full sign-off run (`signoff run
+  signoff/brent_vde_eco.toml -j 8`) passed all 29 checks that ended,
+  among them frozen, equiv, rtl, slack (+8.4 ps setup, +8.4 ps hold), bench
+  and gate-level simulation with the two new runs, coverage, mutants, IR drop
+  and LVS, but was stopped with DRC at 276 of its 324 windows to land this
+  work, so the ECO top has no sign-off verdict yet.
+- **Checks on the ECO top.** `TOP_BUILD=build/brent_vde_eco` and
+  `TOP_RTL=build/eco/source/rtl` point every own check of the top and the
+  hand-off at the ECO top, and `make signoff` runs them so. On the ECO top
+  the layout check, the scan shift of all 8 chains, flat timing, insertion
+  delay, the alarm's paths, the four-state check and the edge bench with the
+  new event (85 events, 0 differences) passed (run r30).
+- CI applies the ECO to the routed top that it builds, proves the result
+  equal to the patched RTL, runs the ECO's broken cases and the two new
+  bench runs.
 
-Still open for release 1.1: the ECO script on the base's routed database,
-its own sign-off configuration with the frozen table, the make variables
-that point `make signoff`, the top's own checks and the hand-off at the
-ECO'd top, CI's ECO step, and the release run. The targets table below
-still gives release 1.0's figures; the base top's are in the run r28 record.
+Still open for release 1.1: a whole sign-off run of the ECO top (DRC and the
+verdict), the hand-off of the present ECO layout
+(`make handoff` with the ECO variables passed on the first ECO layout, at
+commit `bcce685` with local document changes allowed, all 12 constraint
+sessions within 0.00 ps), the integration tables of the ECO top, and the one
+`make signoff` from a clean clone that makes the release. The targets table below still gives release 1.0's figures.
 
 ## Release 1.0.1
 
@@ -190,14 +211,18 @@ levels. The clock-domain edge check runs the edge bench on the RTL and on
 the routed netlists of all levels. Each of the project's own checks is also
 run on a broken case, where it must fail. CI also runs the early sign-off of
 every placed level, the four-state check and the sign-off command's function
-checks (lock, design, bench, mutants and coverage) at every level. Levels and
+checks (lock, design, bench, mutants and coverage) at every level. On the
+routed top it applies the release 1.1 ECO, proves the ECO netlist equal to
+the patched RTL, runs the ECO's broken cases and the bench's two new runs on
+the patched RTL. Levels and
 checks run side by side where the machine's memory allows, and each group's
 lines are printed when it ends. CI prints a pass and fail count, and fails on
 any miss that `signoff/pending` does not list.
 
-`make signoff` rebuilds every level from its sources to GDS, runs the full
-sign-off of each level one at a time (partitions first), and then the
-project's own checks: layout checks per level and over the design, scan shift,
+`make signoff` rebuilds every level from its sources to GDS and the ECO top
+from the base top, runs the full sign-off of each level one at a time
+(partitions first, the ECO top last), and then the project's own checks, on
+the base top and on the ECO top: layout checks per level and over the design, scan shift,
 flat timing and insertion delay across the levels, the four-state check, the
 edge bench on the final netlists and the alarm's paths. It ends with the
 hand-off files and the integration notes' tables. The sign-off command runs
@@ -225,6 +250,16 @@ tree that differs from its commit, unless given `HANDOFF_LOCAL_CHANGES=allow`.
 Its own sessions run at `HANDOFF_THREADS`, because setting `THREADS` would
 rebuild every level. `make handoff-case` runs the check on a broken copy,
 where it must fail. Both need the final layouts and run outside CI.
+
+`make LEVEL=brent_vde eco` builds the ECO top in `build/brent_vde_eco` from
+the base top's final database (`eco-route` stops at the routed database,
+and `ECO_BASE_STAGE=repaired` starts from the routed one before the final
+stage). `eco-equiv` proves its netlist against the patched RTL, `eco-wires`
+compares its wires with the base's, `eco-paths` reports the changed
+registers' worst paths, `eco-picture` draws the register file's channel with
+the ECO's nets highlighted ([picture](doc/images/brent_vde_eco_region.png)),
+and `eco-case` runs the ECO's scripts on broken inputs, where each must
+fail. `signoff/brent_vde_eco.toml` is the ECO top's sign-off configuration.
 
 `make edges` runs the edge bench on the RTL and on the final netlists (or
 those named by `EDGES_NETLISTS`) and compares the two, and `make edges-case`
