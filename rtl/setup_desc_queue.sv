@@ -98,7 +98,8 @@ module setup_desc_queue (
   // Occupancy and read port
   //----------------------------------------------------------------------------
   // A read needs all three SRAMs, so it waits for a cycle without a beat write.
-  // While a read waits, desc_ready is dropped for a cycle to make such a gap.
+  // While a read waits, desc_ready is dropped for two cycles to make such a
+  // gap, because the beat write is registered one cycle after the take.
   // Both outcomes of the incoming beat are prepared ahead, so that desc_valid
   // only selects between them.
   logic [6:0] allocated;

@@ -40,8 +40,8 @@ module setup_fetch
   //----------------------------------------------------------------------------
   // Slot states
   //----------------------------------------------------------------------------
-  // A slot awaits its line from the edge at which its request is issued, which
-  // can be earlier than the port shows it when the request waits in the skid.
+  // A slot awaits its line from the edge after the L1 takes its request, so
+  // that a return taken at or before that edge is dropped as stale.
   logic [255:0] awaiting;
   logic [255:0] filled;
   logic [255:0] fill;
@@ -59,6 +59,7 @@ module setup_fetch
   logic [1:0]              winner;
   logic                    any_candidate;
   logic                    request_issue;
+  logic                    issued_last;
 
   always_comb begin
     winner = round_robin;
@@ -78,8 +79,11 @@ module setup_fetch
   logic [7:0]  issue_tag;
   logic        port_free;
 
+  // Requests are issued at most every other cycle. An L1 of fixed latency then
+  // returns them no closer, and each return closes every bank for its cycle,
+  // so bank reads keep at least every other cycle.
   assign any_candidate = candidate != '0;
-  assign request_issue = any_candidate && !skid_valid;
+  assign request_issue = any_candidate && !skid_valid && !issued_last;
   assign issue_addr    = {next_line[winner], 6'b0};
   assign issue_tag     = {winner, request_index[winner]};
   assign port_free     = !l1_req_valid || l1_req_ready;
@@ -87,8 +91,12 @@ module setup_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_robin <= 2'd0;
-    end else if (request_issue) begin
-      round_robin <= winner + 2'd1;
+      issued_last <= 1'b0;
+    end else begin
+      issued_last <= request_issue;
+      if (request_issue) begin
+        round_robin <= winner + 2'd1;
+      end
     end
   end
 
@@ -134,6 +142,20 @@ module setup_fetch
   always_ff @(posedge gated_clk_request) begin
     l1_req_addr <= skid_valid ? skid_addr : issue_addr;
     l1_req_tag  <= skid_valid ? skid_tag : issue_tag;
+  end
+
+  // Port transfers, for the slot states
+  logic       request_taken;
+  logic [7:0] request_taken_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_taken     <= 1'b0;
+      request_taken_tag <= 8'd0;
+    end else begin
+      request_taken     <= l1_req_valid && l1_req_ready;
+      request_taken_tag <= l1_req_tag;
+    end
   end
 
   //----------------------------------------------------------------------------
@@ -353,8 +375,8 @@ module setup_fetch
     end else begin
       awaiting <= awaiting & ~fill;
       filled   <= filled_or_fill;
-      if (request_issue) begin
-        awaiting[{winner, request_index[winner]}] <= 1'b1;
+      if (request_taken) begin
+        awaiting[request_taken_tag] <= 1'b1;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (line_done[lane]) begin
