@@ -151,7 +151,9 @@ View                Path                                                        
 abstract            ``macros/sensor/thermal_droop_sensor.lef``                  14 x 12 um outline, pins, M1 to M4 obstructed
 Liberty             ``macros/sensor/thermal_droop_sensor_ss.lib``, ``_tt.lib``   register timing of the data sheet, 1 mW
                     and ``_ff.lib``
-model               ``macros/sensor/thermal_droop_sensor.sv``                   behavioural model, registers start at zero
+model               ``macros/sensor/thermal_droop_sensor.sv``                   behavioural model, whose registers start at
+                                                                                zero, but the block may write one during the
+                                                                                power-on reset
 pin order           ``macros/sensor/pin_order.rst``                             every pin with edge, layer, position and track
 =================== =========================================================== ==============================================
 

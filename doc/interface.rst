@@ -102,14 +102,15 @@ Port           Dir Width Meaning
 
 A descriptor is three beats, beat 0 first, and ``desc_last`` is high on the
 third. The queue counts the beats itself, so ``desc_last`` is checked by an
-assertion in simulation and not read by the logic. ``desc_ready`` is low while the 64-entry queue is full, and it also
-drops for single cycles so that the queue can be read, which limits intake to
-one descriptor per four cycles. Beats of a descriptor may be separated by idle
-cycles. A core reset empties the queue, so every triangle not yet fully
-delivered is lost, including beats taken in the edges after ``rst_n`` falls.
-The sender must send such triangles again, from beat 0, after the release.
-Triangle identifiers must be unique among the triangles in flight, because an
-output record carries only the identifier and the index.
+assertion in simulation and not read by the logic. ``desc_ready`` is low while
+the 64-entry queue is full, and it also drops for two cycles at a time so that
+the queue can be read, which limits intake to one descriptor per five cycles.
+Beats of a descriptor may be separated by idle cycles. A core reset empties
+the queue, so every triangle not yet fully delivered is lost, including beats
+taken in the edges after ``rst_n`` falls. The sender must send such triangles
+again, from beat 0, after the release. Triangle identifiers must be unique
+among the triangles in flight, because an output record carries only the
+identifier and the index.
 
 3.3 L1 request and return
 -------------------------
@@ -212,9 +213,10 @@ reset at the fourth ``clk`` edge that samples it high (one edge later when the
 release falls inside the synchronizer's setup window). After a reset shorter
 than two ``clk_axi`` cycles, or one during which the divider was held, it
 leaves reset later, because it first takes the reset on two rising edges of
-the divided ``clk_axi``. A request that waits at the port is then taken at the second
-rising edge of ``clk_axi`` after the edge at which the logic leaves reset,
-which is the seventh or eighth ``clk`` edge after the release.
+the divided ``clk_axi``. A request that waits at the port is taken at the
+second rising edge of ``clk_axi`` after the edge at which the logic leaves
+reset. That is the seventh or eighth ``clk`` edge after the release, and at
+most the twelfth after a short reset or one during which the divider was held.
 
 Addresses are word aligned, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``
 are ignored. A read of an address outside the register map answers SLVERR with
@@ -298,6 +300,10 @@ in the same cycle as the clear wins, so the bit stays set. A new HOLD_OFF value
 is used from the next time the synchronized alarm is high, and a count already
 running is not changed.
 
+A core reset holds back ALARM and ALARM_COUNT. If ``hold`` is high when the
+core leaves reset, that counts as one rising edge, and a rise and fall of
+``hold`` during the reset is not counted.
+
 5. Sensor window
 ================
 
@@ -314,14 +320,17 @@ Index   Name          Access Contents
 2       TEMP_LIMIT    RW     temperature limit
 3       DROOP_LIMIT   RW     droop limit
 4       CONFIG        RW     configuration
-5       STATUS        RO     bit 0 alarm
+5       STATUS        RO     bit 0 alarm, bits 15:1 read 0
 6 to 15 none                 read 0, writes ignored
 ======= ============= ====== ==============================================
 
-The sensor has no reset, and its RW registers are 0 at power-up in the
-model. A write to the sensor must set both ``axi_wstrb[1]`` and
-``axi_wstrb[0]``. A write with neither is answered OKAY and not sent, and a
-write with only one answers SLVERR and is not sent.
+The sensor has no reset, so its RW registers hold no defined value after
+power-up or a scan test, in the model too. Software must write TEMP_LIMIT,
+DROOP_LIMIT and CONFIG before it relies on them.
+
+A write to the sensor must set both ``axi_wstrb[1]`` and ``axi_wstrb[0]``. A
+write with neither is answered OKAY and not sent, and a write with only one
+answers SLVERR and is not sent. ``axi_wstrb[3:2]`` are ignored.
 
 One sensor access is in progress at a time. A second sensor access waits, with
 its ready low, until the first has been answered. A sensor access is answered
@@ -337,8 +346,8 @@ and the recovery typically takes about 4 ``clk_ref`` cycles. After a reset of
 either side, a new request is sent only once the acknowledge is seen low, and
 the reference side serves a request only after it has seen the request low.
 An access after a short reset of either side therefore never receives the
-answer of an access from before it. A sensor access takes about 5 ``clk_ref``
-cycles.
+answer of an access from before it. A sensor access takes 6 to 8 ``clk_ref``
+cycles from the edge that takes it to its response.
 
 6. Where requests meet
 ======================
@@ -366,7 +375,8 @@ L1 return and lane reads on one bank in one     The return writes all eight bank
 cycle                                           made in a later cycle. Nothing is visible at the ports but the timing.
 Two lanes reading one bank in one cycle         The lanes take turns round robin, so the order between lanes is free.
                                                 Each lane's own order is kept.
-Return for a slot that awaits no line           Taken, dropped and counted (section 3.3).
+Return for a slot that awaits no line           Taken, dropped and counted (section 3.3). Like any return it closes the
+                                                banks for its cycle.
 Return of a read requested before ``rst_n``     Not allowed. The L1 must cancel every such read, including those due
 was released                                    after the release.
 Two requests for one L1 address                 Separate reads with different tags, each returned once.

@@ -287,8 +287,8 @@ Micro-vertex k's offset is the 32-bit little-endian word at byte
 base + 4k of the triangle's offset array. Its fields are x in bits [10:0] and
 y in bits [21:11] (signed 11-bit two's complement), and z in bits [31:22]
 (signed 10-bit). A triangle occupies ceil(U/16) lines of 64 bytes, and each
-line belongs to one triangle. The 64-bit word w of a line (bytes 8w to 8w+7)
-is stored in bank w.
+line belongs to one triangle. Line addresses wrap at 2^34. The 64-bit word w
+of a line (bytes 8w to 8w+7) is stored in bank w.
 
 An offset word on the feed bus is one such 64-bit word, holding micro-vertex
 2j in bits [31:0] and 2j+1 in bits [63:32]. A triangle with odd U ignores the
@@ -498,11 +498,13 @@ up to level 2. From level 3 up the issue binds, so the lanes run at full rate.
 
 Triangles also enter at a limited rate. The descriptor port takes a
 descriptor in three cycles, and the queue reads a descriptor only in a cycle
-without a beat write, because the read needs all three queue SRAMs, so intake
-sustains one descriptor per four cycles. Setup turns a descriptor into its
-frame record in one of two entries, and each entry is held about 17 cycles, so
-setup sustains about one triangle per 9 cycles. Four lanes at level 3 need one
-per 11.25 cycles, so this binds only up to level 2::
+without a beat write, because the read needs all three queue SRAMs. The beat
+write follows its transfer by one cycle, so ``desc_ready`` drops for two
+cycles for each read, and intake sustains one descriptor per five cycles.
+Setup turns a descriptor into its frame record in one of two entries, and each
+entry is held about 17 cycles, so setup sustains about one triangle per 9
+cycles. Four lanes at level 3 need one per 11.25 cycles, so this binds only up
+to level 2::
 
   setup rate  = 1000 x U / 9
 
@@ -585,15 +587,16 @@ The enable is held at 1 while both ``rst_n`` and ``axi_rst_n`` are asserted,
 and only after the AXI logic has had its synchronous reset for at least two
 ``clk_axi`` edges. ``clk_axi`` then runs at the ``clk`` rate and
 ``clk_axi_phase`` is high in every cycle. The hold ends at the sixth ``clk``
-edge after the first of the two resets is released, and the phase alternates
-from the seventh. A reset of either domain alone therefore leaves ``clk_axi``
-and its phase running. Paths between ``clk`` and ``clk_axi`` are timed at one
-``clk`` period in any case, so only paths from ``clk_axi`` to ``clk_axi`` run
-faster than they are timed while the enable is held. They carry constant
-values, because the hold needs the AXI logic in reset and the AXI logic leaves
-reset only after two divided edges. The registers without a reset sit behind
-clock gates whose enables come from reset registers, and the synchronizers on
-``clk_axi`` take asynchronous inputs in any case.
+edge after the first of the two resets is released. ``clk_axi_phase`` is first
+low in the cycle after the sixth edge and alternates from then on. A reset of
+either domain alone therefore leaves ``clk_axi`` and its phase running. Paths
+between ``clk`` and ``clk_axi`` are timed at one ``clk`` period in any case, so
+only paths from ``clk_axi`` to ``clk_axi`` run faster than they are timed while
+the enable is held. They carry constant values, because the hold needs the AXI
+logic in reset and the AXI logic leaves reset only after two divided edges.
+The registers without a reset sit behind clock gates whose enables come from
+reset registers, and the synchronizers on ``clk_axi`` take asynchronous inputs
+in any case.
 
 8. Resets
 =========
@@ -665,10 +668,12 @@ SLVERR until the reference side has echoed the AXI reset through its
 synchronizers and ended any old access, so an access after a short AXI reset
 never receives the previous access's answer.
 
-While the reference side is in reset, as seen through its synchronizer in the
-AXI domain, every sensor-window access is answered SLVERR at once, and
-STATUS.REF_RESET is 1. After any reset a new request to the reference side
-waits until its acknowledge is seen low.
+When ``ref_rst_n`` is asserted, STATUS.REF_RESET rises, and sensor accesses
+are answered SLVERR at once, within three ``clk_ref`` cycles and three
+``clk_axi`` cycles of the assertion. An access taken before then ends with
+SLVERR. Both last until STATUS.REF_RESET clears after the release (table
+above). After any reset a new request to the reference side waits until its
+acknowledge is seen low.
 
 9. Modes and scan
 =================
@@ -754,7 +759,9 @@ reset. While an alarm chatters, each new pulse sets the catch flop again and
 restarts the count, so full-rate current returns only after HOLD_OFF quiet
 cycles.
 
-Each rising edge of ``hold`` sets IRQ_STATUS.ALARM and increments ALARM_COUNT.
+Each rising edge of ``hold`` sets IRQ_STATUS.ALARM and increments
+ALARM_COUNT. The Brent-VDE Interface, section 4.2, gives how a core reset
+affects both.
 
 11. Floorplan
 =============

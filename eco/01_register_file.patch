@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9c8673e..e5152c0 100644
+index c395976..a81cbc0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -257,8 +257,8 @@ Address        Name           Access Reset        Contents
+@@ -259,8 +259,8 @@ Address        Name           Access Reset        Contents
  ============== ============== ====== ============ ===========================================================
  0x000          ID             RO     0x42564445   block identifier ("BVDE")
  0x004          STATUS         RO     (live)       bit 0 HOLD, bit 1 CORE_RESET, bit 2 REF_RESET
@@ -13,7 +13,7 @@ index 9c8673e..e5152c0 100644
  0x010          HOLD_OFF       RW     256          bits 15:0, release hold-off in core cycles
  0x014          DROP_COUNT     RO     0            dropped L1 returns since core reset, saturating
  0x018          ALARM_COUNT    RO     0            rising edges of ``hold`` since core reset, saturating
-@@ -273,9 +273,14 @@ IRQ_STATUS, IRQ_ENABLE and HOLD_OFF are reset by ``axi_rst_n``, and the four
+@@ -275,9 +275,14 @@ IRQ_STATUS, IRQ_ENABLE and HOLD_OFF are reset by ``axi_rst_n``, and the four
  counters by ``rst_n``. The counters live on ``clk`` and are read directly,
  because ``clk`` and ``clk_axi`` are one tree. A counter includes an event at
  most two ``clk`` cycles after it (UVERT_COUNT counts a beat one cycle after its
@@ -31,7 +31,7 @@ index 9c8673e..e5152c0 100644
  
  4.2 Fields
  ----------
-@@ -290,13 +295,56 @@ STATUS.CORE_RESET   the core is in reset
+@@ -292,18 +297,61 @@ STATUS.CORE_RESET   the core is in reset
  STATUS.REF_RESET    the reference side is in reset, as seen through its synchronizer
  IRQ_STATUS.ALARM    set on each rising edge of ``hold``
  IRQ_STATUS.DROP     set when an L1 return is dropped
@@ -47,7 +47,11 @@ index 9c8673e..e5152c0 100644
 +writing 0 leaves it. An event in the same cycle as the clear wins, so the bit
 +stays set. A new HOLD_OFF value is used from the next time the synchronized
 +alarm is high, and a count already running is not changed.
-+
+ 
+ A core reset holds back ALARM and ALARM_COUNT. If ``hold`` is high when the
+ core leaves reset, that counts as one rising edge, and a rise and fall of
+ ``hold`` during the reset is not counted.
+ 
 +4.3 Hold release
 +----------------
 +
@@ -89,10 +93,11 @@ index 9c8673e..e5152c0 100644
 +RELEASE, so ``axi_irq`` stays high after the first release. Drivers must write
 +reserved bits as 0, and can recognize release 1.1 by writing 1 to IRQ_ENABLE
 +bit 2 and reading it back.
- 
++
  5. Sensor window
  ================
-@@ -346,33 +394,35 @@ cycles.
+ 
+@@ -355,34 +403,36 @@ cycles from the edge that takes it to its response.
  The table below gives the outcome wherever two requests can meet on one
  address or resource.
  
@@ -116,7 +121,8 @@ index 9c8673e..e5152c0 100644
 -cycle                                           made in a later cycle. Nothing is visible at the ports but the timing.
 -Two lanes reading one bank in one cycle         The lanes take turns round robin, so the order between lanes is free.
 -                                                Each lane's own order is kept.
--Return for a slot that awaits no line           Taken, dropped and counted (section 3.3).
+-Return for a slot that awaits no line           Taken, dropped and counted (section 3.3). Like any return it closes the
+-                                                banks for its cycle.
 -Return of a read requested before ``rst_n``     Not allowed. The L1 must cancel every such read, including those due
 -was released                                    after the release.
 -Two requests for one L1 address                 Separate reads with different tags, each returned once.
@@ -145,7 +151,8 @@ index 9c8673e..e5152c0 100644
 +                                                              made in a later cycle. Nothing is visible at the ports but the timing.
 +Two lanes reading one bank in one cycle                       The lanes take turns round robin, so the order between lanes is free.
 +                                                              Each lane's own order is kept.
-+Return for a slot that awaits no line                         Taken, dropped and counted (section 3.3).
++Return for a slot that awaits no line                         Taken, dropped and counted (section 3.3). Like any return it closes the
++                                                              banks for its cycle.
 +Return of a read requested before ``rst_n`` was released      Not allowed. The L1 must cancel every such read, including those due
 +                                                              after the release.
 +Two requests for one L1 address                               Separate reads with different tags, each returned once.
