@@ -130,12 +130,18 @@ Port             Dir Width Meaning
 ``l1_rsp_data``  in  512   the line, byte 0 in bits [7:0]
 ================ === ===== =====================================================
 
-The L1 returns exactly one line for every request, with the request's tag,
-after any latency and in any order. The block never issues a tag again while
-a read of that tag is outstanding. Two requests may carry the same address
-with different tags, and they are separate reads. ``l1_rsp_ready`` is low only
-during a core reset and in the first cycle after it, so a return is never held
-off in operation.
+A read is requested when the L1 takes it on the port. The L1 returns exactly
+one line for every request, with the request's tag, after any latency and in
+any order, but at the earliest in the cycle after it took the request. The
+block never issues a tag again while a read of that tag is outstanding. Two
+requests may carry the same address with different tags, and they are
+separate reads. ``l1_rsp_ready`` is low only during a core reset and in the
+first cycle after it, so a return is never held off in operation.
+
+While ``l1_req_ready`` is high, requests are at least two cycles apart. After
+``l1_req_ready`` has been low, up to three can be taken in consecutive cycles.
+Every return closes the line buffer's banks to reads for a cycle, so an L1 that
+sends more than about 50 returns in consecutive cycles pauses the lanes.
 
 When ``rst_n`` is asserted, the L1 must cancel every read requested on this
 port before ``rst_n`` is released. That includes reads requested in the edges
@@ -146,7 +152,8 @@ taken as the new line's data. This rule is checked by a testbench run whose
 reset is shorter than the L1 latency.
 
 A return whose tag is a slot that awaits no line (never requested, or already
-filled) is taken and dropped. It pulses the setup partition's ``stale_drop``,
+filled) is taken and dropped. That includes a return taken before the L1 took
+the request for its tag, or at the same edge. It pulses the setup partition's ``stale_drop``,
 increments DROP_COUNT and sets IRQ_STATUS.DROP, and no output changes.
 
 3.4 Output streams

@@ -110,14 +110,19 @@ Fetch keeps one context for each lane, with a queue of that lane's triangles
 (base line address and line count ceil(U/16)). The contexts take turns on the
 L1 request port, round robin among those that have a triangle with lines still
 to request and a free slot in their ring. A request carries the line's byte
-address and its slot as the tag. A level-6 triangle (135 lines) is larger than
-a ring, so a lane streams it through its ring while the other lanes' contexts
-go on requesting.
+address and its slot as the tag. Fetch issues at most every other cycle, to
+leave bank reads a cycle between returns (section 6). A request that the L1
+does not take waits on the port, and one more waits in a skid register, so
+after ``l1_req_ready`` has been low up to three requests pass in consecutive
+cycles. A level-6 triangle (135 lines) is larger than a ring, so a lane
+streams it through its ring while the other lanes' contexts go on requesting.
 
-Returns may come in any order. A return writes all eight banks at the row
-given by its tag and marks the slot filled. A return for a slot that awaits no
-line (never requested, or already filled) is dropped, and it pulses
-``stale_drop``. A slot is freed when its last word has been read.
+Returns may come in any order. A slot awaits its line from the edge after the
+L1 takes its request. A return writes all eight banks at the row given by its
+tag and marks the slot filled. A return for a slot that awaits no line (never
+requested, not yet taken by the L1, taken in the same cycle as the return, or
+already filled) is dropped, and it pulses ``stale_drop``. A slot is freed when
+its last word has been read.
 
 3.4 Feed pipeline and credits
 -----------------------------
@@ -526,11 +531,17 @@ Level U     Feed items Lane rate 1 Lane rate 2 Setup rate Rate, ``LANE_CYCLES`` 
 
 The other shared resources stay below their limits at every level. The
 scheduler grants one triangle per three cycles at most, because setup presents
-the next triangle only from the edge after a grant. The L1 request port
-carries one line per cycle, and the lanes need at most 0.27 lines per cycle
-(at level 3). Every L1 return occupies all banks for one cycle, so at level 3
-and above about a quarter of the cycles are closed to bank reads, while each
-lane needs an offset word in about half of its cycles. The steady state also
+the next triangle only from the edge after a grant. Fetch issues a request at
+most every other cycle, so the L1 request port carries at most 0.5 lines per
+cycle, and the lanes need at most 0.27 (at level 3 and ``LANE_CYCLES`` 1).
+Every L1 return occupies all banks for one cycle. An L1 that returns in
+request order after a fixed latency therefore closes at most every other cycle
+to bank reads, and about a quarter of the cycles on average at level 3 and
+above. Each lane needs an offset word in about half of its cycles at
+``LANE_CYCLES`` 1 and in a quarter at 2, and its 16 feed items last about 50
+cycles at 2. The banks are single-ported and ``l1_rsp_ready`` holds no return
+off, so an L1 that holds returns back and then sends more than about 50 lines
+in consecutive cycles still pauses the lanes. The steady state also
 needs the L1 latency to stay within what a ring covers, which is 64 lines of
 16 micro-vertices, or about 1,000 cycles at one micro-vertex per cycle.
 
