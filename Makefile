@@ -185,6 +185,8 @@ run-route:
 REPAIR_SETUP_MARGIN ?= 2
 REPAIR_HOLD_MARGIN  ?= 5
 REPAIR_SLEW_MARGIN  ?= 0
+REPAIR_PATH_TRIM    ?= 0
+REPAIR_CLOCK_LAG    ?= 0
 REPAIR_RUNS         := func_SS func_FF shift_SS shift_FF
 FILL_MASTERS        := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 FILL_CELLS          := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
@@ -195,8 +197,8 @@ $(STAMPS)/repair.stamp: $(STAMPS)/route.stamp FORCE
 	  flow/common/route_repair.tcl flow/common/port_buffers.tcl flow/common/route_report.tcl $(PNR_ROUTE_REPAIR) $(MACRO_VIEWS) -- \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LAYOUT_KEY) \
 	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
-	  REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-	  FILL_CELLS='$(FILL_CELLS)' run-repair
+	  REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_PATH_TRIM=$(REPAIR_PATH_TRIM) \
+	  REPAIR_CLOCK_LAG=$(REPAIR_CLOCK_LAG) FILL_CELLS='$(FILL_CELLS)' run-repair
 
 .PHONY: run-repair
 run-repair:
@@ -207,7 +209,7 @@ run-repair:
 	  FAST_LIB_FILES='$(call std_libs,FF) $(call macro_libs,FF)' \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' \
 	  SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-	  REPAIR_HOOK=$(PNR_ROUTE_REPAIR) DRC_REPORT=$(BUILD)/reports/repair_drc.rpt \
+	  PATH_TRIM=$(REPAIR_PATH_TRIM) CLOCK_LAG=$(REPAIR_CLOCK_LAG) REPAIR_HOOK=$(PNR_ROUTE_REPAIR) DRC_REPORT=$(BUILD)/reports/repair_drc.rpt \
 	  $(PNR_CMD) flow/common/route_repair.tcl > $(BUILD)/logs/repair.log
 	ODB_FILE=$(BUILD)/repaired.odb DEF_FILE=$(BUILD)/repaired.def VERILOG_FILE=$(BUILD)/repaired.v \
 	  $(PNR_CMD) flow/common/write_def.tcl > $(BUILD)/logs/repaired_def.log

@@ -45,3 +45,11 @@ REPAIR_SLEW_MARGIN := 10
 # At 56 um the feed outputs ended 1.1 ps short of their budget with the
 # usual 2 ps of setup margin in the repair, and +0.1 ps with 6 ps.
 REPAIR_SETUP_MARGIN := 6
+
+# The pin reset reaches the output-valid registers at both ends of the
+# partition through one shared gate tree, whose buffers have several loads.
+REPAIR_PATH_TRIM := 1
+
+# Ungated port registers sit on a branch that is early at SS against the mean
+# arrival, which is mostly that of gated registers.
+REPAIR_CLOCK_LAG := 1

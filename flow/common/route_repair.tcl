@@ -175,19 +175,16 @@ foreach name $short_ends {
     $::env(HOLD_MARGIN)]
   puts "hold edit at $name: [expr {[llength $edit] ? $edit : {none}}]"
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(DRC_REPORT)
 
-#==============================================================================
-# Flavor trims on the routed wires
-#==============================================================================
-# The edits above are judged on wires estimated before routing, and routing
-# moves a port path by a few ps either way. Each endpoint still short of
-# setup or hold on the extracted wires gets the flavors of its flop and of
-# the gate that drives its data pin alone that leave the smaller shortfall,
-# counting the flop's own outputs too. Flavors share a footprint and pins,
-# so no wire changes.
+#---- Flavor trim along the worst setup paths
+# The endpoint trim further down passes over a gate with several loads, such
+# as a buffer on a reset pin's net, and over the register that starts a path.
+# A gate's output pin carries the worst slack of every path through it, at
+# SS and FF, so each gate on a path still short of setup takes the flavor
+# that leaves the least shortfall there, with hold judged against its margin.
+# A register is judged at its data inputs and outputs alike. This trim runs
+# ahead of the clock lag below, so that a lag is spent only where flavors
+# fall short, and again on the routed wires. PATH_TRIM=0 leaves it out.
 proc flavor_choices {master} {
   if {![regexp {^(.*)_75t_(SL|L|R)$} $master -> base]} {
     return [list $master]
@@ -201,6 +198,166 @@ proc flavor_choices {master} {
   return $choices
 }
 
+# Sizes are tried only ahead of routing, where legalisation follows. A new
+# size loads the gates ahead of it, so their outputs are judged too.
+proc size_choices {master} {
+  if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(SL|L|R)$} $master -> function]} {
+    return [flavor_choices $master]
+  }
+  return [lsort -unique [lmap cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] \
+    {get_property $cell name}]]
+}
+
+proc output_score {cell hold_margin {upstream 0}} {
+  set score 1e9
+  set judged [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+    set judged [get_pins -of_objects $cell -filter "is_register_clock == 0"]
+  }
+  if {$upstream} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        lappend judged {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+      }
+    }
+  }
+  foreach pin $judged {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup ne "" && $setup < $score} {
+      set score $setup
+    }
+    if {$hold ne "" && $hold - $hold_margin < $score} {
+      set score [expr {$hold - $hold_margin}]
+    }
+  }
+  return $score
+}
+
+# The gates are listed before any is changed, since a change drops the paths.
+proc trim_paths {hold_margin dont_use sizes} {
+  set path_trimmed {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        if {[get_property $pin is_clock]} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {$name ni $path_trimmed} {
+          lappend path_trimmed $name
+          lappend path_cells $cell
+        }
+      }
+    }
+    foreach cell $path_cells {
+      set name   [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set best   $master
+      set best_score [output_score $cell $hold_margin $sizes]
+      set choices    [expr {$sizes ? [size_choices $master] : [flavor_choices $master]}]
+      foreach choice $choices {
+        if {$choice eq $master} continue
+        set barred 0
+        # Scan flops are barred from synthesis only, and stand in the netlist
+        foreach pattern $dont_use {
+          if {[string match $pattern $choice] && ![string match $pattern $master]} {
+            set barred 1
+          }
+        }
+        if {$barred} continue
+        replace_cell $cell $choice
+        set score [output_score $cell $hold_margin $sizes]
+        if {$score > $best_score} {
+          set best $choice
+          set best_score $score
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        puts "path trim at $name: $master -> $best [format %.1f $best_score]"
+      }
+    }
+  }
+}
+
+if {[info exists ::env(PATH_TRIM)] && $::env(PATH_TRIM)} {
+  trim_paths $::env(HOLD_MARGIN) $::env(DONT_USE_CELLS) 1
+}
+
+#---- Clock lag on input-port registers
+# A register that takes a port input can sit on a branch of the tree that is
+# early at SS against the mean arrival that the port delays count from. Where
+# its data pin is still short of setup, a buffer ahead of its clock pin lends
+# it time, if hold at its data pin and the paths that it starts keep their
+# margins. CLOCK_LAG=0 leaves this out.
+proc register_slacks {register} {
+  set setup 1e9
+  set hold  1e9
+  foreach pin [get_pins -of_objects $register -filter "is_register_clock == 0"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+if {[info exists ::env(CLOCK_LAG)] && $::env(CLOCK_LAG)} {
+  set lag_registers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(SETUP_MARGIN)] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    set register [get_cells -of_objects [get_property $path endpoint]]
+    if {![llength [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]]} continue
+    lappend lag_registers $register
+  }
+  # The shortest lag that meets the setup margin is taken, else the longest
+  # that keeps the hold margin. Hold is never traded below its margin.
+  foreach register $lag_registers {
+    set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
+    lassign [register_slacks $register] before before_hold
+    set best       {}
+    set best_setup $before
+    foreach buffer {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+      set inserted [insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
+        -buffer_name clock_lag -net_name clock_lag]
+      lassign [register_slacks $register] setup hold
+      remove_buffers [get_full_name $inserted]
+      if {$hold < $::env(HOLD_MARGIN) || $setup <= $best_setup} continue
+      set best       $buffer
+      set best_setup $setup
+      if {$setup >= $::env(SETUP_MARGIN)} break
+    }
+    if {[llength $best]} {
+      insert_buffer -buffer_cell $best -load_pins $clock_pin -buffer_name clock_lag -net_name clock_lag
+    }
+    puts "clock lag at [get_full_name $register]: [expr {[llength $best] ? $best : {none}}]\
+      [format %.1f $before] -> [format %.1f $best_setup]"
+  }
+}
+
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(DRC_REPORT)
+
+#==============================================================================
+# Flavor trims on the routed wires
+#==============================================================================
+# The edits above are judged on wires estimated before routing, and routing
+# moves a port path by a few ps either way. Each endpoint still short of
+# setup or hold on the extracted wires gets the flavors of its flop and of
+# the gate that drives its data pin alone that leave the smaller shortfall,
+# counting the flop's own outputs too. Flavors share a footprint and pins,
+# so no wire changes.
 proc pins_score {pins} {
   set score 1e9
   foreach pin $pins {
@@ -276,6 +433,13 @@ foreach name $trim_ends {
   # Output ports end paths too, with no flop or gate of their own to trim
   if {![llength [get_pins -quiet $name]]} continue
   puts "flavor trim at $name: [trim_flavors [get_pins $name]]"
+}
+
+#==============================================================================
+# Flavor trim along the worst setup paths, on the routed wires
+#==============================================================================
+if {[info exists ::env(PATH_TRIM)] && $::env(PATH_TRIM)} {
+  trim_paths $::env(HOLD_MARGIN) $::env(DONT_USE_CELLS) 0
 }
 
 #==============================================================================
