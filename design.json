@@ -102,7 +102,8 @@
       "+test=reset_axi +lane_cycles=2",
       "+test=reset_ref +lane_cycles=2",
       "+test=alarm +lane_cycles=2",
-      "+test=registers +lane_cycles=2"
+      "+test=registers +lane_cycles=2",
+      "+test=l1_returns +lane_cycles=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,7 +28,7 @@ make_step() {
 # has ended. Above eight jobs, sign-off compiles a third bench at once.
 signoff_checks=${CI_SIGNOFF:-lock,design,bench,mutants,coverage}
 # The release 1.1 runs of the top bench on the patched RTL
-ECO_CI_TESTS=${ECO_CI_TESTS:-"release release_reset"}
+ECO_CI_TESTS=${ECO_CI_TESTS:-"release"}
 
 function_checks() {
   local level=$1

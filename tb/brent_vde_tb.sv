@@ -233,9 +233,13 @@ module brent_vde_tb;
   int unsigned     expected_drops  = 0;
   int unsigned     expected_alarms = 0;
   bit              checks_enabled  = 0;
+  string           part            = "all";
+  string           variant         = "";
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("part=%s", part));
+    void'($value$plusargs("variant=%s", variant));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("lane_cycles=%d", lane_cycles));
     void'($value$plusargs("seed=%d", seed));
@@ -385,6 +389,7 @@ module brent_vde_tb;
     #(period_ns * 0.41);
     rst_n = 0;
     core_reset_asserted();
+    expected_drops = 0;
     wait_cycles(length);
     #(period_ns * 0.13);
     rst_n = 1;
@@ -1377,6 +1382,140 @@ module brent_vde_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // L1 returns
+  //----------------------------------------------------------------------------
+  // The case ends with LATE_TRIANGLES level-3 triangles, which are sent one at
+  // a time once the rate traffic has drained. +part=rate or +part=stale judges
+  // one part alone (the request spacing goes with the rate), and
+  // +variant=mixed takes levels 3 to 6 and a random, reordered L1 latency of
+  // 20 to 80 cycles.
+  localparam int LATE_TRIANGLES = 2;
+
+  task automatic burst_rate(bit assert_bound);
+    longint unsigned first;
+    longint unsigned last;
+    int unsigned     records;
+    real             rate;
+
+    all_lanes_window(first, last);
+    if (last <= first) begin
+      fail("no window in which all four lanes deliver");
+      return;
+    end
+    records = delivered_between(first + 1, last);
+    rate    = 1000.0 * records / (last - first);
+    $display("all four lanes deliver from cycle %0d to %0d: %0d records in %0d cycles, %0.1f per 1000 cycles",
+             first, last, records, last - first, rate);
+    for (int lane = 0; lane < 4; lane++) begin
+      int unsigned     lane_records_in;
+      longint unsigned longest_gap;
+      longint unsigned gap_end;
+      lane_in_window(lane, first, last, lane_records_in, longest_gap, gap_end);
+      $display("lane %0d: %0d records, longest gap %0d cycles, to cycle %0d", lane, lane_records_in, longest_gap,
+               gap_end);
+    end
+    $display("FIGURE burst_uverts_per_kcycle %0d", int'(rate));
+    if (assert_bound && int'(rate) < 2000) begin
+      fail($sformatf("rate %0.1f micro-vertices per 1000 cycles with all four lanes busy is below 2000", rate));
+    end
+  endtask
+
+  // Every lane is idle, so the triangle goes to lane 0, and its first line to
+  // that lane's next ring slot. The stray returns on that slot come in every
+  // cycle until its request shows and at the edge that takes it (ahead), or
+  // while the request waits with l1_req_ready low. Each must be dropped and
+  // counted, and the records must come from the line returned later.
+  task automatic stray_on_next_slot(int unsigned triangle, bit ahead);
+    string           name;
+    bit [7:0]        tag;
+    int unsigned     errors_before;
+    int unsigned     strays_before;
+    int unsigned     beats_before;
+    longint unsigned start;
+
+    name          = ahead ? "ahead of the request" : "while the request waits";
+    errors_before = error_count;
+    strays_before = u_l1.stray_returns;
+    if (ring_next_slot[0] < 0) begin
+      fail("lane 0 has fetched nothing, so its next slot is unknown");
+      return;
+    end
+    tag = {2'd0, 6'(ring_next_slot[0])};
+    u_l1.stray_tag = tag;
+
+    if (ahead) begin
+      beats_before     = u_out0.beats_received + u_out1.beats_received;
+      u_l1.stray_ahead = 1;
+      wait_cycles(16);
+      if (u_out0.beats_received + u_out1.beats_received != beats_before) begin
+        fail("an output beat left during stray returns with every lane idle");
+      end
+    end else begin
+      u_l1.stray_held = 3;
+    end
+
+    u_descriptors.send(triangle, 1);
+    start = cycle;
+    while (u_l1.stray_ahead || u_l1.stray_held > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no request for slot %02h in 2000 cycles", tag));
+        u_l1.stray_ahead = 0;
+        u_l1.stray_held  = 0;
+      end
+    end
+    wait_records(records_received + uverts_sent(triangle, 1), 4000);
+    wait_cycles(50);
+
+    expected_drops += u_l1.stray_returns - strays_before;
+    check_counters();
+    u_axi.read_check(REG_IRQ_STATUS, 32'h2, 32'h2, OKAY);
+    u_axi.write_check(REG_IRQ_STATUS, 32'h2, 4'b1111, OKAY);
+    u_axi.read_check(REG_IRQ_STATUS, 32'h0, 32'h2, OKAY);
+    $display("stray returns %s on slot %02h: %0d sent, %0d errors", name, tag, u_l1.stray_returns - strays_before,
+             error_count - errors_before);
+    if (error_count != errors_before) begin
+      fail($sformatf("stray returns %s on slot %02h: %0d errors", name, tag, error_count - errors_before));
+    end
+  endtask
+
+  task automatic test_l1_returns();
+    int unsigned traffic;
+
+    // The model presents a read at the edge after it falls due, so a setting
+    // of 299 gives 300 cycles from the request's transfer to the return's.
+    if (variant == "mixed") begin
+      u_l1.latency_min  = 19;
+      u_l1.latency_span = 60;
+    end else begin
+      u_l1.latency_min  = 299;
+      u_l1.latency_span = 0;
+      u_l1.reorder      = 0;
+    end
+    u_l1.check_spacing = part != "stale";
+    traffic = triangle_count - LATE_TRIANGLES;
+    u_descriptors.send(0, traffic);
+    wait_records(uverts_sent(0, traffic), 40000);
+    wait_cycles(200);
+    check_counters();
+    burst_rate(part != "stale");
+
+    u_l1.latency_min  = 20;
+    u_l1.latency_span = 20;
+    u_l1.reorder      = 1;
+    if (part != "rate") begin
+      stray_on_next_slot(traffic, 1);
+      stray_on_next_slot(traffic + 1, 0);
+    end else begin
+      u_descriptors.send(traffic, LATE_TRIANGLES);
+    end
+    wait_traffic_done(4000);
+    wait_cycles(200);
+    check_complete();
+    check_counters();
+  endtask
+
+  //----------------------------------------------------------------------------
   // Watchdog
   //----------------------------------------------------------------------------
   initial begin
@@ -1418,6 +1557,7 @@ module brent_vde_tb;
       "reset_ref":  case_name = "small";
       "alarm":      case_name = "level6";
       "registers":  case_name = "small";
+      "l1_returns": case_name = variant == "mixed" ? "burst_mixed" : "burst";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1441,6 +1581,7 @@ module brent_vde_tb;
         "reset_ref":  test_reset_ref();
         "alarm":      test_alarm();
         "registers":  test_registers();
+        "l1_returns": test_l1_returns();
         default: ;
       endcase
     end

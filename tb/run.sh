@@ -24,7 +24,7 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(entry)' "$design")
 else
   entries=()
-  for test in workload level6 small special latency reset_core reset_axi reset_ref alarm registers; do
+  for test in workload level6 small special latency reset_core reset_axi reset_ref alarm registers l1_returns; do
     entries+=("+test=$test")
   done
 fi

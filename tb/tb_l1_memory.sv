@@ -24,6 +24,7 @@ module tb_l1_memory (
   int unsigned request_ready_pct = 100;
   int unsigned return_valid_pct  = 100;
   bit          reorder           = 1;
+  bit          check_spacing     = 1;
 
   //----------------------------------------------------------------------------
   // Memory image and outstanding reads
@@ -47,6 +48,12 @@ module tb_l1_memory (
   bit          stray_request = 0;
   bit [7:0]    stray_tag     = 0;
 
+  // Stray returns on stray_tag in every cycle until its request shows on the
+  // port (stray_ahead), or while that request waits with l1_req_ready held
+  // low (stray_held, the number still to send)
+  bit          stray_ahead   = 0;
+  int unsigned stray_held    = 0;
+
   function automatic void load_line(bit [33:0] address, bit [511:0] data);
     image[address[33:6]] = data;
   endfunction
@@ -64,9 +71,14 @@ module tb_l1_memory (
   //----------------------------------------------------------------------------
   read_t       presented;
   bit          presenting_stray = 0;
+  bit          presenting_held  = 0;
   logic [33:0] request_addr_seen;
   logic [7:0]  request_tag_seen;
   logic        request_stalled;
+  bit          ready_was_low    = 0;
+  bit          run_after_wait   = 0;
+  int unsigned taken_run        = 0;
+  int unsigned spacing_breaches = 0;
 
   // Every read open when rst_n falls is dropped at once. Requests keep being
   // taken while rst_n is low, as the interface allows, and are never served.
@@ -106,6 +118,28 @@ module tb_l1_memory (
       request_stalled   <= l1_req_valid && !l1_req_ready;
       request_addr_seen <= l1_req_addr;
       request_tag_seen  <= l1_req_tag;
+
+      // Request spacing: two cycles apart while l1_req_ready stays high, and
+      // at most three in consecutive cycles after it was low. Only the first
+      // breach is reported, since a design that breaks the rule breaks it often.
+      if (l1_req_valid && l1_req_ready) begin
+        taken_run++;
+        if (taken_run == 1) begin
+          run_after_wait = ready_was_low;
+        end else if (check_spacing && (!run_after_wait || taken_run > 3)) begin
+          spacing_breaches++;
+          if (spacing_breaches == 1 && run_after_wait) begin
+            fail($sformatf("l1_req taken in %0d consecutive cycles after l1_req_ready was low (tag %02h)",
+                           taken_run, l1_req_tag));
+          end else if (spacing_breaches == 1) begin
+            fail($sformatf("l1_req taken in consecutive cycles while l1_req_ready stayed high (tag %02h)",
+                           l1_req_tag));
+          end
+        end
+      end else begin
+        taken_run = 0;
+      end
+      ready_was_low = !l1_req_ready;
 
       // Accept a request
       if (l1_req_valid && l1_req_ready) begin
@@ -154,8 +188,21 @@ module tb_l1_memory (
             end
           end
         end
-        if (stray_request && !(l1_req_valid && l1_req_tag == stray_tag)
-            && !tag_outstanding[stray_tag]) begin
+        if (stray_ahead && l1_req_valid && l1_req_tag == stray_tag) begin
+          stray_ahead = 0;
+        end
+        presenting_held = 0;
+        if (stray_ahead || (stray_held > 0 && l1_req_valid && !l1_req_ready && l1_req_tag == stray_tag)) begin
+          if (!stray_ahead) begin
+            stray_held--;
+            presenting_held = 1;
+          end
+          presenting_stray <= 1;
+          l1_rsp_valid     <= 1;
+          l1_rsp_tag       <= stray_tag;
+          l1_rsp_data      <= {16{$urandom()}};
+        end else if (stray_request && !(l1_req_valid && l1_req_tag == stray_tag)
+                     && !tag_outstanding[stray_tag]) begin
           stray_request    = 0;
           presenting_stray <= 1;
           l1_rsp_valid     <= 1;
@@ -174,7 +221,8 @@ module tb_l1_memory (
         end
       end
 
-      l1_req_ready <= chance(request_ready_pct);
+      // A request that stray returns are aimed at waits until they are taken
+      l1_req_ready <= (stray_held > 0 || presenting_held) ? 1'b0 : chance(request_ready_pct);
     end
   end
 

@@ -46,8 +46,9 @@ package tb_scoreboard_pkg;
   int unsigned triangles_since_release = 0;
   int unsigned lane_records [4]        = '{0, 0, 0, 0};
 
-  // Delivery cycle of every record, in arrival order
+  // Delivery cycle and lane (-1 when not known) of every record, in arrival order
   longint unsigned delivery_cycle [$];
+  int              delivery_lane  [$];
 
   // Cycle at which each L1 line (by line address) was last returned
   longint unsigned line_return_cycle [bit [27:0]];
@@ -191,6 +192,7 @@ package tb_scoreboard_pkg;
     end
     records_since_release++;
     delivery_cycle.push_back(cycle);
+    delivery_lane.push_back(triangle_ring[id]);
     if (index + 1 == triangle_uverts[id]) begin
       triangles_completed++;
       triangles_since_release++;
@@ -289,6 +291,55 @@ package tb_scoreboard_pkg;
       return 0;
     end
     return int'(1000.0 * real'(last - first) / real'(delivery_cycle[last] - delivery_cycle[first]));
+  endfunction
+
+  // Window in which every lane delivers, from the last lane's first record to
+  // the first lane's last record
+  function automatic void all_lanes_window(output longint unsigned first, output longint unsigned last);
+    longint unsigned lane_first [4];
+    longint unsigned lane_last  [4];
+    bit              seen       [4];
+    foreach (delivery_cycle[n]) begin
+      if (delivery_lane[n] >= 0) begin
+        if (!seen[delivery_lane[n]]) begin
+          lane_first[delivery_lane[n]] = delivery_cycle[n];
+        end
+        seen[delivery_lane[n]]      = 1;
+        lane_last[delivery_lane[n]] = delivery_cycle[n];
+      end
+    end
+    first = 0;
+    last  = 64'hFFFF_FFFF_FFFF_FFFF;
+    foreach (seen[lane]) begin
+      if (!seen[lane]) begin
+        last = 0;
+      end else begin
+        first = lane_first[lane] > first ? lane_first[lane] : first;
+        last  = lane_last[lane] < last ? lane_last[lane] : last;
+      end
+    end
+  endfunction
+
+  // Records of one lane in the cycle range (first, last], and the longest gap
+  // between two of them with the cycle that ends it
+  function automatic void lane_in_window(int lane, longint unsigned first, longint unsigned last,
+                                         output int unsigned records, output longint unsigned longest_gap,
+                                         output longint unsigned gap_end);
+    longint unsigned previous;
+    records     = 0;
+    longest_gap = 0;
+    gap_end     = 0;
+    previous    = first;
+    foreach (delivery_cycle[n]) begin
+      if (delivery_lane[n] == lane && delivery_cycle[n] > first && delivery_cycle[n] <= last) begin
+        records++;
+        if (delivery_cycle[n] - previous > longest_gap) begin
+          longest_gap = delivery_cycle[n] - previous;
+          gap_end     = delivery_cycle[n];
+        end
+        previous = delivery_cycle[n];
+      end
+    end
   endfunction
 
   // Records delivered in the cycle range [first, last]
