@@ -217,8 +217,15 @@ def main():
     args = parser.parse_args()
 
     logic = nl.Logic(args.netlist, args.lib, sparse=[(r"axi_(aw|ar)addr\[([4-9]|1[01])\]", 3)])
+    # A second draw with dense address bits. The sparse draw hits the word
+    # decodes, but it rarely sets several high address bits at once, so a
+    # net that adds such a term to a function agreed with it there (the AXI
+    # reset against an AO21 of it with a HOLD_OFF write, on the spares base of
+    # the mended setup partition). A source must agree in both draws.
+    dense = nl.Logic(args.netlist, args.lib, seed=2)
     places = read_places(args.def_path)
     wanted = functions(logic)
+    wanted_dense = functions(dense)
     problems = []
 
     #---- Existing nets by function
@@ -250,11 +257,35 @@ def main():
         driver = logic.drivers.get(net)
         return driver is not None and re.match(r"(BUF|INV|HB)", driver[0].master) is not None
 
-    def nets_with(signature):
-        """Nets that carry a function. Where some are driven by buffers or
-        inverters, only those: a leaf of a buffer tree rather than its root
-        or a gate that merely agrees on the patterns."""
-        nets = [n for n in candidates.get(signature, []) if usable(n)]
+    def tree_root(net):
+        """The net at which a chain of buffers and inverters begins."""
+        for _ in range(64):
+            driver = logic.drivers.get(net)
+            if driver is None or not re.match(r"(BUF|INV|HB)", driver[0].master):
+                return net
+            net = driver[0].pins["A"][0]
+        return net
+
+    def state_rooted(net):
+        """A port's, register's or block's own net, or a buffer tree of it."""
+        root = tree_root(net)
+        driver = logic.drivers.get(root)
+        if driver is None:
+            return root in logic.ports
+        cell = logic.cells.get(driver[0].master)
+        return cell is None or cell.sequential
+
+    def nets_with(name, signature):
+        """Nets that carry a function in both draws. A function of a state
+        alone is taken from that state's own buffer tree, since a gate can
+        agree with it on every pattern and still differ (the AXI reset and
+        an AO21 that adds a HOLD_OFF write to it). Where some are driven by
+        buffers or inverters, only those: a leaf of a buffer tree rather
+        than its root."""
+        nets = [n for n in candidates.get(signature, [])
+                if usable(n) and dense.value.get(n) == wanted_dense[name]]
+        rooted = [n for n in nets if state_rooted(n)]
+        nets = rooted or nets
         leaves = [n for n in nets if tree_driven(n)]
         return leaves or nets
 
@@ -263,7 +294,7 @@ def main():
 
     sources = {}
     for name, signature in wanted.items():
-        nets = [irq_old] if name == "irq_d_old" else [rdata_old] if name == "rdata_d_old" else nets_with(signature)
+        nets = [irq_old] if name == "irq_d_old" else [rdata_old] if name == "rdata_d_old" else nets_with(name, signature)
         if not nets:
             problems.append(f"no existing net carries {name}")
         sources[name] = nets
