@@ -337,9 +337,8 @@ below.
      - RELEASE is set by any fall of ``hold`` as sampled by a ``clk_axi``
        register that only ``axi_rst_n`` resets, a core reset included, and an
        ALARM event clears it.
-     - ``test=release`` (two alarms one hold-off apart) and
-       ``test=release_reset`` (``rst_n`` alone during a hold-off) on the
-       patched RTL (``make eco-bench``)
+     - ``test=release`` (two alarms one hold-off apart, and ``rst_n`` alone
+       during a hold-off) on the patched RTL (``make eco-bench``)
    * - 27
      - The planned frozen table kept no wires or clock sinks, the usual ECO
        round removes fill and runs detailed placement, which a metal-only
@@ -379,8 +378,8 @@ below.
        after one at which it was high, the ALARM event as the trigger, the
        edges after ``rst_n`` and the reserved bits, with a row for each
        collision where requests meet.
-     - the exact-edge checks of ``test=release`` and ``test=release_reset``
-       and their reference model, on the patched RTL
+     - the exact-edge checks of ``test=release`` and its reference model, on
+       the patched RTL
    * - 30
      - RELEASE is a sampled level, the first IRQ_STATUS source that
        ``clk_axi`` can miss: with ``hold`` low for one ``clk`` cycle the bit

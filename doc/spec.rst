@@ -1101,9 +1101,12 @@ top's routed database into ``build/brent_vde_eco``.
    registers. The map finds the nets that carry each function by
    random-pattern simulation of the flat netlist (4,096 patterns, with
    the upper address bits held low in most of them so that the word
-   decodes are seen). Where several nets carry it, the map prefers a leaf
-   of a buffer tree over a tree's root, a gate, a port's net or a block's
-   pin. Each flop takes the spare flop on the register file's clock nearest
+   decodes are seen). A net must also carry it in a second draw of 4,096
+   patterns with every address bit at even odds, and a function of one
+   register or port alone is taken from that register's or port's own
+   buffer tree, since a gate can agree with it on every pattern and still
+   differ. Where several nets carry it, the map prefers a leaf of a buffer
+   tree over a tree's root, a gate, a port's net or a block's pin. Each flop takes the spare flop on the register file's clock nearest
    the registers that it joins. Each gate takes the nearest free spare of
    its kind to the flops and gates that it connects, so that the new logic
    stays together and existing nets are brought to it. The spare flops are
@@ -1131,9 +1134,9 @@ top's routed database into ``build/brent_vde_eco``.
 
 The release 1.1 interrupt took 3 ``clk_axi`` spare flops and 20 gates (8
 inverters, 5 NOR2, 1 NAND2, 4 AOI22 and 2 OAI22, against the hand mapping's
-estimate of 23 gates in section 11.6) from groups 06, 07 and 10 beside the
-register file. It changed 41 nets: 20 new ones, 13 existing nets that gained
-or lost a load, the 3 scan nets of the used flops and 5 tie nets of the
+estimate of 23 gates in section 11.6) from groups 06, 10 and 12 beside the
+register file. It changed 41 nets: 20 new ones, the existing nets that gained
+or lost a load, the 3 scan nets of the used flops and the tie nets of the
 three groups. ``hold`` passes at most
 three gates to the RELEASE register, because ``hold`` comes from the ``clk``
 side with one ``clk`` cycle to reach it. A first mapping placed
@@ -1208,6 +1211,19 @@ ports through a port buffer in strip G. Their budget is the top's (286 ps and
 about 10 um of wire. Every minimum external delay is 0. The partitions' own
 electrical limits are a 180 ps transition and a fanout of 32.
 
+The setup partition's port paths have the least room. Its registers on
+ungated branches of the tree reach SS up to 37 ps before the mean arrival,
+which is mostly that of gated registers, and the pin reset reaches
+``desc_ready`` 190 um away. After the repair rounds on the routed database,
+two steps of the route repair are switched on for ``vde_setup`` alone
+(``REPAIR_PATH_TRIM`` and ``REPAIR_CLOCK_LAG``). Every gate and launching
+register on a path still short of setup takes the threshold-voltage flavor
+(and, before the last route, the size) that leaves the least shortfall at
+SS and FF, with hold held to its 5 ps margin. A register that takes a port
+input and is still short of setup gets a buffer in front of its clock pin,
+the shortest that meets the setup margin, and none that takes hold below
+its margin.
+
 The ``hold`` input is the one exception to the register rule. It reaches the
 lane's issue register through a few gates, and the top drives it one OR gate
 after its registers. It is budgeted like the other ports, so the lane's 25%
@@ -1242,11 +1258,17 @@ Run                 Purpose
 ``test=reset_ref``  ``ref_rst_n`` alone during sensor-register traffic
 ``test=alarm``      alarm pulses of 100 ps at several phases, and a long alarm
 ``test=registers``  register map, reset values, strobes, W1C and SLVERR
+``test=l1_returns`` levels 4 and 5 with an L1 that returns in request order
+                    exactly 300 cycles after each request, judged against
+                    2,000 per 1,000 cycles; then stale returns on a lane's
+                    next slot ahead of its request and while the request waits
 =================== =========================================================
 
 The workload run prints ``FIGURE uverts_per_kcycle N``, the micro-vertices
 delivered per 1,000 cycles over its steady window, and its activity gives the
-power figure. Every reset run makes an access in the first cycle after the
+power figure. The l1_returns run prints ``FIGURE burst_uverts_per_kcycle N``
+over the window in which all four lanes deliver. Its L1 model also holds the
+port to the request spacing of the Brent-VDE Interface, section 3.3. Every reset run makes an access in the first cycle after the
 reset ends.
 
 14.2 Sign-off configuration
