@@ -50,6 +50,9 @@ r27    all levels, make handoff     hand-off    +0.03 port   0          -1.91 po
 r28    brent_vde, 1.1 base, spares  sign-off    +8.9         0          +8.4 (FF)    n/a         0           566 spares
 r29    brent_vde, 1.1 base, full    sign-off    +8.9         0          +8.4 (FF)    n/a         0           OPEN, goals
 r30    brent_vde_eco, 1.1 ECO       sign-off    +8.4         0          +8.4 (FF)    n/a         not ended   41 nets routed
+r31    vde_setup, mended fetch      repair      -18.5        -638.5     +4.8 (FF)    converges   0           release 1.0 flow
+r31    vde_setup, path trim, lag    sign-off    +0.36        0          +1.6 (FF)    n/a         0           slack only
+r31    brent_vde_eco, map sources   equiv       n/a          n/a        n/a          n/a         0           41 nets, EQUIVALENT
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)   n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8        -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1        -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells
