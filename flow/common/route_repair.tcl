@@ -321,7 +321,25 @@ if {[info exists ::env(CLOCK_LAG)] && $::env(CLOCK_LAG)} {
     lappend lag_registers $register
   }
   # The shortest lag that meets the setup margin is taken, else the longest
-  # that keeps the hold margin. Hold is never traded below its margin.
+  # that keeps the hold margin. Hold is never traded below its margin, and a
+  # port register's clock stays within four fifths of sign-off's port skew
+  # bound (5% of the period) of the mean arrival at every corner.
+  # Latencies and means as the port budgets take them (the SDC's helper):
+  # midway between early and late, for each corner.
+  set lag_bound [expr {0.8 * 0.05 * [sta::time_sta_ui [[get_clocks clk] period]]}]
+  set lag_means [dict map {corner pins} [::clock_arrival::sinks clk] {::clock_arrival::mean $pins}]
+  puts [format "clock lag bound %.1f, means %s" $lag_bound $lag_means]
+  proc lag_offset {pin means} {
+    set offset -1e9
+    dict for {corner mean} $means {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first "(clk ^) r " $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + 10}] end] %f:%f early late] == 2} {
+        set offset [expr {max($offset, ($early + $late) / 2 - $mean)}]
+      }
+    }
+    return $offset
+  }
   foreach register $lag_registers {
     set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
     lassign [register_slacks $register] before before_hold
@@ -331,8 +349,13 @@ if {[info exists ::env(CLOCK_LAG)] && $::env(CLOCK_LAG)} {
       set inserted [insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
         -buffer_name clock_lag -net_name clock_lag]
       lassign [register_slacks $register] setup hold
+      set late [lag_offset $clock_pin $lag_means]
       remove_buffers [get_full_name $inserted]
-      if {$hold < $::env(HOLD_MARGIN) || $setup <= $best_setup} continue
+      puts [format "  %s %s: setup %.1f hold %.1f clock %+.1f" [get_full_name $register] $buffer \
+        $setup $hold $late]
+      if {$late > $lag_bound} continue
+      # Hold is judged to the 0.1 ps that the reports give
+      if {$hold < $::env(HOLD_MARGIN) - 0.05 || $setup <= $best_setup} continue
       set best       $buffer
       set best_setup $setup
       if {$setup >= $::env(SETUP_MARGIN)} break

@@ -18,3 +18,12 @@ set east      [expr {double([$core xMax]) / $dbu}]
 port_register_region east_ports \
   {feed* credit*_valid sched_* stale_drop} \
   [list [list [expr {$east - 6.0}] [expr {$channel_c - 30.0}] $east [expr {$channel_c + 30.0}]]]
+
+# desc_ready also takes the pin reset from the east edge at channel C, and
+# its quarter of the period left no room for the wire to the queue's north
+# end, where the placer drew it. It is held beside its own pin, 50 um
+# nearer, since its output path has time to spare.
+set ready_box [[$block findBTerm desc_ready] getBBox]
+set ready_y   [expr {([$ready_box yMin] + [$ready_box yMax]) / 2.0 / $dbu}]
+port_register_region west_ready {desc_ready} \
+  [list [list 0.0 [expr {$ready_y - 5.0}] 6.0 [expr {$ready_y + 5.0}]]]
