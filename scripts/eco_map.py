@@ -84,6 +84,23 @@ GATES = [
                              "B1": "@read_done", "B2": "n_words_n"},         "n_rdata_d"),
 ]
 
+# Where synthesis left the word decodes only in complement, the read bit is
+# formed from them and the flops' QN: an OAI22 gives the selected bit
+# directly, and an inverter gives its complement to the OAI22 in front of
+# rdata_q[2]. The inverter of the status QN is then not needed.
+GATES_WORDS_N = [gate for gate in GATES if gate[0] not in ("g_status", "g_words")]
+GATES_WORDS_N[GATES_WORDS_N.index(next(g for g in GATES_WORDS_N if g[0] == "g_rdata_n")):0] = [
+    ("g_words",    "oai22", {"A1": "@read_word2_n", "A2": "n_status_qn",
+                             "B1": "@read_word3_n", "B2": "n_enable_qn"},    "n_words"),
+    ("g_words_n",  "inv",   {"A": "n_words"},                                 "n_words_n"),
+]
+
+
+def uses(gates):
+    """The existing functions that a set of gates reads."""
+    return {source[1:] for gate in gates for source in gate[2].values() if source.startswith("@")}
+
+
 # Gates on an existing register's D path go beside that register, so that
 # the register's old paths gain no long wire (flat timing in run r30: the
 # AXI read path into rdata_q[2] missed setup by 12.4 ps with these gates
@@ -170,6 +187,8 @@ def functions(logic):
         "irq_d_old": rst & ((status[0] & enable[0]) | (status[1] & enable[1])),
         "read_word2": word(logic, "axi_araddr", 2),
         "read_word3": word(logic, "axi_araddr", 3),
+        "read_word2_n": MASK ^ word(logic, "axi_araddr", 2),
+        "read_word3_n": MASK ^ word(logic, "axi_araddr", 3),
         "read_done": read_done,
     }
 
@@ -295,9 +314,14 @@ def main():
     sources = {}
     for name, signature in wanted.items():
         nets = [irq_old] if name == "irq_d_old" else [rdata_old] if name == "rdata_d_old" else nets_with(name, signature)
-        if not nets:
-            problems.append(f"no existing net carries {name}")
         sources[name] = nets
+    gates = GATES
+    if not all(sources[name] for name in uses(GATES)) and all(sources[name] for name in uses(GATES_WORDS_N)):
+        gates = GATES_WORDS_N
+        print("eco_map: the word decodes stand in complement only; the read bit uses them so")
+    for name in sorted(uses(gates)):
+        if not sources[name]:
+            problems.append(f"no existing net carries {name}")
 
     if problems:
         for problem in problems:
@@ -368,7 +392,7 @@ def main():
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)), len(points)
 
     gate_spare = {}
-    remaining = list(GATES)
+    remaining = list(gates)
     while remaining:
         remaining.sort(key=lambda g: -anchor(g)[1])
         gate = remaining.pop(0)
@@ -398,7 +422,7 @@ def main():
 
     #---- Existing net for each input: the nearest of those that carry it
     connections = []   # (instance, pin, net, how)
-    for gate in GATES:
+    for gate in gates:
         name, kind, inputs, output = gate
         spare = gate_spare[name]
         for pin, source in inputs.items():
@@ -448,7 +472,7 @@ def main():
         for key, spare in assignment.items():
             out.write(f"  {FLOPS[key]:40s} <- {spare[0]} at ({spare[1]:.2f}, {spare[2]:.2f})\n")
         out.write("\nGates\n")
-        for gate in GATES:
+        for gate in gates:
             spare = gate_spare[gate[0]]
             out.write(f"  {gate[0]:12s} {gate[1]:6s} <- {spare[0]} at ({spare[1]:.2f}, {spare[2]:.2f})\n")
         out.write("\nConnections\n")
