@@ -49,9 +49,32 @@ signoff/vde_setup.toml --only slack``)::
 
 The third row lent 15 registers up to an RVT buffer of clock lag and took
 their hold at FF to -2.7 ps at sign-off, so the lag now keeps the 5 ps hold
-margin. The last row is the kept layout: lags on ``desc_ready`` and
-``l1_req_valid``, and 545 flavor or size changes. The top on it met setup
-at +6.5 ps and hold at +6.2 ps (FF) in the flow.
+margin. The fourth row (commit ``c37e74b``) then had a whole sign-off run
+(``signoff run signoff/vde_setup.toml --record -j 6``): every timing,
+layout and function check passed, but clocks failed. The lag on
+``desc_ready`` (an RVT buffer) put that port register 44.6 ps after the
+mean arrival at SS, against the bound of 5% of the period (35.7 ps)::
+
+    fail port_skew/func/SS/clk: 0.044649 ns (at most 0.0357),
+         u_desc_queue.desc_ready$_SDFF_PP0_/CLK at 0.2656, mean 0.2209
+
+Two changes followed (commit ``017de1a``). ``desc_ready`` is held beside
+its own pin on the west edge, 50 um nearer the reset pin than where the
+placer had drawn it, since its output path has time to spare. The lag
+measures a register's latency and the mean as the port budgets take them
+(midway between early and late, at each corner) and keeps the register
+within four fifths of the bound. Three registers took a lag (``desc_ready``
+and ``l1_req_valid`` an LVT buffer, ``stale_drop`` an SLVT one)::
+
+    =========================================  ==============  ==============  ==============
+    Layout                                     Flow SS setup   Sign-off setup  Sign-off hold
+    =========================================  ==============  ==============  ==============
+    desc_ready at its pin, lag within bound    +1.7 ps         +1.78 ps        +4.62 ps (FF)
+    =========================================  ==============  ==============  ==============
+
+``signoff run signoff/vde_setup.toml --only slack,clocks`` passed both
+(36 of 36 and 10 of 10 items). The top on this partition's views met setup
+at +1.1 ps and hold at +8.6 ps (FF) in the flow.
 
 3. The ECO on the new top
 =========================
@@ -66,7 +89,7 @@ the differing point. The bench runs on the ECO netlist (release and
 registers) had passed. The map now takes a source only where a second draw
 with dense address bits agrees too, and a function of one register or port
 only from that register's or port's own buffer tree (commit ``f0ea363``).
-Then::
+On the top of the first repaired setup layout it then gave::
 
     eco:       41 nets changed, 21 wires removed, 3 flops renamed
     map:       20 gates and 3 flops from groups 06, 10 and 12
@@ -74,6 +97,23 @@ Then::
     eco-wires: 22877 nets in the base; 41 of the ECO's 41 nets differ, as allowed; 0 other nets differ
     eco-paths: worst setup into the new registers +100.6 ps (SS), worst hold +25.2 ps (FF)
     eco-case:  all 6 broken cases fail as expected
+
+On the top of the final setup layout no net carried the IRQ_STATUS or
+IRQ_ENABLE word decode, only their complements, and the map stopped. It now
+forms the read bit from the complemented decodes with an OAI22 and an
+inverter, and drops the status inverter (commit ``7dbe279``)::
+
+    eco:       45 nets changed, 25 wires removed, 3 flops renamed
+    map:       20 gates and 3 flops from groups 05, 07 and 11
+    eco-equiv: EQUIVALENT
+    eco-wires: 22693 nets in the base; 45 of the ECO's 45 nets differ, as allowed; 0 other nets differ
+    eco-paths: setup into irq_q -34.1 ps from u_reset.axi_q, into irq_enable_q[2] -19.8 ps
+               from axi_awaddr[7] (SS); worst hold +21.8 ps (FF)
+
+This ECO layout is not closed: the spares of groups 05, 07 and 11 lie
+farther from the reset's buffer tree and the write decode than those that
+the earlier maps used, and the map does not yet weigh the paths that it
+makes.
 
 4. What was not run here
 ========================

@@ -16,8 +16,8 @@ brent_vde,setup_slack_ns,0.003034
 brent_vde,synth_cells,10406
 brent_vde,timed_endpoints,21010
 brent_vde,wire_length_um,308059
-vde_lane,bench_alarm_latency_bound,101
-vde_lane,bench_cycles,13355
+vde_lane,bench_alarm_latency_bound,92
+vde_lane,bench_cycles,13145
 vde_lane,bench_setup_bound_rate,755
 vde_lane,bench_uverts_per_kcycle,2000
 vde_lane,cell_area_um2,14605.7
@@ -32,19 +32,19 @@ vde_lane,setup_slack_ns,0.000742
 vde_lane,synth_cells,74389
 vde_lane,timed_endpoints,96284
 vde_lane,wire_length_um,381512
-vde_setup,bench_alarm_latency_bound,101
-vde_setup,bench_cycles,13355
+vde_setup,bench_alarm_latency_bound,92
+vde_setup,bench_cycles,13145
 vde_setup,bench_setup_bound_rate,755
 vde_setup,bench_uverts_per_kcycle,2000
-vde_setup,cell_area_um2,6808.29
+vde_setup,cell_area_um2,6868.36
 vde_setup,core_area_um2,23654.6
 vde_setup,die_area_um2,23661.3
 vde_setup,excepted_endpoints,0
 vde_setup,exceptions,2
-vde_setup,hold_slack_ns,0.004809
+vde_setup,hold_slack_ns,0.001618
 vde_setup,period_ns,0.714
-vde_setup,power_mw,74.6828
-vde_setup,setup_slack_ns,0.005887
-vde_setup,synth_cells,28906
-vde_setup,timed_endpoints,43126
-vde_setup,wire_length_um,571625
+vde_setup,power_mw,75.2386
+vde_setup,setup_slack_ns,0.00036
+vde_setup,synth_cells,28954
+vde_setup,timed_endpoints,43166
+vde_setup,wire_length_um,555403
