@@ -1132,12 +1132,16 @@ top's routed database into ``build/brent_vde_eco``.
    takes the ECO top with ``TOP_BUILD=build/brent_vde_eco`` and
    ``TOP_RTL=build/eco/source/rtl``.
 
-The release 1.1 interrupt took 3 ``clk_axi`` spare flops and 20 gates (8
-inverters, 5 NOR2, 1 NAND2, 4 AOI22 and 2 OAI22, against the hand mapping's
-estimate of 23 gates in section 11.6) from groups 06, 10 and 12 beside the
-register file. It changed 41 nets: 20 new ones, the existing nets that gained
-or lost a load, the 3 scan nets of the used flops and the tie nets of the
-three groups. ``hold`` passes at most
+The release 1.1 interrupt takes 3 ``clk_axi`` spare flops and 20 gates
+(against the hand mapping's estimate of 23 gates in section 11.6) from the
+groups beside the register file. Where synthesis leaves the IRQ_STATUS and
+IRQ_ENABLE word decodes only in complement, the read bit is formed from
+them with an OAI22 and an inverter in place of the AOI22 and the status
+inverter. On the present base the map takes groups 05, 07 and 11 and
+changes 45 nets: 20 new ones, the existing nets that gained or lost a load,
+the 3 scan nets of the used flops and the tie nets of the three groups. The
+map does not yet weigh the paths that it makes, and on this base the paths
+into ``irq_q`` and ``irq_enable_q[2]`` miss setup (run r31). ``hold`` passes at most
 three gates to the RELEASE register, because ``hold`` comes from the ``clk``
 side with one ``clk`` cycle to reach it. A first mapping placed
 two gates in a group 53 um away, put five gates in the ``hold`` path, and
@@ -1221,8 +1225,11 @@ register on a path still short of setup takes the threshold-voltage flavor
 (and, before the last route, the size) that leaves the least shortfall at
 SS and FF, with hold held to its 5 ps margin. A register that takes a port
 input and is still short of setup gets a buffer in front of its clock pin,
-the shortest that meets the setup margin, and none that takes hold below
-its margin.
+the shortest that meets the setup margin, none that takes hold below its
+margin, and none that takes the register's latency more than four fifths
+of the port skew bound (5% of the period) past the mean. ``desc_ready``
+is held beside its own pin on the west edge, because it also takes the pin
+reset from the east edge and its output path has time to spare.
 
 The ``hold`` input is the one exception to the register rule. It reaches the
 lane's issue register through a few gates, and the top drives it one OR gate
