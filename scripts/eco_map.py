@@ -409,6 +409,51 @@ def main():
             if source.startswith("n_"):
                 net_place.setdefault(source, []).append(best[1:3])
 
+    #---- Refinement
+    # The first pass takes spares greedily, so chained gates can alternate
+    # between two groups. Each gate then moves to the free spare of its kind
+    # that most shortens the nets it touches (half perimeter of the new nets,
+    # and the way to the nearest pin of each existing input), until no move
+    # gains.
+    def manhattan(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    source_points = {name: [p for net in nets for p in pin_places(net)] for name, nets in sources.items()}
+
+    def terminals(net, skip):
+        points = [assignment[key][1:3] for key, (d, qn) in FLOP_PINS.items() if net in (d, qn)]
+        points += [places[flop][:2] for flop, _, new_net in REDIRECT if net == new_net]
+        for other in gates:
+            if other[0] != skip and (other[3] == net or net in other[2].values()):
+                points.append(gate_spare[other[0]][1:3])
+        return points
+
+    def cost(gate, spot):
+        total = 0.0
+        for net in [gate[3]] + [v for v in gate[2].values() if v.startswith("n_")]:
+            points = terminals(net, gate[0]) + [spot]
+            total += max(p[0] for p in points) - min(p[0] for p in points)
+            total += max(p[1] for p in points) - min(p[1] for p in points)
+        for source in gate[2].values():
+            if source.startswith("@"):
+                total += min((manhattan(p, spot) for p in source_points[source[1:]]), default=0.0)
+        return total
+
+    for _ in range(8):
+        moved = 0
+        for gate in gates:
+            current = gate_spare[gate[0]]
+            pool = [s for kind in KINDS[gate[1]] for s in spares.get(kind, [])
+                    if s[0] not in used or s[0] == current[0]]
+            best = min(pool, key=lambda s: (cost(gate, s[1:3]), s[0]))
+            if best[0] != current[0] and cost(gate, best[1:3]) < cost(gate, current[1:3]) - 0.01:
+                used.discard(current[0])
+                used.add(best[0])
+                gate_spare[gate[0]] = best
+                moved += 1
+        if not moved:
+            break
+
     #---- A spare flop's QN keeps its scan net, which the new gates join
     existing_used = {}
     qn_nets = {}

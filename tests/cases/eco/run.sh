@@ -79,9 +79,9 @@ else
 fi
 
 #---- 5. The proof fails when the map reads word 3 for word 2
-# The read-data gate takes the decode of IRQ_STATUS on A1 and of IRQ_ENABLE on
-# B1. Swapping them in the ECO netlist must make it differ from the patched RTL.
-gate=$(awk '/g_words/ {print $4}' "$eco/eco_map.txt")
+# The read-data gate takes the decode of IRQ_STATUS (or its complement) on A1
+# and that of IRQ_ENABLE on B1. Swapping them in the ECO netlist must make it differ from the patched RTL.
+gate=$(awk '$1 == "g_words" {print $4}' "$eco/eco_map.txt")
 word2=$(awk -v g="$gate/A1" '$1 == g {print $3}' "$eco/eco_map.txt")
 word3=$(awk -v g="$gate/B1" '$1 == g {print $3}' "$eco/eco_map.txt")
 if [ -z "$gate" ] || [ -z "$word2" ] || [ -z "$word3" ]; then
