@@ -1137,11 +1137,11 @@ The release 1.1 interrupt takes 3 ``clk_axi`` spare flops and 20 gates
 groups beside the register file. Where synthesis leaves the IRQ_STATUS and
 IRQ_ENABLE word decodes only in complement, the read bit is formed from
 them with an OAI22 and an inverter in place of the AOI22 and the status
-inverter. On the present base the map takes groups 05, 07 and 11 and
-changes 45 nets: 20 new ones, the existing nets that gained or lost a load,
-the 3 scan nets of the used flops and the tie nets of the three groups. The
-map does not yet weigh the paths that it makes, and on this base the paths
-into ``irq_q`` and ``irq_enable_q[2]`` miss setup (run r31). ``hold`` passes at most
+inverter. After the first greedy pass each gate moves to the free spare of its kind
+that most shortens its nets, so that chained gates stay in one group. On
+the present base the map takes groups 05, 07 and 11 and changes 45 nets:
+20 new ones, the existing nets that gained or lost a load, the 3 scan nets
+of the used flops and the tie nets of the three groups (run r31). ``hold`` passes at most
 three gates to the RELEASE register, because ``hold`` comes from the ``clk``
 side with one ``clk`` cycle to reach it. A first mapping placed
 two gates in a group 53 um away, put five gates in the ``hold`` path, and

@@ -110,10 +110,17 @@ inverter, and drops the status inverter (commit ``7dbe279``)::
     eco-paths: setup into irq_q -34.1 ps from u_reset.axi_q, into irq_enable_q[2] -19.8 ps
                from axi_awaddr[7] (SS); worst hold +21.8 ps (FF)
 
-This ECO layout is not closed: the spares of groups 05, 07 and 11 lie
-farther from the reset's buffer tree and the write decode than those that
-the earlier maps used, and the map does not yet weigh the paths that it
-makes.
+The greedy first pass had split chained gates between groups 05 and 07,
+45 um apart (the pair in front of ``irq_q``, and the IRQ_ENABLE load). The
+map now moves each gate to the free spare of its kind that most shortens
+its nets, until no move gains (commit ``5722bb1``)::
+
+    map:       20 gates and 3 flops from groups 05, 07 and 11; 45 nets
+    eco-equiv: EQUIVALENT
+    eco-wires: only the 45 ECO nets differ
+    eco-paths: worst setup into the new registers +43.4 ps (irq_enable_q[2], SS),
+               worst hold +21.7 ps (irq_q, FF)
+    eco-case:  all 6 broken cases fail as expected
 
 4. What was not run here
 ========================
