@@ -760,12 +760,12 @@ IRQ_ENABLE bit 2 and reading it back: release 1.0 reads 0.
 11.2 Spare cells
 ----------------
 
-The top's layout holds 26 groups of spare cells, 566 cells and 68.7 um² in
+The top's layout holds 29 groups of spare cells, 629 cells and 75.8 um² in
 all, for metal-only changes to the top's own logic. The partitions hold none.
 Each group has RVT inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2
 gates, tie cells, and two scan flops on each free clock of the registers in
-its reach: 52 flops on ``clk``, 10 on ``clk_axi`` and 10 on ``clk_ref``.
-Every register of the top lies within 25.4 um of a group. Spare flops sit on
+its reach: 58 flops on ``clk``, 12 on ``clk_axi`` and 8 on ``clk_ref``.
+Every register of the top lies within 26.0 um of a group. Spare flops sit on
 their clock's scan chain. They are counted apart from the design's cells in
 the cell counts, utilization and SLVT share. The Brent-VDE Specification,
 section 11.6, gives the group's contents and placement.

@@ -1042,10 +1042,12 @@ and the placed registers. A register that global placement left over a
 partition is taken at the nearest row, where detailed placement will put it.
 Each group's cells are packed into the free sites nearest its anchor, widest
 first, inside the sensor interface's region if the anchor lies there and
-outside it otherwise. Detailed placement then legalizes them. The closing
-placement has 26 groups, spread over the strips and channels as below. After
-legalization every register lies within 25.4 um of the mean place of a
-group's cells.
+outside it otherwise. Detailed placement then legalizes them. The placement
+of run r28 had 26 groups, spread over the strips and channels as below, with
+every register within 25.4 um of the mean place of a group's cells after
+legalization. The base laid out on the mended setup partition's views has
+29 groups, 629 cells and 75.8 um², with every register within 26.0 um of a
+group (run r31); the table was not counted again for it.
 
 =========== ====== ============================================
 Space       Groups Registers beside them
@@ -1082,8 +1084,7 @@ dont_touch after the tree is built. Every spare is held at its place from
 the clock tree stage on. The layout check compares each spare's master and
 place with the placed layout, and it fails any SLVT spare. Spares are
 counted apart from the design's cells in the cell counts, utilization and
-SLVT share, and the checks report them on a line of their own (566 cells,
-68.7 um² in the closing placement).
+SLVT share, and the checks report them on a line of their own.
 
 11.7 Metal-only ECO
 -------------------

@@ -27,8 +27,9 @@ start  = "build/brent_vde/final/brent_vde.def"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # The three spare flops that the ECO takes become registers of the register
 # file and carry their names, so that the equivalence checker and the benches
-# find them; each keeps its master, place, clock net and scan chain.
-except = ["spare_10_flop_2", "spare_10_flop_3", "spare_06_flop_3",
+# find them; each keeps its master, place, clock net and scan chain. The
+# names follow the map (build/brent_vde_eco/eco_map.txt) of the present base.
+except = ["spare_07_flop_2", "spare_07_flop_3", "spare_11_flop_2",
           "u_axi_regs.irq_status_q[2]$_DFF_P_", "u_axi_regs.hold_sample_q$_DFF_P_",
           "u_axi_regs.irq_enable_q[2]$_DFFE_PP_"]
-reason = "spare flops spare_10_flop_2, spare_10_flop_3 and spare_06_flop_3 renamed to the registers irq_status_q[2], hold_sample_q and irq_enable_q[2] that they now hold (same cell, place, clock leaf and scan position)"
+reason = "spare flops spare_07_flop_2, spare_07_flop_3 and spare_11_flop_2 renamed to the registers irq_status_q[2], irq_enable_q[2] and hold_sample_q that they now hold (same cell, place, clock leaf and scan position)"
