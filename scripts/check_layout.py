@@ -702,7 +702,10 @@ def read_drops(level, path, def_file):
         raise InputError(f"sign-off report {path} is from a partial run (verdict SIGNOFF PARTIAL), "
                          f"not a full run of {level}")
     inputs = report.get("inputs", {})
-    listed = [key for key in inputs if os.path.basename(key) == os.path.basename(def_file)]
+    # An ECO run lists the base's DEF too (its frozen start), under the same
+    # file name, so the path decides where it is listed.
+    listed = [key for key in inputs if os.path.normpath(key) == os.path.normpath(def_file)]
+    listed = listed or [key for key in inputs if os.path.basename(key) == os.path.basename(def_file)]
     if listed and os.path.exists(def_file) and inputs[listed[0]] != file_hash(def_file):
         raise InputError(f"sign-off report {path} was made on another {os.path.basename(def_file)}")
     check = report.get("checks", {}).get("ir")
