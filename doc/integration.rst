@@ -197,12 +197,12 @@ in the Brent-VDE Interface (sections 1 to 3).
 .. integration-table: pins
 
 The top's ports are placed as below, as read from
-``build/brent_vde/final/brent_vde.def`` and checked against the port list of
-``rtl/brent_vde.sv``. Positions are pin centres in um from the die's
-lower-left corner, counted from south to north on the west and east edges and
-from west to east on the south and north edges, and the order of the pins runs
-the same way. A run of bits is written [first:last], and pins of one interface
-more than 5 um apart are given as separate groups.
+``build/brent_vde_eco/final/brent_vde.def`` and checked against the port list
+of ``build/eco/source/rtl/brent_vde.sv``. Positions are pin centres in um from
+the die's lower-left corner, counted from south to north on the west and east
+edges and from west to east on the south and north edges, and the order of the
+pins runs the same way. A run of bits is written [first:last], and pins of one
+interface more than 5 um apart are given as separate groups.
 
 =================== ==== ================= ===== ========= ======= ============================================
 Interface           Pins Edge              Layer From (um) To (um) Order along the edge
@@ -218,20 +218,22 @@ output stream 0     518  east (north half) M4    224.700   423.228 out0_data[0:2
 output stream 1     518  east (south half) M4    14.028    212.556 out1_data[0:255], out1_valid, out1_ready,
                                                                    out1_keep[0:3], out1_data[256:511]
 AXI4-Lite           107  south             M5    0.780     351.180 0.780 to 2.316: axi_araddr[0:1],
-                                                                   axi_awaddr[0:1], axi_wdata[16:28]; 203.628
-                                                                   to 212.748: 85 pins mixed, axi_rdata[20]
-                                                                   first and axi_bresp[0] last; 350.796 to
+                                                                   axi_awaddr[0:1], axi_wdata[16:28]; 201.900
+                                                                   to 210.156: 85 pins mixed, axi_awaddr[6]
+                                                                   first and axi_rdata[26] last; 350.796 to
                                                                    351.180: axi_wdata[29:31], axi_wstrb[2:3]
-divided clock phase 1    south             M5    206.700   206.700 clk_axi_phase
-clocks and resets   3    south             M5    204.972   206.796 rst_n, axi_rst_n, clk
-sensor reference    2    south             M5    203.724   204.876 clk_ref, ref_rst_n
+divided clock phase 1    south             M5    201.228   201.228 clk_axi_phase
+clocks and resets   3    south             M5    200.076   206.796 200.076 to 200.172: axi_rst_n, rst_n;
+                                                                   206.796: clk
+sensor reference    2    south             M5    200.460   201.516 ref_rst_n, clk_ref
 scan and test       18   south             M5    60.972    351.564 60.972 to 61.068: scan_out[3], scan_in[3];
                                                                    180.012 to 180.300: scan_out[4],
-                                                                   scan_out[6], scan_in[4], scan_in[6]; 205.260
-                                                                   to 207.180: test_mode, scan_out[0:2];
-                                                                   233.292 to 233.580: scan_in[5], scan_in[7],
-                                                                   scan_out[5], scan_out[7]; 293.292: scan_en;
-                                                                   351.276 to 351.564: scan_in[0:2]
+                                                                   scan_out[6], scan_in[4], scan_in[6]; 200.364
+                                                                   to 201.804: test_mode, scan_out[2],
+                                                                   scan_out[0:1]; 233.292 to 233.580:
+                                                                   scan_in[5], scan_in[7], scan_out[5],
+                                                                   scan_out[7]; 292.524: scan_en; 351.276 to
+                                                                   351.564: scan_in[0:2]
 =================== ==== ================= ===== ========= ======= ============================================
 
 The supply pins are not listed. ``VDD`` and ``VSS`` have 3,514 shapes each on
@@ -354,48 +356,49 @@ scan chain's ports are timed on that chain's own clock (chain 1 on
 
 The top's port budgets below are the external delays of its sign-off
 configuration (``signoff/brent_vde.limits.toml`` and
-``signoff/brent_vde.toml``), counted from the mean clock arrival at the
+``signoff/brent_vde_common.toml``), counted from the mean clock arrival at the
 registers. Each is given beside the worst flat slack of the paths through its
 ports, timed on the final netlists and parasitics of all levels in one session
 per mode and corner (``budget_slack_func_FF.txt``,
 ``budget_slack_func_SS.txt``, ``budget_slack_shift_FF.txt`` and
-``budget_slack_shift_SS.txt`` in ``build/checks/integration/timing``). Setup
-is timed at SS, and hold is the worse of SS and FF.
+``budget_slack_shift_SS.txt`` in
+``build/checks/integration_brent_vde_eco/timing``). Setup is timed at SS, and
+hold is the worse of SS and FF.
 
-=================== === ========================== ====== ======== ====== ====== ======== ======
-                                                   ``func`` (ps)          ``shift`` (ps)
-                                                   ---------------------- ----------------------
-Interface           Dir Ports                      Budget Setup SS Hold   Budget Setup SS Hold
-=================== === ========================== ====== ======== ====== ====== ======== ======
-descriptors         in  desc_valid, desc_last,     286    +32.7    +23.9  286    +4,318.7 +23.9
+=================== === ========================== ====== ======== ===== ====== ======== =====
+                                                   ``func`` (ps)         ``shift`` (ps)
+                                                   --------------------- ---------------------
+Interface           Dir Ports                      Budget Setup SS Hold  Budget Setup SS Hold
+=================== === ========================== ====== ======== ===== ====== ======== =====
+descriptors         in  desc_valid, desc_last,     286    +18.7    +12.2 286    +4,304.7 +12.2
                         desc_data
-descriptors         out desc_ready                 286    +104.5   +95.0  286    +4,390.5 +95.0
-L1 request          in  l1_req_ready               357    +37.5    +17.7  357    +4,323.5 +17.7
-L1 request          out l1_req_valid, l1_req_addr, 357    +23.5    +65.0  357    +4,309.5 +65.0
+descriptors         out desc_ready                 286    +147.0   +67.8 286    +4,433.0 +67.8
+L1 request          in  l1_req_ready               357    +41.4    +17.4 357    +4,327.4 +17.4
+L1 request          out l1_req_valid, l1_req_addr, 357    +30.7    +61.8 357    +4,316.7 +61.8
                         l1_req_tag
-L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +8.1     +24.0  357    +4,294.1 +24.0
+L1 return           in  l1_rsp_valid, l1_rsp_tag,  357    +15.1    +14.1 357    +4,301.1 +14.1
                         l1_rsp_data
-L1 return           out l1_rsp_ready               357    +28.2    +102.1 357    +4,314.2 +102.1
-output stream 0     in  out0_ready                 321    +29.2    +31.6  321    +4,315.2 +31.6
-output stream 0     out out0_valid, out0_keep,     321    +65.5    +32.2  321    +4,351.5 +32.2
+L1 return           out l1_rsp_ready               357    +42.4    +94.9 357    +4,328.4 +94.9
+output stream 0     in  out0_ready                 321    +9.9     +22.2 321    +4,295.9 +22.2
+output stream 0     out out0_valid, out0_keep,     321    +54.5    +23.8 321    +4,340.5 +23.8
                         out0_data
-output stream 1     in  out1_ready                 321    +24.5    +31.9  321    +4,310.5 +31.9
-output stream 1     out out1_valid, out1_keep,     321    +75.0    +28.2  321    +4,361.0 +28.2
+output stream 1     in  out1_ready                 321    +28.4    +23.6 321    +4,314.4 +23.6
+output stream 1     out out1_valid, out1_keep,     321    +47.8    +30.5 321    +4,333.8 +30.5
                         out1_data
-AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +111.7   +12.6  786    +8,683.7 +12.6
+AXI4-Lite           in  axi_awvalid, axi_awaddr,   786    +8.6     +11.0 786    +8,580.6 +11.0
                         axi_wvalid, axi_wdata,
                         axi_wstrb, axi_bready,
                         axi_arvalid, axi_araddr,
                         axi_rready
-AXI4-Lite           out axi_awready, axi_wready,   786    +312.9   +66.2  786    +8,884.9 +66.2
+AXI4-Lite           out axi_awready, axi_wready,   786    +335.1   +48.5 786    +8,907.1 +48.5
                         axi_bvalid, axi_bresp,
                         axi_arready, axi_rvalid,
                         axi_rresp, axi_rdata,
                         axi_irq
-divided clock phase out clk_axi_phase              321    +99.3    +55.4  321    +4,385.3 +55.4
-scan and test       in  scan_en, scan_in           321    +18.4    +25.1  1,000  +3,625.4 +25.1
-scan and test       out scan_out                   321    +39.9    +97.9  1,000  +3,646.9 +97.9
-=================== === ========================== ====== ======== ====== ====== ======== ======
+divided clock phase out clk_axi_phase              321    +111.1   +47.5 321    +4,397.1 +47.5
+scan and test       in  scan_en, scan_in           321    +55.1    +30.2 1,000  +3,662.1 +30.2
+scan and test       out scan_out                   321    +54.8    +82.5 1,000  +3,661.8 +82.5
+=================== === ========================== ====== ======== ===== ====== ======== =====
 
 No path is timed from ``desc_last``, ``axi_awaddr[0:1]``,
 ``axi_wdata[16:31]``, ``axi_wstrb[2:3]``, ``axi_araddr[0:1]`` and ``scan_en``,
@@ -434,21 +437,21 @@ all copies of the partition, from the same sessions as the port budgets.
 Path             Mode      Ports                        Launching Top   Capturing Setup SS Hold
                                                         partition       partition
 ================ ========= ============================ ========= ===== ========= ======== =====
-vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +113.8   +49.0
+vde_setup to top ``func``  feedK_data, feedK_kind,      178.5     535.5 none      +127.0   +50.0
                            feedK_last, feedK_valid,
                            sched_uverts, sched_valid,
                            stale_drop
-vde_setup to top ``shift``                              1,250     3,750 none      +4,399.8 +49.0
-top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +188.3   +51.6
+vde_setup to top ``shift``                              1,250     3,750 none      +4,413.0 +50.0
+top to vde_setup ``func``  creditK_valid, rst_n,        none      535.5 178.5     +213.3   +61.0
                            sched_grant, sched_lane
-top to vde_setup ``shift``                              none      3,750 1,250     +4,474.3 +51.6
-vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +83.0    +50.5
+top to vde_setup ``shift``                              none      3,750 1,250     +4,499.3 +61.0
+vde_lane to top  ``func``  credit_valid, record_done,   178.5     535.5 none      +69.3    +41.7
                            vtx_data, vtx_valid
-vde_lane to top  ``shift``                              1,250     3,750 none      +4,369.0 +50.5
-top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +146.2   +42.6
+vde_lane to top  ``shift``                              1,250     3,750 none      +4,355.3 +41.7
+top to vde_lane  ``func``  feed_data, feed_kind,        none      535.5 178.5     +224.9   +54.4
                            feed_last, feed_valid, hold,
                            rst_n, vtx_ready
-top to vde_lane  ``shift``                              none      3,750 1,250     +4,432.2 +42.6
+top to vde_lane  ``shift``                              none      3,750 1,250     +4,510.9 +54.4
 ================ ========= ============================ ========= ===== ========= ======== =====
 
 .. end of integration-table
@@ -471,7 +474,7 @@ add. The sensor's VDDA and VSSA are fed in the top alone, at the sensor's
 .. integration-table: ir-budget
 
 The static IR drop of each level is listed below beside its share of the
-limit, from the sign-off reports ``build/signoff/brent_vde/report.json``,
+limit, from the sign-off reports ``build/signoff/brent_vde_eco/report.json``,
 ``build/signoff/vde_lane/report.json`` and
 ``build/signoff/vde_setup/report.json``. Each report was checked to be made on
 the final DEF of its level. A partition's drop applies to every copy, so the
@@ -482,8 +485,8 @@ design's layout check does. The sensor's supplies are in the top alone.
 Supply ``brent_vde`` ``vde_lane`` ``vde_setup`` Sum   Limit
        share 2%      share 1%     share 1%
 ====== ============= ============ ============= ===== =====
-VDD    1.60%         0.46%        0.86%         2.46% 3%
-VSS    1.43%         0.43%        0.89%         2.32% 3%
+VDD    1.51%         0.47%        0.37%         1.98% 3%
+VSS    1.70%         0.43%        0.40%         2.14% 3%
 VDDA   1.87%         none         none          1.87% 2%
 VSSA   1.17%         none         none          1.17% 2%
 ====== ============= ============ ============= ===== =====
@@ -552,9 +555,9 @@ VSSA            ground    M5    inside centre 8.988, 6.000
 .. integration-table: sensor-bumps
 
 The sensor (``u_sensor``) is placed in orientation N with its origin at
-(199.776, 216.660) um in ``build/brent_vde/final/brent_vde.def``. Its supplies
-come from the bump pair below, with the top's pin of each net from the same
-DEF, and the points at which IR analysis feeds each net from
+(199.776, 216.660) um in ``build/brent_vde_eco/final/brent_vde.def``. Its
+supplies come from the bump pair below, with the top's pin of each net from
+the same DEF, and the points at which IR analysis feeds each net from
 ``build/brent_vde/power_sources.toml``, which equals
 ``signoff/brent_vde_power.toml``. Positions are in um from the die's
 lower-left corner.
