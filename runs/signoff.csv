@@ -16,6 +16,24 @@ brent_vde,setup_slack_ns,0.003034
 brent_vde,synth_cells,10406
 brent_vde,timed_endpoints,21010
 brent_vde,wire_length_um,308059
+brent_vde_eco,bench_alarm_latency_bound,92
+brent_vde_eco,bench_burst_uverts_per_kcycle,2000
+brent_vde_eco,bench_cycles,13145
+brent_vde_eco,bench_setup_bound_rate,755
+brent_vde_eco,bench_uverts_per_kcycle,2000
+brent_vde_eco,cell_area_um2,2956.33
+brent_vde_eco,core_area_um2,155949
+brent_vde_eco,die_area_um2,156140
+brent_vde_eco,excepted_endpoints,212
+brent_vde_eco,exceptions,18
+brent_vde_eco,hold_slack_ns,0.009416
+brent_vde_eco,max_delays_ns,17.142
+brent_vde_eco,period_ns,0.714
+brent_vde_eco,power_mw,392.888
+brent_vde_eco,setup_slack_ns,0.00786
+brent_vde_eco,synth_cells,10429
+brent_vde_eco,timed_endpoints,21169
+brent_vde_eco,wire_length_um,304886
 vde_lane,bench_alarm_latency_bound,92
 vde_lane,bench_cycles,13145
 vde_lane,bench_setup_bound_rate,755
@@ -36,15 +54,15 @@ vde_setup,bench_alarm_latency_bound,92
 vde_setup,bench_cycles,13145
 vde_setup,bench_setup_bound_rate,755
 vde_setup,bench_uverts_per_kcycle,2000
-vde_setup,cell_area_um2,6868.36
+vde_setup,cell_area_um2,6977.1
 vde_setup,core_area_um2,23654.6
 vde_setup,die_area_um2,23661.3
 vde_setup,excepted_endpoints,0
 vde_setup,exceptions,2
-vde_setup,hold_slack_ns,0.001618
+vde_setup,hold_slack_ns,0.004622
 vde_setup,period_ns,0.714
-vde_setup,power_mw,75.2386
-vde_setup,setup_slack_ns,0.00036
+vde_setup,power_mw,75.4749
+vde_setup,setup_slack_ns,0.001781
 vde_setup,synth_cells,28954
 vde_setup,timed_endpoints,43166
-vde_setup,wire_length_um,555403
+vde_setup,wire_length_um,557816
