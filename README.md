@@ -13,56 +13,83 @@ delivers 2 micro-vertices per cycle.
 
 ## Work toward release 1.1
 
-The commits after release 1.0.1 make release 1.1: spare cells in the top's
-base layout, and the hold-release interrupt (IRQ_STATUS bit 2, RELEASE) as a
-metal-only ECO on them. The partitions keep their release 1.0 layouts and
-views. Release 1.1 is not yet made: its one `make signoff` from a clean
-clone has not run. The figures below name their runs: r29 is the base
-layout of commit `e1652af`, and r30 the ECO layout of commit `90d4bbd` on it.
+The commits after release 1.0.1 make release 1.1. It adds spare cells to the
+top's base layout and the hold-release interrupt (IRQ_STATUS bit 2, RELEASE)
+as a metal-only ECO on them, and it mends two faults of the setup-and-fetch
+partition, which is therefore laid out again. Release 1.1 is not yet made:
+its one `make signoff` from a clean clone has not run. Figures below name
+their runs ([runs/](runs/runs.rst)); every layout named here was built from
+commit `5722bb1` or its RTL and flow (run r31), and the sign-off runs of
+this work are recorded in run r32, with the ECO top's frozen table of
+commit `40dc2a2`.
 
-- **Base top with spares.** 26 spare groups, 566 cells and 68.7 um², with
-  flops on each free clock of the registers in reach, so that every top
-  register lies within 25.4 um of a group (Brent-VDE Specification, section
-  11.6). The base's full sign-off (run r29,
-  [record](runs/r29_base_signoff.rst)) gave SIGNOFF OPEN, on the listed
-  die-area goal and the setup partition's own die-area verdict only, with
-  setup +8.9 ps and hold +8.4 ps. Flat timing, insertion delay, the design
-  check and the alarm's paths passed on it.
+- **Setup and fetch.** Fetch issues an L1 request at most every other cycle,
+  so an L1 that returns in request order after a fixed latency leaves bank
+  reads every other cycle, and a slot awaits its line only from the edge
+  after the L1 takes its request, so a stale return ahead of the request is
+  dropped (Brent-VDE Specification, sections 3.3 and 6; Brent-VDE
+  Interface, section 3.3). The bench's `l1_returns` run (80 triangles of
+  levels 4 and 5, an L1 of fixed 300-cycle latency in order, then stale
+  returns ahead of a request and while it waits) fails on the previous RTL
+  (1,986.8 per 1,000 cycles, 32 wrong records) and passes on the mended one
+  (2,000.0). The partition's new layout closes its port paths with two new
+  route-repair steps and `desc_ready` beside its own pin (Specification,
+  section 13): sign-off's slack and clock checks give setup +1.78 ps and
+  hold +4.62 ps at FF, with every port register within the skew bound
+  (run r31).
+- **Base top with spares.** 29 spare groups, 629 cells and 75.8 um², so
+  that every top register lies within 26.0 um of a group (Specification,
+  section 11.6). The top is laid out again on the setup partition's new
+  views; its flow reads setup +1.1 ps and hold +8.6 ps at FF.
 - **The change.** The RTL, Interface and testbench changes are patches in
   [eco/](eco), which `make eco-source` applies to a copy of the frozen
-  sources; `make eco-bench` runs the top's bench there (12 runs pass, and
-  the two new ones fail on the release 1.0 RTL).
+  sources; `make eco-bench` runs the top's bench there (12 runs; `release`
+  fails on the release 1.0 RTL).
 - **The ECO.** `make LEVEL=brent_vde eco` maps the patch onto 3 `clk_axi`
   spare flops and 20 spare gates, connects them on the base's routed
-  database, and routes only the 41 changed nets with every other wire held
-  (Brent-VDE Specification, section 11.7). Its netlist is proved equal to the
-  patched RTL, only those 41 nets' wires differ from the base, and sign-off's
-  frozen check finds the base layers and clock tree unchanged but for the
-  three renamed spare flops. The worst paths into the new registers keep
-  +168.6 ps of setup at SS and +36.3 ps of hold at FF; flat timing of the ECO
-  top keeps +9.1 ps and +0.6 ps, as the base (run r30,
-  [record](runs/r30_eco.rst)). Its full sign-off run (`signoff run
-  signoff/brent_vde_eco.toml -j 8`) passed all 29 checks that ended,
-  among them frozen, equiv, rtl, slack (+8.4 ps setup, +8.4 ps hold), bench
-  and gate-level simulation with the two new runs, coverage, mutants, IR drop
-  and LVS, but was stopped with DRC at 276 of its 324 windows to land this
-  work, so the ECO top has no sign-off verdict yet.
-- **Checks on the ECO top.** `TOP_BUILD=build/brent_vde_eco` and
-  `TOP_RTL=build/eco/source/rtl` point every own check of the top and the
-  hand-off at the ECO top, and `make signoff` runs them so. On the ECO top
-  the layout check, the scan shift of all 8 chains, flat timing, insertion
-  delay, the alarm's paths, the four-state check and the edge bench with the
-  new event (85 events, 0 differences) passed (run r30).
-- CI applies the ECO to the routed top that it builds, proves the result
-  equal to the patched RTL, runs the ECO's broken cases and the two new
-  bench runs.
+  database, and routes only the changed nets with every other wire held
+  (Specification, section 11.7). On the present base it changes 45 nets in
+  groups 05, 07 and 11. Its netlist is proved equal to the patched RTL, only
+  those 45 nets' wires differ from the base, the worst paths into the new
+  registers keep +43.4 ps of setup at SS and +21.7 ps of hold at FF, and
+  each of its six broken cases fails as it must (run r31). The proof found
+  two faults of the map on the new bases, which are mended: a net that
+  agreed with the AXI reset on every random pattern but not in logic, and
+  word decodes that synthesis left only in complement.
 
-Still open for release 1.1: a whole sign-off run of the ECO top (DRC and the
-verdict), the hand-off of the present ECO layout
-(`make handoff` with the ECO variables passed on the first ECO layout, at
-commit `bcce685` with local document changes allowed, all 12 constraint
-sessions within 0.00 ps), the integration tables of the ECO top, and the one
-`make signoff` from a clean clone that makes the release. The targets table below still gives release 1.0's figures.
+Sign-off runs of this work (run r32, [record](runs/r32_signoff.rst)):
+
+| Level | Verdict in run r32 | Misses |
+|---|---|---|
+| `vde_lane` | SIGNOFF PASS | none (layout of release 1.0; bench figures recorded anew) |
+| `vde_setup` | SIGNOFF OPEN | die-area goal, listed (23,661 against 20,310 um²) |
+| `brent_vde_eco` (release 1.1 top) | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
+| `brent_vde` (base top) | not run on this base | a try beside the ECO top's run was stopped for memory |
+
+Every other sign-off check passed on each level that ran, among them timing
+in both modes at every corner (setup +1.78 ps and hold +4.62 ps in the setup
+partition, +7.9 ps and +9.4 ps at the ECO top), clocks, frozen, DRC, LVS,
+IR drop, function with the `l1_returns` run, coverage and mutants. On the
+ECO top the project's own checks passed: layout and scan checks, the design
+check (summed IR VDD 1.984%, VSS 2.136%), flat timing (+9.1 ps setup, +0.6
+ps hold, inside the lane), insertion delay (`clk` 422.6 ps, skew 59.6 ps),
+the alarm's paths, the four-state check, the edge bench (85 events, 0
+differences) and the integration notes' tables, rewritten from this run.
+
+Still open for release 1.1: the base top's whole sign-off on this base,
+the hand-off files of the ECO top (`make handoff` with the ECO variables),
+and the one `make signoff` from a clean clone that makes the release.
+The top's pins on the south edge moved by up to 5.5 um from release 1.0
+when the top was laid out again, on their required edges. With an L1 that
+holds returns back and then sends more than about 50 in consecutive cycles
+the lanes still pause, because the single-port banks have no cycle for a
+read then (Specification, section 6). The `l1_returns` run's variant with
+levels 3 to 6 and a random, reordered latency of 20 to 80 cycles, which is
+not in the run list, gave 1,998 to 1,999 per 1,000 cycles on 4 of 20 seeds;
+its cause is not traced.
+
+The targets table below gives release 1.0's figures (run r25) except where a
+row names run r32.
 
 ## Release 1.0.1
 
@@ -123,41 +150,41 @@ from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-All figures are from run r25 (`make signoff` on commit `c5a9fb8`) unless
-the row names another run; the last column names the sign-off check or the
+Figures are from run r25 (`make signoff` on commit `c5a9fb8`, release 1.0)
+unless the row names run r32 (this work's sign-off runs, section above); the last column names the sign-off check or the
 project's own check that measured them. Records are in [runs/](runs/runs.rst).
 Paths that touch an SRAM are estimates, because the SRAM timing views are
 typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level | `bench` |
+| Throughput, workload of levels 3 to 6 | at least 2,000 micro-vertices per kcycle | 2,000 at every level; 2,000 with an in-order L1 of fixed 300-cycle latency (`l1_returns`), r32 | `bench` |
 | Droop alarm stops lane issue | within 4 core cycles | 1 or 2 edges at every lane's issue register, RTL and final netlists; output check passes | `edges`, `gatesim` |
-| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 69 events, 0 differences, 0 misses of the specification | `edges` |
+| Clock-domain edges, RTL against netlists | first access after each reset, STATUS read, `axi_irq` on the same `clk` edge | 85 events, 0 differences, 0 misses of the specification (ECO top, r32) | `edges` |
 | Lane cells (synthesis) | 136,000, sign-off fits 110,000 | 74,389 (89,391 placed) | `size` |
-| Setup-and-fetch cells (synthesis) | 80,000 | 28,906 (43,901 placed) | `size` |
-| Top cells | 60,000 | 10,406 synthesized, 22,582 placed | `size` |
-| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +3.6, top +3.5 ps; flat +9.1 ps; TNS 0 | `slack`, `flat_timing` |
-| Hold at FF and SS | slack at least 0 | FF: lane +0.6, setup +3.1, top +10.1 ps, flat +0.6 ps; SS: lane +12.5, setup +19.3, top +23.7, flat +14.6 ps | `slack`, `flat_timing` |
+| Setup-and-fetch cells (synthesis) | 80,000 | 28,954 (45,095 placed), r32 | `size` |
+| Top cells | 60,000 | 10,429 synthesized, 21,393 placed (ECO top), r32 | `size` |
+| Setup at SS, `func`, 714 ps | slack at least 0 | lane +0.7, setup +1.8, ECO top +7.9 ps; flat +9.1 ps; TNS 0 (r32) | `slack`, `flat_timing` |
+| Hold at FF and SS | slack at least 0 | FF: lane +0.6, setup +4.6, ECO top +9.4 ps, flat +0.6 ps; SS: lane +12.5, setup +18.7 ps (r32) | `slack`, `flat_timing` |
 | Scan shift at 200 MHz | slack at least 0 | flat +3,632.8 ps setup at SS, hold as above | `slack`, `flat_timing` |
 | Port budgets (descriptors 286, L1 357, outputs 321, AXI4-Lite 786 ps) | met in both modes | met at every level; worst flat port slack +8.1 ps setup (`l1_rsp_*`), +12.6 ps hold (AXI4-Lite inputs) | `slack`, `integration_tables` |
-| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 419.2 ps (`clk_axi` 405.2 ps) at SS, flat | `clock_insertion` |
-| Clock skew | 120 ps | 56.1 ps (`clk_axi` 17.6 ps) at SS, flat | `clock_insertion` |
+| Insertion delay from `clk` | 640 ps (760 ps through the divider) | 422.6 ps (`clk_axi` 407.1 ps) at SS, flat, ECO top, r32 | `clock_insertion` |
+| Clock skew | 120 ps | 59.6 ps (`clk_axi` 8.4 ps) at SS, flat, ECO top, r32 | `clock_insertion` |
 | SLVT share | at most 32% | lane 10.70%, setup 10.73%, top 12.51%, design 10.80% | layout checks |
 | Lane utilization | 64% start | 63.4% at the outline's start, 69.0% routed | layout check |
 | Setup-and-fetch utilization | 62% start | 44.8% at the floorplan, 54.1% routed (missed, listed) | r12, layout check |
 | Die area, lane | at most 26,130 um² | 26,126 um² (127.656 x 204.66 um) | `goals` |
 | Die area, setup and fetch | at most 20,310 um² | 23,661 um² (56.16 x 421.32 um; missed, listed) | `goals` |
 | Die area, top | at most 152,700 um² | 156,140 um² (352.404 x 443.07 um; missed, listed) | `goals` |
-| M6 tracks over the sensor | at most 80% carry a crossing | 139 of 187 (74.3%), by 160 nets | design check |
+| M6 tracks over the sensor | at most 80% carry a crossing | 144 of 187 (77.0%), ECO top, r32 | design check |
 | Sensor keep-out, no signal on M1 to M4 over it | 4 um, none | nearest cell 4.006 um; no signal shape | design check |
-| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | top 1.60% / 1.43%, lane 0.46% / 0.43%, setup 0.86% / 0.89%; summed 2.46% / 2.33% | `ir`, design check |
+| Static IR drop VDD / VSS | 3%, shared 2% top and 1% each partition | summed 1.98% / 2.14% (top 1.51% / 1.70%, lane 0.47% / 0.43%, setup 0.37% / 0.40%), ECO top, r32 | `ir`, design check |
 | Static IR drop VDDA / VSSA | 2% at the sensor's 1 mW | 1.87% / 1.17% | `ir` |
 | DRC, LVS | clean | 0 violations and LVS pass at every level | `drc`, `lvs` |
-| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, top 99.8% | `coverage` |
-| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, top 100% / 95% | `mutants` |
+| Coverage | 90% of lines and branches | lines 100% at every level; branches lane 100%, setup 99.5%, ECO top 99.8% (r32) | `coverage` |
+| Mutants | 85% of all, 70% of control | lane 93.3% / 95%, setup 93.3% / 95%, ECO top 100% / 95% (r32) | `mutants` |
 | Four-state check after reset | no unknown control output | passes | `four_state` |
-| Power, workload at TT | no limit | lane 75.4 mW, setup 74.9 mW, whole block 389.5 mW | `power` |
+| Power, workload at TT | no limit | lane 76.2 mW, setup 75.5 mW, whole block 392.9 mW (r32) | `power` |
 
 ## Closed and open
 
@@ -183,7 +210,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause
   arrangement at 62% (48.2 um) routed (runs r04 and r12, the third attempt).
 
 Not listed but thin: the lane keeps +0.7 ps of setup and +0.6 ps of hold at
-FF, flat hold is +0.6 ps at FF, and the top keeps +3.5 ps of setup.
+FF, flat hold is +0.6 ps at FF, and the setup partition keeps +1.8 ps of
+setup (run r32).
 
 Known weakness of the hand-off: on the handed-off SPEF (the layout flow's
 extraction) the lane's port budget misses hold by 1.91 ps at `feed_data` in
@@ -213,8 +241,8 @@ run on a broken case, where it must fail. CI also runs the early sign-off of
 every placed level, the four-state check and the sign-off command's function
 checks (lock, design, bench, mutants and coverage) at every level. On the
 routed top it applies the release 1.1 ECO, proves the ECO netlist equal to
-the patched RTL, runs the ECO's broken cases and the bench's two new runs on
-the patched RTL. Levels and
+the patched RTL, runs the ECO's broken cases and the bench's `release` run
+on the patched RTL. Levels and
 checks run side by side where the machine's memory allows, and each group's
 lines are printed when it ends. CI prints a pass and fail count, and fails on
 any miss that `signoff/pending` does not list.
