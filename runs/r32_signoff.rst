@@ -52,8 +52,16 @@ of 187 tracks), the design's scan shift over 8 chains, flat timing (setup
 the alarm's paths, the four-state check, the edge bench (85 events, 0
 differences) and the integration tables after their update. The design
 check first refused the ECO top's report, which lists the base's DEF under
-the same name (commit ``da66f61`` mends it). The hand-off files of the ECO
-top were not written in this run.
+the same name (commit ``da66f61`` mends it).
+
+``make handoff TOP_BUILD=build/brent_vde_eco TOP_RTL=build/eco/source/rtl``
+on commit ``046267c`` with a clean working tree wrote every file and passed
+every check in 6 minutes: all 12 constraint sessions (three levels, two
+modes, SS and FF) gave the project's port slacks within 0.00 ps. The lane's
+``shift`` FF session reads -1.91 ps of hold at ``feed_data`` on the
+handed-off SPEF, as at release 1.0.1 (README, known weakness). The manifest
+is ``r32_handoff_manifest.rst`` beside this record, written by that
+command.
 
 3. Figures
 ==========

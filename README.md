@@ -76,9 +76,12 @@ ps hold, inside the lane), insertion delay (`clk` 422.6 ps, skew 59.6 ps),
 the alarm's paths, the four-state check, the edge bench (85 events, 0
 differences) and the integration notes' tables, rewritten from this run.
 
-Still open for release 1.1: the base top's whole sign-off on this base,
-the hand-off files of the ECO top (`make handoff` with the ECO variables),
-and the one `make signoff` from a clean clone that makes the release.
+`make handoff` with the ECO variables wrote and checked every hand-off file
+of the ECO top on commit `046267c`, with all 12 constraint sessions within
+0.00 ps ([manifest](runs/r32_handoff_manifest.rst)).
+
+Still open for release 1.1: the base top's whole sign-off on this base and
+the one `make signoff` from a clean clone that makes the release.
 The top's pins on the south edge moved by up to 5.5 um from release 1.0
 when the top was laid out again, on their required edges. With an L1 that
 holds returns back and then sends more than about 50 in consecutive cycles
