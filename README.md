@@ -43,8 +43,8 @@ commit `40dc2a2`.
   views; its flow reads setup +1.1 ps and hold +8.6 ps at FF.
 - **The change.** The RTL, Interface and testbench changes are patches in
   [eco/](eco), which `make eco-source` applies to a copy of the frozen
-  sources; `make eco-bench` runs the top's bench there (12 runs; `release`
-  fails on the release 1.0 RTL).
+  sources; `make eco-bench` runs the top's bench there (12 runs, with the
+  RELEASE checks in the one `release` run).
 - **The ECO.** `make LEVEL=brent_vde eco` maps the patch onto 3 `clk_axi`
   spare flops and 20 spare gates, connects them on the base's routed
   database, and routes only the changed nets with every other wire held
