@@ -353,8 +353,9 @@ and the recovery typically takes about 4 ``clk_ref`` cycles. After a reset of
 either side, a new request is sent only once the acknowledge is seen low, and
 the reference side serves a request only after it has seen the request low.
 An access after a short reset of either side therefore never receives the
-answer of an access from before it. A sensor access takes 6 to 8 ``clk_ref``
-cycles from the edge that takes it to its response.
+answer of an access from before it. A sensor access takes 4 to 8 ``clk_ref``
+cycles from the edge that takes it to its response, and a write taken in the
+same cycle as a sensor read up to 16, because it is sent after the read.
 
 6. Where requests meet
 ======================

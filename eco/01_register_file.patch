@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c395976..a81cbc0 100644
+index 96cc81f..cf48779 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -259,8 +259,8 @@ Address        Name           Access Reset        Contents
+@@ -266,8 +266,8 @@ Address        Name           Access Reset        Contents
  ============== ============== ====== ============ ===========================================================
  0x000          ID             RO     0x42564445   block identifier ("BVDE")
  0x004          STATUS         RO     (live)       bit 0 HOLD, bit 1 CORE_RESET, bit 2 REF_RESET
@@ -13,7 +13,7 @@ index c395976..a81cbc0 100644
  0x010          HOLD_OFF       RW     256          bits 15:0, release hold-off in core cycles
  0x014          DROP_COUNT     RO     0            dropped L1 returns since core reset, saturating
  0x018          ALARM_COUNT    RO     0            rising edges of ``hold`` since core reset, saturating
-@@ -275,9 +275,14 @@ IRQ_STATUS, IRQ_ENABLE and HOLD_OFF are reset by ``axi_rst_n``, and the four
+@@ -282,9 +282,14 @@ IRQ_STATUS, IRQ_ENABLE and HOLD_OFF are reset by ``axi_rst_n``, and the four
  counters by ``rst_n``. The counters live on ``clk`` and are read directly,
  because ``clk`` and ``clk_axi`` are one tree. A counter includes an event at
  most two ``clk`` cycles after it (UVERT_COUNT counts a beat one cycle after its
@@ -31,7 +31,7 @@ index c395976..a81cbc0 100644
  
  4.2 Fields
  ----------
-@@ -292,18 +297,61 @@ STATUS.CORE_RESET   the core is in reset
+@@ -299,18 +304,61 @@ STATUS.CORE_RESET   the core is in reset
  STATUS.REF_RESET    the reference side is in reset, as seen through its synchronizer
  IRQ_STATUS.ALARM    set on each rising edge of ``hold``
  IRQ_STATUS.DROP     set when an L1 return is dropped
@@ -97,7 +97,7 @@ index c395976..a81cbc0 100644
  5. Sensor window
  ================
  
-@@ -355,34 +403,36 @@ cycles from the edge that takes it to its response.
+@@ -363,34 +411,36 @@ same cycle as a sensor read up to 16, because it is sent after the read.
  The table below gives the outcome wherever two requests can meet on one
  address or resource.
  
