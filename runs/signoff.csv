@@ -1,21 +1,22 @@
 name,figure,value
-brent_vde,bench_alarm_latency_bound,101
-brent_vde,bench_cycles,13355
+brent_vde,bench_alarm_latency_bound,92
+brent_vde,bench_burst_uverts_per_kcycle,2000
+brent_vde,bench_cycles,13145
 brent_vde,bench_setup_bound_rate,755
 brent_vde,bench_uverts_per_kcycle,2000
-brent_vde,cell_area_um2,2951.24
+brent_vde,cell_area_um2,2956.33
 brent_vde,core_area_um2,155949
 brent_vde,die_area_um2,156140
 brent_vde,excepted_endpoints,212
 brent_vde,exceptions,18
-brent_vde,hold_slack_ns,0.01212
+brent_vde,hold_slack_ns,0.009416
 brent_vde,max_delays_ns,17.142
 brent_vde,period_ns,0.714
-brent_vde,power_mw,388.817
-brent_vde,setup_slack_ns,0.003034
-brent_vde,synth_cells,10406
-brent_vde,timed_endpoints,21010
-brent_vde,wire_length_um,308059
+brent_vde,power_mw,392.886
+brent_vde,setup_slack_ns,0.00793
+brent_vde,synth_cells,11027
+brent_vde,timed_endpoints,21163
+brent_vde,wire_length_um,304205
 brent_vde_eco,bench_alarm_latency_bound,92
 brent_vde_eco,bench_burst_uverts_per_kcycle,2000
 brent_vde_eco,bench_cycles,13145
