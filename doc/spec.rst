@@ -544,6 +544,10 @@ off, so an L1 that holds returns back and then sends more than about 50 lines
 in consecutive cycles still pauses the lanes. The steady state also
 needs the L1 latency to stay within what a ring covers, which is 64 lines of
 16 micro-vertices, or about 1,000 cycles at one micro-vertex per cycle.
+A lane starts to issue as soon as the first offset word of its first line
+arrives, and one line lasts 32 cycles at ``LANE_CYCLES`` 2. Where a lane's
+second line returns more than about 30 cycles after its first, the lane
+therefore pauses once at its start, until its ring runs ahead of the latency.
 
 The sustained rate is measured by the workload run of the testbench
 (section 14.1), with triangles of levels 3 to 6, and by the level6 run. Each
@@ -1275,9 +1279,17 @@ Run                 Purpose
 The workload run prints ``FIGURE uverts_per_kcycle N``, the micro-vertices
 delivered per 1,000 cycles over its steady window, and its activity gives the
 power figure. The l1_returns run prints ``FIGURE burst_uverts_per_kcycle N``
-over the window in which all four lanes deliver. Its L1 model also holds the
-port to the request spacing of the Brent-VDE Interface, section 3.3. Every reset run makes an access in the first cycle after the
-reset ends.
+over the window in which all four lanes deliver, from the last lane's first
+record. Its L1 model also holds the port to the request spacing of the
+Brent-VDE Interface, section 3.3. Every reset run makes an access in the
+first cycle after the reset ends.
+
+The l1_returns run also takes ``+variant=mixed``, which is not in the run
+list: levels 3 to 6 and a random, reordered L1 latency of 20 to 80 cycles.
+Its window holds the start of the last lane, so the start-up pause of
+section 6 can fall inside it. On 4 of 20 seeds it then reads 1,998 to 1,999
+per 1,000 cycles, and 1,999.7 to 2,000 with the window opened 128 cycles
+later.
 
 14.2 Sign-off configuration
 ---------------------------
