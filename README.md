@@ -64,7 +64,7 @@ Sign-off runs of this work (run r32, [record](runs/r32_signoff.rst)):
 | `vde_lane` | SIGNOFF PASS | none (layout of release 1.0; bench figures recorded anew) |
 | `vde_setup` | SIGNOFF OPEN | die-area goal, listed (23,661 against 20,310 um²) |
 | `brent_vde_eco` (release 1.1 top) | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
-| `brent_vde` (base top) | not run on this base | a try beside the ECO top's run was stopped for memory |
+| `brent_vde` (base top), run r33 | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
 
 Every other sign-off check passed on each level that ran, among them timing
 in both modes at every corner (setup +1.78 ps and hold +4.62 ps in the setup
@@ -88,8 +88,12 @@ holds returns back and then sends more than about 50 in consecutive cycles
 the lanes still pause, because the single-port banks have no cycle for a
 read then (Specification, section 6). The `l1_returns` run's variant with
 levels 3 to 6 and a random, reordered latency of 20 to 80 cycles, which is
-not in the run list, gave 1,998 to 1,999 per 1,000 cycles on 4 of 20 seeds;
-its cause is not traced.
+not in the run list, gave 1,998 to 1,999 per 1,000 cycles on 4 of 20 seeds.
+Each loss is a lane's one pause at its start, while its second line is still
+out, which the run's window counts (Specification, sections 6 and 14.1);
+with the window opened 128 cycles later every seed reads 1,999.7 to 2,000
+(run r33, [record](runs/r33_release.rst)). The window was not changed, and
+in the four-state simulator `+seed` does not reach the bench's L1 model.
 
 The targets table below gives release 1.0's figures (run r25) except where a
 row names run r32.
