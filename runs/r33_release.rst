@@ -9,8 +9,8 @@ Three runs on 2026-12-25, with ``signoff`` 1.6d:
 
 - ``signoff run signoff/brent_vde.toml --record -j 8`` on the base top's
   layout of run r31 in ``build/`` (commit ``5722bb1``'s RTL and flow, the
-  setup partition's views of ``017de1a``), alone on the machine, in 57
-  minutes. Its figures are in ``signoff.csv`` from commit ``2b95e3c``.
+  setup partition's views of ``017de1a``), with only short bench runs beside
+  it, in 57 minutes. Its figures are in ``signoff.csv`` from commit ``2b95e3c``.
 - The top's bench, run ``l1_returns`` with ``+variant=mixed`` on seeds 1 to
   20, with probes in a scratch copy of the testbench, to find why 4 seeds
   read below 2,000 per 1,000 cycles.
@@ -104,7 +104,32 @@ on 12 seeds and is listed as a weakness of the bench.
 4. Release 1.1 make signoff
 ===========================
 
-``make signoff`` from a clean clone of commit ``2b95e3c`` started at 18:42
-UTC. Its layouts of every level and the ECO top, their proofs and the ECO's
-wire check passed in the first 12 minutes; its sign-off runs had not ended
-when this section was written.
+``make signoff`` ran from a clean clone of commit ``2b95e3c`` in a folder of
+its own, with nothing else on the machine, from 18:42:55 to 21:42:11 UTC
+(2 hours 59 minutes). It ended with exit 0:
+
+::
+
+    PASS  signoff_vde_lane  (1651 s)
+    OPEN  signoff_vde_setup  (1398 s): every miss is listed in signoff/pending
+    OPEN  signoff_brent_vde  (3160 s): every miss is listed in signoff/pending
+    OPEN  signoff_brent_vde_eco  (3290 s): every miss is listed in signoff/pending
+    3 steps failed as signoff/pending lists them
+    34 passed, 0 failed
+
+The layouts of every level and of the ECO top, their proofs against the RTL
+and the ECO's wire check took 13 minutes. The three OPEN verdicts are the
+listed die-area goals and, at both tops, ``levels`` on the setup
+partition's listed OPEN. ``record`` passed at every level (18 to 20
+figures each), so every sign-off figure equals the recorded one. Every own
+check passed on the base and on the ECO top: layout and scan checks, the
+design check (summed IR VDD 1.984%, VSS 2.136%; sensor M6 144 of 187
+tracks), the design's scan shift, flat timing, insertion delay, the
+four-state check, the edge bench (85 events, 0 differences) and the
+alarm's paths, then the hand-off (12 constraint sessions within 0.00 ps)
+and the integration tables, which matched the notes unchanged.
+
+The final DEF of every level and of the ECO top is byte for byte that of
+``build/`` in runs r31 to r33. The GDS files have the same sizes and differ
+in 1,788 bytes (lane) and 2,280 bytes (ECO top), at offsets in the pattern
+of the structures' date fields; they were not compared further.

@@ -62,6 +62,7 @@ r32    vde_setup, full              sign-off    +1.78        0          +4.62 (F
 r32    brent_vde_eco, full          sign-off    +7.9         0          +9.4 (FF)    n/a         0           OPEN, levels, goals
 r33    brent_vde, 1.1 base, full    sign-off    +7.93        0          +9.42 (FF)   n/a         0           OPEN, levels, goals
 r33    bench, l1_returns mixed      RTL         n/a          n/a        n/a          n/a         n/a         1,998.0 at worst
+r33    all levels, make signoff     sign-off    +7.9 (top)   0          +9.4 (FF)    n/a         0           release 1.1, exit 0
 r20    brent_vde, clock trunk       clock tree  -0.8 (est)   n/a        +9.8 (est)   not run     not run     2,778 cells
 r21    brent_vde, first route       routing     -17.8        -159.6     +33.6        9 (GR)      0           3,382 cells
 r22    brent_vde, sign-off timing   final       -15.1        -31.8      +10.8 (FF)   9 (GR)      0           3,353 cells

@@ -11,17 +11,18 @@ delivers 2 micro-vertices per cycle.
 
 ![The routed top with its partitions' views](doc/images/brent_vde_final.png)
 
-## Work toward release 1.1
+## Release 1.1
 
-The commits after release 1.0.1 make release 1.1. It adds spare cells to the
+Release 1.1 is the design at commit `2b95e3c`. It adds spare cells to the
 top's base layout and the hold-release interrupt (IRQ_STATUS bit 2, RELEASE)
 as a metal-only ECO on them, and it mends two faults of the setup-and-fetch
-partition, which is therefore laid out again. Release 1.1 is not yet made:
-its one `make signoff` from a clean clone has not run. Figures below name
-their runs ([runs/](runs/runs.rst)); every layout named here was built from
-commit `5722bb1` or its RTL and flow (run r31), and the sign-off runs of
-this work are recorded in run r32, with the ECO top's frozen table of
-commit `40dc2a2`.
+partition, which is therefore laid out again. Its `make signoff` from a
+clean clone of that commit ran in 2 hours 59 minutes with 34 steps passed,
+0 failed and 3 open as `signoff/pending` lists them (run r33,
+[record](runs/r33_release.rst)). Its final DEFs are byte for byte those of
+runs r31 and r32, from commit `5722bb1`'s RTL and flow, and every sign-off
+figure equalled the recorded one. Later commits change only documents and
+run records. Figures below name their runs ([runs/](runs/runs.rst)).
 
 - **Setup and fetch.** Fetch issues an L1 request at most every other cycle,
   so an L1 that returns in request order after a fixed latency leaves bank
@@ -57,16 +58,20 @@ commit `40dc2a2`.
   agreed with the AXI reset on every random pattern but not in logic, and
   word decodes that synthesis left only in complement.
 
-Sign-off runs of this work (run r32, [record](runs/r32_signoff.rst)):
+Sign-off verdicts of release 1.1 from its `make signoff` (run r33). The
+separate whole runs of each level in runs r32 ([record](runs/r32_signoff.rst))
+and r33 gave the same verdicts.
 
-| Level | Verdict in run r32 | Misses |
+| Level | Verdict in run r33 | Misses |
 |---|---|---|
-| `vde_lane` | SIGNOFF PASS | none (layout of release 1.0; bench figures recorded anew) |
+| `vde_lane` | SIGNOFF PASS | none (layout of release 1.0) |
 | `vde_setup` | SIGNOFF OPEN | die-area goal, listed (23,661 against 20,310 um²) |
+| `brent_vde` (base top) | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
 | `brent_vde_eco` (release 1.1 top) | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
-| `brent_vde` (base top), run r33 | SIGNOFF OPEN | die-area goal, listed (156,140 against 152,700 um²); `levels` open on the setup partition's verdict |
 
-Every other sign-off check passed on each level that ran, among them timing
+So release 1.1, like release 1.0, is **signed off at the lane only**: the
+setup partition and both tops are open on the listed die-area goals alone.
+Every other sign-off check passed on each level, among them timing
 in both modes at every corner (setup +1.78 ps and hold +4.62 ps in the setup
 partition, +7.9 ps and +9.4 ps at the ECO top), clocks, frozen, DRC, LVS,
 IR drop, function with the `l1_returns` run, coverage and mutants. On the
@@ -74,15 +79,14 @@ ECO top the project's own checks passed: layout and scan checks, the design
 check (summed IR VDD 1.984%, VSS 2.136%), flat timing (+9.1 ps setup, +0.6
 ps hold, inside the lane), insertion delay (`clk` 422.6 ps, skew 59.6 ps),
 the alarm's paths, the four-state check, the edge bench (85 events, 0
-differences) and the integration notes' tables, rewritten from this run.
+differences) and the integration notes' tables, rewritten from run r32.
 
-`make handoff` with the ECO variables wrote and checked every hand-off file
-of the ECO top on commit `046267c`, with all 12 constraint sessions within
-0.00 ps ([manifest](runs/r32_handoff_manifest.rst)).
+In the release run, `make handoff` with the ECO variables wrote and checked
+every hand-off file of the ECO top on commit `2b95e3c`, with all 12
+constraint sessions within 0.00 ps ([manifest](runs/r33_handoff_manifest.rst)),
+and the integration notes' tables matched unchanged.
 
-Still open for release 1.1: the base top's whole sign-off on this base and
-the one `make signoff` from a clean clone that makes the release.
-The top's pins on the south edge moved by up to 5.5 um from release 1.0
+Limits of release 1.1. The top's pins on the south edge moved by up to 5.5 um from release 1.0
 when the top was laid out again, on their required edges. With an L1 that
 holds returns back and then sends more than about 50 in consecutive cycles
 the lanes still pause, because the single-port banks have no cycle for a
@@ -96,7 +100,7 @@ with the window opened 128 cycles later every seed reads 1,999.7 to 2,000
 in the four-state simulator `+seed` does not reach the bench's L1 model.
 
 The targets table below gives release 1.0's figures (run r25) except where a
-row names run r32.
+row names run r32, whose figures the release run (r33) repeated exactly.
 
 ## Release 1.0.1
 
@@ -158,8 +162,9 @@ from a report, a review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures are from run r25 (`make signoff` on commit `c5a9fb8`, release 1.0)
-unless the row names run r32 (this work's sign-off runs, section above); the last column names the sign-off check or the
-project's own check that measured them. Records are in [runs/](runs/runs.rst).
+unless the row names run r32 (release 1.1's layouts, whose figures its
+`make signoff`, run r33, repeated exactly); the last column names the
+sign-off check or the project's own check that measured them. Records are in [runs/](runs/runs.rst).
 Paths that touch an SRAM are estimates, because the SRAM timing views are
 typical only.
 
@@ -203,8 +208,9 @@ partitions' views written one corner a session, and the router's repair on
 extracted wires. Every level's routed netlist is proved equal to the RTL. In
 zero-delay simulation `clk` and `clk_axi` rise in the same step, and the
 RTL and the final netlists land every clock-domain event on the same edge.
-The lane is signed off. Timing, DRC, LVS, function, coverage and mutants
-pass at every level, the M6 crossings over the sensor keep to the ceiling,
+Release 1.1, with the metal-only ECO on the top's spares, is made from a
+clean clone by one `make signoff` (run r33). The lane is signed off. Timing,
+DRC, LVS, function, coverage and mutants pass at every level, the M6 crossings over the sensor keep to the ceiling,
 and CI runs its levels and checks side by side (about 40 minutes).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause
@@ -262,8 +268,8 @@ flat timing and insertion delay across the levels, the four-state check, the
 edge bench on the final netlists and the alarm's paths. It ends with the
 hand-off files and the integration notes' tables. The sign-off command runs
 with six jobs for a partition and eight for the top (`SIGNOFF_JOBS`
-overrides both). Run r25 took 2 hours 18 minutes (05:12 to 07:30 UTC), and `make signoff`
-runs outside CI.
+overrides both). Run r33 (release 1.1) took 2 hours 59 minutes (18:43 to
+21:42 UTC), and `make signoff` runs outside CI.
 Its failures are the next work.
 
 `make LEVEL=vde_lane final` (or `vde_setup`, `brent_vde`) builds one level to
